@@ -1,0 +1,228 @@
+Palencia-NLC plan
+=================
+
+Palencia-NLC removes the nonlinear distortion that a fiber link adds to the uplink IF band of an analog-fronthaul receiver. It takes two real 12-bit samples per core cycle from the ADC deserializer, subtracts a memory polynomial of orders 2 and 3 over the last TAPS samples, and passes the corrected stream to the channelizer. The coefficients are learned on the chip: samples inside the link's pilot windows are captured to SRAM, an RLS estimator compares them with the known pilot composite, and the new coefficient set swaps in at a window boundary. The block is one hard macro, ``nlc``, hardened flat in ASAP7 at 1.125 GHz. The receiver has four of them, one per fiber port.
+
+The ports, packets, registers and the outcome of colliding requests are in the interface specification (``doc/interface.rst``). This page gives the arithmetic, the units and their pipeline, the memories, the estimator, clocks and resets, and the floorplan, with the sizes and margins derived.
+
+Arithmetic
+----------
+
+Samples are integers *x* in [−2048, 2047], read as Q0.11. The basis is exact: p2 = *x*\ :sup:`2` (23 bits, unsigned) and p3 = *x*\ :sup:`3` (34 bits, signed). Coefficients are 16-bit two's complement in Q1.14, written C for the integer. For sample *n* we form the exact sum
+
+.. math::
+
+   Y = x(n)\,2^{36} - \sum_{m} C_2[m]\,p_2(n-m)\,2^{11} - \sum_{m} C_3[m]\,p_3(n-m), \qquad m = 0 \ldots \mathrm{TAPS}-1
+
+which fits in 53 bits signed at TAPS = 5. The output is Y / 2\ :sup:`36` rounded half to even and saturated to [−2048, 2047]. That is the only rounding in the compensation path. A disabled order or tap contributes exactly 0. In normalized terms the output is x − Σ c2·x² − Σ c3·x³ with x in [−1, 1), which is the form that the estimator fits.
+
+Three examples, with every coefficient 0 except the one named. With c2[0] = 0.25 (C = 4096) and x = 64 the subtracted term is 4096·64²·2\ :sup:`11` / 2\ :sup:`36` = 0.5, so the exact result 63.5 is a tie and rounds to the even value 64. With x = −64 the result −64.5 rounds to −64. With c2[0] = −2 (C = −32768) and x = 2047 the term is about −4092 and the result 6139 saturates to 2047.
+
+Units and pipeline
+------------------
+
+Every unit is one SystemVerilog module in ``rtl/``. SRAMs, clock gates and synchronizers are reached only through the wrappers ``nlc_sram``, ``nlc_clock_gate``, ``nlc_sync`` and ``nlc_reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``nlc``
+     - top level, scan ports, reset handshake wiring
+   * - ``nlc_pkg``
+     - TAPS and derived sizes
+   * - ``nlc_input``
+     - input registers at the west edge, valid and pilot pipeline, boundary detection
+   * - ``nlc_basis``
+     - x² and x³ for one lane, pipelined
+   * - ``nlc_history``
+     - basis delay line over TAPS samples, shared by both lanes
+   * - ``nlc_product``
+     - one coefficient times one basis term, Booth coded, carry-save output, clock-gated and isolated by its enable
+   * - ``nlc_lane_sum``
+     - merge of 2·TAPS products and the aligned input, carry-propagate add, rounding, saturation, output registers
+   * - ``nlc_coeff_bank``
+     - active and pending sets, swap token
+   * - ``nlc_capture``
+     - window tracking, bank choice, sample packing, capture SRAMs
+   * - ``nlc_estimator``
+     - RLS sequencer and state, reference SRAMs
+   * - ``nlc_mac``
+     - 32 × 32 multiply with a 72-bit accumulator, two instances
+   * - ``nlc_reciprocal``
+     - sequential divider for 1/D and 1/λ
+   * - ``nlc_config``
+     - packet parser, configuration registers, reference writes, responses, status counters
+   * - ``nlc_stream_fifo``
+     - asynchronous FIFO, depth 8, 33 bits, Gray pointers, two instances
+   * - ``nlc_fabric_port``
+     - AXI4-Stream port logic and the fabric side of the reset handshake
+
+The compensation path has nine register stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1
+     - input registers at the west edge
+   * - 2
+     - x²
+   * - 3, 4
+     - x³ = x²·x, resolved to binary
+   * - 5
+     - products, partial products compressed to carry-save
+   * - 6
+     - transport of the product rows across the L
+   * - 7
+     - lane merge of 4·TAPS + 1 rows by 4:2 compressors, to carry-save
+   * - 8
+     - 53-bit carry-propagate add, half-even decision from the low 36 bits
+   * - 9
+     - saturation, output registers under the notch edge
+
+The latency is the number of edges from the one that registers a pair at the input to the one that launches its result, 8 cycles against the limit of 12. The spare cycles are held for what placed timing asks for.
+
+Tap *m* of lane 0 uses sample 2\ *k* − *m* and tap *m* of lane 1 uses 2\ *k* + 1 − *m*, so the history holds the basis of the last ⌈TAPS / 2⌉ pairs. Each sample's basis feeds one product per lane per tap position, which is the fan-out named among the requirements' risks. Coefficients are Booth coded once per swap, because they are static between swaps, and the basis is the multiplicand.
+
+Enables and swaps travel with the stream. The swap is a token that rides the slot of the boundary pair (or, for ``SWAP_NOW``, the slot in which it is applied) down the stage valid flops, and each product group loads its own copy of its coefficient and enable when the token reaches it. No enable net crosses the die in one cycle, and every pair is corrected by exactly one set. The token needs 8 cycles to clear the pipeline, hence the 8-cycle spacing of swaps in the interface specification.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each pipeline stage is clock-gated by the previous stage's valid flop, which sits beside its gate. Each product group is gated by its stage valid and its own enable, and its output is forced to zero while disabled. The estimator's state registers (P, w, π, k) are gated by the sequencer's write enables, and capture and configuration registers by their load enables. Every gate's enable is ORed with its domain's synchronized reset, so that a synchronous reset clocks every gated register for its whole length. Without that, registers behind a closed gate would keep their power-up state through a reset, and a stale history sample would leak into the first outputs after it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - use
+     - organisation
+   * - ``cap0_a``, ``cap0_b``
+     - capture bank 0
+     - 512 words of 4 samples, word address bit 0 selects the SRAM
+   * - ``cap1_a``, ``cap1_b``
+     - capture bank 1
+     - the same
+   * - ``ref_a``, ``ref_b``
+     - pilot reference
+     - 2,048 samples in Q0.15, written by configuration
+
+Every SRAM is a ``fakeram_256x64``. Sample *i* of a window is stored in word *i* / 4, slot *i* mod 4, at bits 16·slot + 15 down to 16·slot, sign-extended to 16 bits. Word *w* lies in SRAM ``_a`` when *w* is even and ``_b`` when odd, at address *w* / 2. The reference uses the same layout, with Q0.15 samples. Capture writes one word every two valid cycles into the bank that it owns, and the estimator reads the other, so every access to a single-port SRAM has one owner at a time by construction. The simulation model of the SRAM is the project's own (``tb/fakeram_256x64.sv``) and writes the word as given, where the platform's model ORs it into the old contents.
+
+A bank is free, filling, full or in use. At a boundary pair, capture opens a window in a free bank (bank 0 first) if the reference is valid and the window is the one in EVERY that the estimator takes. A window counter, cleared by a core reset and by a write of EVERY, picks the windows 0, EVERY, 2·EVERY and so on. A picked window that finds no free bank is dropped and counted. A bank becomes full at the window's end with its length, and the estimator takes full banks in the order in which they filled.
+
+Estimator
+---------
+
+The estimator runs exponentially weighted RLS over the N = 2·TAPS regressors of the enabled terms. Index *j* = *m* is order 2 at tap *m*, and *j* = TAPS + *m* is order 3 at tap *m*. A term is enabled when both its order and its tap are enabled in the pending set. Disabled rows and columns of P are neither used nor updated, and their weights stay 0.
+
+Formats and ranges. All state is 32-bit two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - range or rule
+   * - regressor u, desired d, error e, weights w
+     - Q1.30
+     - [−2, 2)
+   * - P, π = Pu, gain k, D = λ + uᵀPu
+     - Q8.23
+     - [−256, 256)
+   * - λ, 1/λ, γ = 1/D
+     - Q1.30
+     - λ in [0.96875, 1), so 1/λ and γ lie below 1.033
+   * - δ\ :sup:`-1`
+     - Q8.23
+     - [1, 128]
+   * - uᵀPu floor
+     - Q8.23
+     - [0, 256)
+
+We write rnd(*v*, *s*) for (*v* + 2\ :sup:`s−1`) >> *s* with an arithmetic shift, which is round to nearest with ties toward +∞, and sat(*v*) for *v* clipped to 32 bits signed. A clip is a saturation event. Every product is exact and every sum is exact in a 72-bit accumulator, so the order of the multiply-accumulates does not change any result and the sequencer may share the two MACs freely.
+
+For a window of captured samples y[0..L−1] and reference samples s[0..L−1], the samples 0 to TAPS − 2 serve only as history. For each *i* from TAPS − 1 to L − 1, with x_m = y[*i* − *m*]:
+
+#. u_m = x_m²·2\ :sup:`8` and u_{TAPS+m} = rnd(x_m³, 3), d = y[*i*]·2\ :sup:`19` − s[*i*]·2\ :sup:`15`.
+#. π_i = sat(rnd(Σ_j P_ij·u_j, 30)) for each enabled *i*, with P_ij = P_ji for *j* < *i*.
+#. a = Σ_j u_j·π_j. If sat(rnd(a, 30)) is below the floor, the update is skipped and counted, and nothing else changes.
+#. D = sat(rnd(a + λ·2\ :sup:`23`, 30)).
+#. γ = ⌊(2\ :sup:`54` + D) / (2D)⌋, which is 2\ :sup:`53` / D rounded half up; D ≤ 0 or γ ≥ 2\ :sup:`31` is a saturation event.
+#. k_i = sat(rnd(π_i·γ, 30)).
+#. e = sat(rnd(d·2\ :sup:`30` − Σ_j w_j·u_j, 30)).
+#. w_i = sat(rnd(w_i·2\ :sup:`23` + k_i·e, 23)).
+#. For each enabled pair *i* ≤ *j*: t = sat(rnd(P_ij·2\ :sup:`23` − k_i·π_j, 23)), then P_ij = sat(rnd(t·(1/λ), 30)).
+
+1/λ is ⌊(2\ :sup:`61` + λ) / (2λ)⌋, computed by the same divider at each restart. A restart sets every P_jj to δ\ :sup:`-1`, every other P_ij and every w_j to 0.
+
+On a saturation event the estimator stops the window, discards its set, restarts and counts the event. At the end of a window with at least one update that was not skipped, it publishes C_j = clip16(rnd(w_j, 16)) for the enabled terms and 0 for the others, in one cycle, and frees the bank. A window whose updates were all skipped publishes nothing. P and w carry over from window to window, so the estimate keeps improving with every window.
+
+A dark window shows why the floor is there. With x in {−1, 0, 1}, u is 256 for order 2 and rnd(±1, 3) = 0 for order 3, so at δ\ :sup:`-1` = 16 uᵀPu rounds to 0 and every update is skipped. Without the floor, each update would multiply the unexcited directions of P by 1/λ, and P would leave its 32-bit range within a few windows.
+
+The update takes about 170 multiplies: 64 for π, 8 each for a, k, e and w, and 72 for P. With two MACs and the divider's 34 cycles in the chain, an update takes at most 150 cycles at N = 8, and a window of 2,048 samples about 290,000 cycles (260 µs). A window that comes sooner at EVERY = 1 finds no free bank, and is dropped and counted.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/nlc_model.py`` implements the compensation filter and the estimator, bit-exact in these formats, and ``model/gen_cases.py`` writes the vectors in ``tests/cases/``. The model also shows the estimator converging on a planted memory-polynomial distortion and runs the dark window; the figures are in the model's output and in runs/.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``core_clk``
+     - 888.8 ps
+     - the compensation path, capture, estimator, coefficient bank, configuration registers, core halves of both FIFOs
+   * - ``fabric_clk``
+     - 4.0 ns
+     - AXI4-Stream port logic, fabric halves of both FIFOs
+
+The clocks are asynchronous. All control and coefficient registers live in the core domain, so no quasi-static value crosses. Each crossing is a Gray-pointer FIFO or a two-flop synchronizer (``nlc_sync``), and the constraints bound each one by one core period.
+
+ASAP7 has no scan flop with an asynchronous reset, so every flop uses a synchronous reset. Each reset port enters a three-flop synchronizer (``nlc_reset_sync``) in its own domain, with assertion and release both synchronous.
+
+The two halves of each FIFO are reset together by a request and acknowledge handshake, each leg through an ``nlc_sync``. A core reset raises the core's request. The fabric side lowers ``cfg_in_tready``, stops presenting new response beats, clears its halves and acknowledges. Only then does the core logic enter reset, so no beat is accepted while the logic behind the port is in reset. When the core reset ends, the request falls, the fabric side drops its acknowledge and accepts beats again, and the core leaves reset once it sees the acknowledge fall. A fabric reset works the other way round: the fabric side is in reset at once, with ``cfg_in_tready`` and ``cfg_out_tvalid`` low, and the core side abandons its request and response, clears its halves and acknowledges.
+
+Minimum reset length. The core request passes the three-flop reset synchronizer (3 core cycles), its own flop (1) and two fabric flops (2 fabric cycles), the fabric registers its response (1), and the acknowledge passes two core flops and one more (3). That is 7 core cycles and 3 fabric cycles, 18.2 ns, before the core enters reset. The core logic then needs one cycle with every clock gate open to clear, and the release handshake mirrors the assertion. 64 ns (16 fabric cycles) covers the assertion path three times over, and the bench tests both resets at exactly that length.
+
+Constraints
+-----------
+
+Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. Sample inputs and outputs have 355 ps of budget each outside the block, counted from the mean clock arrival over the ``core_clk`` registers, and configuration ports 2.0 ns from the mean arrival over the ``fabric_clk`` registers. Port drivers are ``BUFx2_ASAP7_75t_R`` and loads 5 fF. Each crossing has ``set_max_delay -ignore_clock_latency`` of one core period (888 ps) with its hold check removed. In shift mode ``scan_en`` is 1 by case analysis and both clocks run at 10 ns.
+
+The input register at the west edge has 888.8 − 355 − 27 = 506 ps for the pin-to-flop wire, the input buffer and the setup, and the output register under the notch edge has the same for its clock-to-output and the wire to the pin. That is why stage 1 and stage 9 do no arithmetic.
+
+Floorplan
+---------
+
+The outline is an L: the bounding box less its northeast quarter, where the channelizer's input buffer sits. Nothing of ours is placed or routed in the notch. The starting utilization is 54%, counted at the floorplan as the synthesized cells after the scan swap plus the six SRAMs (4,213 um²) over the area of the L. The box is derived from the first synthesis in runs/ and fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west edge, low
+     - sample input pins, ``core_clk``, ``core_rst_n``, input registers, basis
+   * - south band, full width
+     - history bus and product array, flowing west to east, lane 0 below lane 1
+   * - southeast arm, below the notch
+     - lane merges and output registers, output pins on the notch's inner horizontal edge
+   * - northwest arm
+     - two SRAM columns with the estimator, capture and coefficient bank between them
+   * - south edge, west half
+     - configuration, fabric clock, fabric reset and scan pins, FIFOs and fabric port
+
+The SRAM columns stand flush with the west edge (``ref_a``, ``cap0_a``, ``cap0_b``, mirrored so that their pins face east) and with the notch's west edge (``ref_b``, ``cap1_a``, ``cap1_b``, pins facing west), so every SRAM's pins face the estimator between them. The power grid has M1 and M2 rails, straps on M5 to M7 and a mesh on M8 and M9, with the block's supply pins on M9. Signals use M2 to M7.
