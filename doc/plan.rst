@@ -16,7 +16,7 @@ Samples are integers *x* in [−2048, 2047], read as Q0.11. The basis is exact: 
 
 which fits in 53 bits signed at TAPS = 5. The output is Y / 2\ :sup:`36` rounded half to even and saturated to [−2048, 2047]. That is the only rounding in the compensation path. A disabled order or tap contributes exactly 0. In normalized terms the output is x − Σ c2·x² − Σ c3·x³ with x in [−1, 1), which is the form that the estimator fits.
 
-Three examples, with every coefficient 0 except the one named. With c2[0] = 0.25 (C = 4096) and x = 64 the subtracted term is 4096·64²·2\ :sup:`11` / 2\ :sup:`36` = 0.5, so the exact result 63.5 is a tie and rounds to the even value 64. With x = −64 the result −64.5 rounds to −64. With c2[0] = −2 (C = −32768) and x = 2047 the term is about −4092 and the result 6139 saturates to 2047.
+Some examples, with every coefficient 0 except the one named. With c2[0] = 0.25 (C = 4096) and x = 64 the subtracted term is 4096·64²·2\ :sup:`11` / 2\ :sup:`36` = 0.5, so the exact result 63.5 is a tie and rounds to the even value 64. With x = −64 the result −64.5 rounds to −64. With the same value in c2[1] and a history sample of 64, a current sample of 63 gives 62.5, which rounds down to 62. With c2[0] = −2 (C = −32768) and x = 2047 the term is about −4092 and the result 6139 saturates to 2047.
 
 Units and pipeline
 ------------------
@@ -162,7 +162,9 @@ For a window of captured samples y[0..L−1] and reference samples s[0..L−1], 
 
 1/λ is ⌊(2\ :sup:`61` + λ) / (2λ)⌋, computed by the same divider at each restart. A restart sets every P_jj to δ\ :sup:`-1`, every other P_ij and every w_j to 0.
 
-On a saturation event the estimator stops the window, discards its set, restarts and counts the event. At the end of a window with at least one update that was not skipped, it publishes C_j = clip16(rnd(w_j, 16)) for the enabled terms and 0 for the others, in one cycle, and frees the bank. A window whose updates were all skipped publishes nothing. P and w carry over from window to window, so the estimate keeps improving with every window.
+A few rules settle the order of these steps. The first clip ends the update and the window at once, and later steps are not evaluated, so a clip in step 2 or 3 of an update that would have been skipped is a discard and not a skip. Step 4 uses the exact sum a, not its rounded value. The floor comparison is signed and strict, so with a floor of 0 an update whose sum rounds to 0 is not skipped. In step 9, k takes the row index and π the column index, and P_ji for *j* > *i* reads P_ij. A window of TAPS − 1 samples or fewer has no update.
+
+On a saturation event the estimator stops the window, discards its set, restarts and counts the event. At the end of a window with at least one update that was not skipped, it publishes C_j = clip16(rnd(w_j, 16)) for the enabled terms and 0 for the others, in one cycle. A window whose updates were all skipped publishes nothing. The bank is freed at the end of every window, whether its set was published, discarded or not formed. P and w carry over from window to window, so the estimate keeps improving with every window.
 
 A dark window shows why the floor is there. With x in {−1, 0, 1}, u is 256 for order 2 and rnd(±1, 3) = 0 for order 3, so at δ\ :sup:`-1` = 16 uᵀPu rounds to 0 and every update is skipped. Without the floor, each update would multiply the unexcited directions of P by 1/λ, and P would leave its 32-bit range within a few windows.
 

@@ -1,0 +1,68 @@
+# nlc block settings for ORFS
+
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = nlc
+export DESIGN_NICKNAME = nlc
+
+export NLC_RTL ?= $(NLC_ROOT)/rtl
+export NLC_FLOW = $(NLC_ROOT)/flow
+export VERILOG_FILES = $(NLC_RTL)/nlc_pkg.sv $(filter-out %/nlc_pkg.sv,$(sort $(wildcard $(NLC_RTL)/*.sv)))
+export SDC_FILE = $(NLC_ROOT)/constraints/func.sdc
+
+# ORFS unsets SDC_FILE after synthesis, and clock.tcl reads the SDC again after the tree.
+export NLC_FUNC_SDC = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# The first Vt gives the flops, clock buffers, ties, taps and fill.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The SRAM has only a typical view, so it stands in both corners.
+export CORNERS = SS FF
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export SKIP_REPORT_METRICS = 1
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# The stock FAx1 and HAxp5 adder map makes slow multipliers at this clock.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export NLC_START_UTILIZATION = 54
+export PRE_FLOORPLAN_TCL = $(NLC_FLOW)/nlc/outline.tcl
+export POST_FLOORPLAN_TCL = $(NLC_FLOW)/nlc/floorplan.tcl
+export IO_CONSTRAINTS = $(NLC_FLOW)/nlc/pins.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+export PDN_TCL = $(NLC_FLOW)/nlc/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(NLC_FLOW)/nlc/place.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# clock tree
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(NLC_FLOW)/nlc/clock_prepare.tcl
+export POST_CTS_TCL = $(NLC_FLOW)/nlc/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(NLC_FLOW)/nlc/final.tcl

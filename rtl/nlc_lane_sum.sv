@@ -1,0 +1,261 @@
+// Lane merge, rounding and output registers for one lane
+//
+// The 4*TAPS product rows and the aligned sample cross the die in stage 6, and stage 7 reduces them with 4:2
+// compressors to one carry-save pair of 53 bits. Stage 8 resolves the sum Y and decides the half-even rounding of
+// Y / 2^36, and stage 9 completes the rounding and saturates to 12 bits in the output registers. The signed carry
+// rows are widened by inverting their sign bits, and the sample row carries the constant that this needs.
+module nlc_lane_sum
+  import nlc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  s4_valid,
+  input  logic                  s4_pilot,
+  input  logic [11:0]           s4_x,
+  input  logic [TAPS-1:0][39:0] row2_sum,
+  input  logic [TAPS-1:0][39:0] row2_carry,
+  input  logic [TAPS-1:0][49:0] row3_sum,
+  input  logic [TAPS-1:0][49:0] row3_carry,
+  output logic                  out_valid,
+  output logic                  out_pilot,
+  output logic [11:0]           out_data
+);
+
+  localparam int SUM_BITS = 53;
+  localparam int ROWS = 4 * TAPS + 1;
+
+  // -2^50 for every order-2 carry row and -2^49 for every order-3 carry row, all above bit 36
+  localparam logic [16:0] SAMPLE_FILL = 17'(-(TAPS * ((1 << 14) + (1 << 13))));
+
+  function automatic int rows_after(input int count);
+    return 2 * (count / 4) + (((count % 4) == 3) ? 2 : (count % 4));
+  endfunction
+
+  function automatic int rows_at(input int level);
+    int count;
+    count = ROWS;
+    for (int i = 0; i < level; i++) begin
+      count = rows_after(count);
+    end
+    return count;
+  endfunction
+
+  function automatic int level_count();
+    int count;
+    int levels;
+    count = ROWS;
+    levels = 0;
+    while (count > 2) begin
+      count = rows_after(count);
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = level_count();
+
+  function automatic logic [2*SUM_BITS-1:0] csa(input logic [SUM_BITS-1:0] a,
+                                               input logic [SUM_BITS-1:0] b,
+                                               input logic [SUM_BITS-1:0] c);
+    logic [SUM_BITS-1:0] partial;
+    logic [SUM_BITS-1:0] transfer;
+    partial = a ^ b ^ c;
+    transfer = ((a & b) | (a & c) | (b & c)) << 1;
+    return {transfer, partial};
+  endfunction
+
+  function automatic logic [2*SUM_BITS-1:0] compress(input logic [SUM_BITS-1:0] a,
+                                                    input logic [SUM_BITS-1:0] b,
+                                                    input logic [SUM_BITS-1:0] c,
+                                                    input logic [SUM_BITS-1:0] d);
+    logic [SUM_BITS-1:0] partial;
+    logic [SUM_BITS-1:0] transfer;
+    {transfer, partial} = csa(a, b, c);
+    return csa(partial, d, transfer);
+  endfunction
+
+  logic stage5_clk;
+  logic stage7_clk;
+  logic stage8_clk;
+  logic output_clk;
+  logic sample_clk;
+  logic [TAPS-1:0] transport_clk;
+
+  (* keep *) logic s5_valid;
+  logic s6_valid;
+  logic s7_valid;
+  logic s8_valid;
+
+  logic s5_pilot;
+  logic [16:0] s5_sample_row;
+  logic s6_pilot;
+  logic [16:0] s6_sample_row;
+  logic [TAPS-1:0][39:0] s6_row2_sum;
+  logic [TAPS-1:0][39:0] s6_row2_carry;
+  logic [TAPS-1:0][49:0] s6_row3_sum;
+  logic [TAPS-1:0][49:0] s6_row3_carry;
+  logic s7_pilot;
+  logic [SUM_BITS-1:0] s7_sum;
+  logic [SUM_BITS-1:0] s7_carry;
+  logic s8_pilot;
+  logic [16:0] s8_quotient;
+  logic s8_round_up;
+
+  logic [SUM_BITS-1:0] merge_rows [ROWS];
+  logic [SUM_BITS-1:0] merge_sum;
+  logic [SUM_BITS-1:0] merge_carry;
+  logic [SUM_BITS-1:0] total;
+  logic [16:0] rounded;
+
+  // stage valids
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s5_valid <= 1'b0;
+      s6_valid <= 1'b0;
+      s7_valid <= 1'b0;
+      s8_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+      s6_valid <= s5_valid;
+      s7_valid <= s6_valid;
+      s8_valid <= s7_valid;
+      out_valid <= s8_valid;
+    end
+  end
+
+  // stage 5: sample row beside the products
+  nlc_clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (s4_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk) begin
+    s5_pilot <= s4_pilot;
+    s5_sample_row <= {{5{s4_x[11]}}, s4_x} + SAMPLE_FILL;
+  end
+
+  // stage 6: transport
+  nlc_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (s5_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    s6_pilot <= s5_pilot;
+    s6_sample_row <= s5_sample_row;
+  end
+
+  for (genvar m = 0; m < TAPS; m++) begin : g_transport
+    nlc_clock_gate u_transport_gate (
+      .clk         (clk),
+      .enable      (s5_valid | rst),
+      .test_enable (scan_en),
+      .gated_clk   (transport_clk[m])
+    );
+
+    always_ff @(posedge transport_clk[m]) begin
+      s6_row2_sum[m] <= row2_sum[m];
+      s6_row2_carry[m] <= row2_carry[m];
+      s6_row3_sum[m] <= row3_sum[m];
+      s6_row3_carry[m] <= row3_carry[m];
+    end
+  end
+
+  // stage 7: merge to carry-save
+  always_comb begin
+    for (int m = 0; m < TAPS; m++) begin
+      merge_rows[4*m] = SUM_BITS'(s6_row2_sum[m]) << 11;
+      merge_rows[4*m+1] = SUM_BITS'({~s6_row2_carry[m][39], s6_row2_carry[m][38:0]}) << 11;
+      merge_rows[4*m+2] = SUM_BITS'(s6_row3_sum[m]);
+      merge_rows[4*m+3] = SUM_BITS'({~s6_row3_carry[m][49], s6_row3_carry[m][48:0]});
+    end
+    merge_rows[4*TAPS] = {s6_sample_row, 36'd0};
+  end
+
+  always_comb begin
+    logic [SUM_BITS-1:0] work [ROWS];
+    logic [SUM_BITS-1:0] reduced [ROWS];
+    work = merge_rows;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        reduced[row] = '0;
+      end
+      for (int group = 0; group < rows_at(level) / 4; group++) begin
+        {reduced[2*group+1], reduced[2*group]} = compress(work[4*group], work[4*group+1], work[4*group+2],
+                                                          work[4*group+3]);
+      end
+      if ((rows_at(level) % 4) == 3) begin
+        {reduced[rows_at(level)/4*2+1], reduced[rows_at(level)/4*2]} = csa(work[rows_at(level)/4*4],
+                                                                           work[rows_at(level)/4*4+1],
+                                                                           work[rows_at(level)/4*4+2]);
+      end else begin
+        for (int rest = 0; rest < rows_at(level) % 4; rest++) begin
+          reduced[rows_at(level)/4*2+rest] = work[rows_at(level)/4*4+rest];
+        end
+      end
+      work = reduced;
+    end
+    merge_sum = work[0];
+    merge_carry = work[1];
+  end
+
+  nlc_clock_gate u_stage7_gate (
+    .clk         (clk),
+    .enable      (s6_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (stage7_clk)
+  );
+
+  always_ff @(posedge stage7_clk) begin
+    s7_pilot <= s6_pilot;
+    s7_sum <= merge_sum;
+    s7_carry <= merge_carry;
+  end
+
+  // stage 8: carry-propagate add and half-even decision
+  assign total = s7_sum + s7_carry;
+
+  nlc_clock_gate u_stage8_gate (
+    .clk         (clk),
+    .enable      (s7_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (stage8_clk)
+  );
+
+  always_ff @(posedge stage8_clk) begin
+    s8_pilot <= s7_pilot;
+    s8_quotient <= total[52:36];
+    s8_round_up <= total[35] & ((|total[34:0]) | total[36]);
+  end
+
+  // stage 9: saturation and output registers
+  assign rounded = s8_quotient + 17'(s8_round_up);
+
+  nlc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (s8_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (rst) begin
+      out_pilot <= 1'b0;
+      out_data <= '0;
+    end else begin
+      out_pilot <= s8_pilot;
+      if (rounded[16:11] == {6{rounded[11]}}) begin
+        out_data <= rounded[11:0];
+      end else begin
+        out_data <= {rounded[16], {11{~rounded[16]}}};
+      end
+    end
+  end
+
+endmodule
