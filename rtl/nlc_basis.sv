@@ -1,8 +1,8 @@
 // Square and cube of one lane's sample
 //
-// Stage 2 forms x^2 from radix-4 Booth partial products, a carry-save tree and a carry-propagate add. Stage 3
-// multiplies x^2 by x into carry-save form and stage 4 resolves it, so p2, p3 and x leave together at stage 4.
-// Each Booth row is made nonnegative by inverting its sign bit, and one constant row removes that bias again.
+// Stage 2 forms x^2 from a squarer array on w = |x| - (x < 0), using x^2 = w^2 + (x < 0)(2w + 1), so no Booth
+// coding sits in front of its tree and carry-propagate add. Stage 3 multiplies x^2 by the Booth-coded x into
+// carry-save form and stage 4 resolves it, so p2, p3 and x leave together at stage 4.
 module nlc_basis (
   input  logic        clk,
   input  logic        rst,
@@ -20,9 +20,9 @@ module nlc_basis (
   localparam int CUBE_BITS = 34;
   localparam int DIGITS = 6;
 
-  // sum of the sign-bit biases, 2^w times (4^6 - 1) / 3
+  // Each Booth row is made nonnegative by inverting its sign bit, which adds 2^24 * 4^i. The correction row removes
+  // the sum of these offsets again, modulo 2^34.
   localparam longint DIGIT_WEIGHTS = 1365;
-  localparam logic [SQUARE_BITS-1:0] SQUARE_CORRECTION = SQUARE_BITS'(-(DIGIT_WEIGHTS << 12));
   localparam logic [CUBE_BITS-1:0] CUBE_CORRECTION = CUBE_BITS'(-(DIGIT_WEIGHTS << 24));
 
   typedef struct packed {
@@ -42,33 +42,14 @@ module nlc_basis (
   logic [CUBE_BITS-1:0] s3_cube_sum;
   logic [CUBE_BITS-1:0] s3_cube_carry;
 
-  digit_t [DIGITS-1:0] square_digits;
-  digit_t [DIGITS-1:0] cube_digits;
-  logic [SQUARE_BITS-1:0] square_rows [DIGITS+1];
-  logic [CUBE_BITS-1:0] cube_rows [DIGITS+1];
+  logic [10:0] magnitude;
+  logic [SQUARE_BITS-1:0] square_rows [7];
   logic [SQUARE_BITS-1:0] square_sum;
   logic [SQUARE_BITS-1:0] square_carry;
+  digit_t [DIGITS-1:0] digits;
+  logic [CUBE_BITS-1:0] cube_rows [DIGITS+1];
   logic [CUBE_BITS-1:0] cube_sum;
   logic [CUBE_BITS-1:0] cube_carry;
-  logic [SQUARE_BITS-1:0] square;
-
-  function automatic digit_t booth_digit(input logic [2:0] bits);
-    digit_t digit;
-    digit.negative = bits[2] & ~(bits[1] & bits[0]);
-    digit.one = bits[1] ^ bits[0];
-    digit.two = bits[2] ? ~(bits[1] | bits[0]) : (bits[1] & bits[0]);
-    return digit;
-  endfunction
-
-  function automatic digit_t [DIGITS-1:0] booth_code(input logic [11:0] multiplier);
-    digit_t [DIGITS-1:0] digits;
-    logic [12:0] padded;
-    padded = {multiplier, 1'b0};
-    for (int i = 0; i < DIGITS; i++) begin
-      digits[i] = booth_digit(padded[2*i +: 3]);
-    end
-    return digits;
-  endfunction
 
   // carry-save adders, 3:2 and 4:2
   function automatic logic [2*SQUARE_BITS-1:0] square_csa(input logic [SQUARE_BITS-1:0] a,
@@ -111,20 +92,27 @@ module nlc_basis (
     return cube_csa(partial, d, transfer);
   endfunction
 
-  // stage 2: x^2
-  always_comb begin
-    logic [12:0] selected;
-    logic [12:0] row;
-    logic [SQUARE_BITS-1:0] negatives;
-    square_digits = booth_code(x);
-    negatives = SQUARE_CORRECTION;
-    for (int i = 0; i < DIGITS; i++) begin
-      selected = ({x[11], x} & {13{square_digits[i].one}}) | ({x, 1'b0} & {13{square_digits[i].two}});
-      row = selected ^ {13{square_digits[i].negative}};
-      square_rows[i] = SQUARE_BITS'({~row[12], row[11:0]}) << (2 * i);
-      negatives[2*i] = square_digits[i].negative;
+  // one row of the squarer array: w_i at 2i and w_i w_j at i + j + 1 for j > i
+  function automatic logic [SQUARE_BITS-1:0] square_row(input logic [10:0] w, input int i);
+    logic [SQUARE_BITS-1:0] row;
+    row = '0;
+    row[2*i] = w[i];
+    for (int j = i + 1; j < 11; j++) begin
+      row[i+j+1] = w[i] & w[j];
     end
-    square_rows[DIGITS] = negatives;
+    return row;
+  endfunction
+
+  // stage 2: x^2
+  // Rows i and i + 6 of the array do not overlap, so the eleven rows pack into six.
+  assign magnitude = x[10:0] ^ {11{x[11]}};
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      square_rows[i] = square_row(magnitude, i) | square_row(magnitude, i + 6);
+    end
+    square_rows[5] = square_row(magnitude, 5);
+    square_rows[6] = SQUARE_BITS'({magnitude & {11{x[11]}}, x[11]});
   end
 
   always_comb begin
@@ -137,8 +125,6 @@ module nlc_basis (
     {square_carry, square_sum} = square_compress(level1_sum, level1_carry, level1_odd_sum, level1_odd_carry);
   end
 
-  assign square = square_sum + square_carry;
-
   nlc_clock_gate u_stage2_gate (
     .clk         (clk),
     .enable      (s1_valid | rst),
@@ -148,21 +134,32 @@ module nlc_basis (
 
   always_ff @(posedge stage2_clk) begin
     s2_x <= x;
-    s2_p2 <= square;
+    s2_p2 <= square_sum + square_carry;
   end
 
   // stage 3: x^2 times x, carry-save
   always_comb begin
+    logic [12:0] padded;
+    logic [2:0] bits;
+    padded = {s2_x, 1'b0};
+    for (int i = 0; i < DIGITS; i++) begin
+      bits = padded[2*i +: 3];
+      digits[i].negative = bits[2] & ~(bits[1] & bits[0]);
+      digits[i].one = bits[1] ^ bits[0];
+      digits[i].two = bits[2] ? ~(bits[1] | bits[0]) : (bits[1] & bits[0]);
+    end
+  end
+
+  always_comb begin
     logic [24:0] selected;
     logic [24:0] row;
     logic [CUBE_BITS-1:0] negatives;
-    cube_digits = booth_code(s2_x);
     negatives = CUBE_CORRECTION;
     for (int i = 0; i < DIGITS; i++) begin
-      selected = ({2'b00, s2_p2} & {25{cube_digits[i].one}}) | ({1'b0, s2_p2, 1'b0} & {25{cube_digits[i].two}});
-      row = selected ^ {25{cube_digits[i].negative}};
+      selected = ({2'b00, s2_p2} & {25{digits[i].one}}) | ({1'b0, s2_p2, 1'b0} & {25{digits[i].two}});
+      row = selected ^ {25{digits[i].negative}};
       cube_rows[i] = CUBE_BITS'({~row[24], row[23:0]}) << (2 * i);
-      negatives[2*i] = cube_digits[i].negative;
+      negatives[2*i] = digits[i].negative;
     end
     cube_rows[DIGITS] = negatives;
   end

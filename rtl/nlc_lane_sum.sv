@@ -1,9 +1,9 @@
 // Lane merge, rounding and output registers for one lane
 //
 // The 4*TAPS product rows and the aligned sample cross the die in stage 6, and stage 7 reduces them with 4:2
-// compressors to one carry-save pair of 53 bits. Stage 8 resolves the sum Y and decides the half-even rounding of
-// Y / 2^36, and stage 9 completes the rounding and saturates to 12 bits in the output registers. The signed carry
-// rows are widened by inverting their sign bits, and the sample row carries the constant that this needs.
+// compressors to one carry-save pair of 53 bits. Stage 8 resolves the sum Y into Y / 2^36 rounded down, the half
+// bit and a sticky bit, and stage 9 rounds half to even and saturates to 12 bits in the output registers. The signed
+// carry rows are widened by inverting their sign bits, and the sample row carries the constant that this needs.
 module nlc_lane_sum
   import nlc_pkg::*;
 (
@@ -100,12 +100,15 @@ module nlc_lane_sum
   logic [SUM_BITS-1:0] s7_carry;
   logic s8_pilot;
   logic [16:0] s8_quotient;
-  logic s8_round_up;
+  logic s8_half;
+  logic s8_sticky;
 
   logic [SUM_BITS-1:0] merge_rows [ROWS];
   logic [SUM_BITS-1:0] merge_sum;
   logic [SUM_BITS-1:0] merge_carry;
-  logic [SUM_BITS-1:0] total;
+  logic [SUM_BITS-1:35] total;
+  logic fraction_zero;
+  logic round_up;
   logic [16:0] rounded;
 
   // stage valids
@@ -159,12 +162,22 @@ module nlc_lane_sum
       .gated_clk   (transport_clk[m])
     );
 
+    logic [39:0] square_sum;
+    logic [39:0] square_carry;
+    logic [49:0] cube_sum;
+    logic [49:0] cube_carry;
+
     always_ff @(posedge transport_clk[m]) begin
-      s6_row2_sum[m] <= row2_sum[m];
-      s6_row2_carry[m] <= row2_carry[m];
-      s6_row3_sum[m] <= row3_sum[m];
-      s6_row3_carry[m] <= row3_carry[m];
+      square_sum <= row2_sum[m];
+      square_carry <= row2_carry[m];
+      cube_sum <= row3_sum[m];
+      cube_carry <= row3_carry[m];
     end
+
+    assign s6_row2_sum[m] = square_sum;
+    assign s6_row2_carry[m] = square_carry;
+    assign s6_row3_sum[m] = cube_sum;
+    assign s6_row3_carry[m] = cube_carry;
   end
 
   // stage 7: merge to carry-save
@@ -218,8 +231,12 @@ module nlc_lane_sum
     s7_carry <= merge_carry;
   end
 
-  // stage 8: carry-propagate add and half-even decision
-  assign total = s7_sum + s7_carry;
+  // stage 8: carry-propagate add, half bit and sticky bit
+  assign total = 18'((s7_sum + s7_carry) >> 35);
+
+  // The low 35 bits of the sum are zero exactly when every bit of sum ^ carry equals the (sum | carry) bit below it,
+  // so the sticky bit needs no carry chain and is ready long before the add.
+  assign fraction_zero = ((s7_sum[34:0] ^ s7_carry[34:0]) == {s7_sum[33:0] | s7_carry[33:0], 1'b0});
 
   nlc_clock_gate u_stage8_gate (
     .clk         (clk),
@@ -231,11 +248,13 @@ module nlc_lane_sum
   always_ff @(posedge stage8_clk) begin
     s8_pilot <= s7_pilot;
     s8_quotient <= total[52:36];
-    s8_round_up <= total[35] & ((|total[34:0]) | total[36]);
+    s8_half <= total[35];
+    s8_sticky <= ~fraction_zero;
   end
 
-  // stage 9: saturation and output registers
-  assign rounded = s8_quotient + 17'(s8_round_up);
+  // stage 9: half-even rounding, saturation and output registers
+  assign round_up = s8_half & (s8_sticky | s8_quotient[0]);
+  assign rounded = s8_quotient + 17'(round_up);
 
   nlc_clock_gate u_output_gate (
     .clk         (clk),

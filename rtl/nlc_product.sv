@@ -41,8 +41,9 @@ module nlc_product #(
 
   logic coeff_clk;
   logic row_clk;
-  (* keep *) logic s4_valid;
-  (* keep *) logic s4_enable;
+  logic next_enable;
+  logic s4_enable;
+  (* keep *) logic s4_active;
   (* keep *) logic s5_enable;
   digit_t [DIGITS-1:0] digits;
   digit_t [DIGITS-1:0] next_digits;
@@ -103,12 +104,16 @@ module nlc_product #(
     end
   end
 
+  // This is the local copy of the stage-4 valid, already qualified by the enable that the token loads with it.
+  // Folding the enable in also keeps synthesis from merging the copies of all groups into one flop.
+  assign next_enable = s3_swap ? enable_in : s4_enable;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      s4_valid <= 1'b0;
+      s4_active <= 1'b0;
       s5_enable <= 1'b1;
     end else begin
-      s4_valid <= s3_valid;
+      s4_active <= s3_valid & next_enable;
       s5_enable <= s4_enable;
     end
   end
@@ -152,7 +157,7 @@ module nlc_product #(
   // stage 5 rows
   nlc_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      ((s4_valid & s4_enable) | rst),
+    .enable      (s4_active | rst),
     .test_enable (scan_en),
     .gated_clk   (row_clk)
   );
