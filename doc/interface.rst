@@ -282,6 +282,10 @@ A refused request is discarded whole, with no effect, and answered by the header
 
 A refused ``WRITE_REF`` has cleared the reference valid bit with its first payload word, and leaves it clear.
 
+The error response is sent when the error is found, before the rest of the packet is discarded. Where the last stated word both lacks ``tlast`` and holds a bad value, code 4 is given. A header of a zero-length opcode without ``tlast`` is code 4, and a header with ``tlast`` whose length is not zero is code 3. The refused-request counter counts an error response once its last beat has been queued for ``cfg_out``.
+
+Reads are answered from a snapshot taken in one cycle, so a response never mixes two coefficient sets. A read waits 15 core cycles after the last write before taking its snapshot, so that it shows the effect of every earlier write, a deferred ``SWAP_NOW`` included.
+
 Reference writes
 ~~~~~~~~~~~~~~~~
 
@@ -338,7 +342,7 @@ Where requests meet
 Resets
 ------
 
-Both resets are asynchronous inputs, active low, and are synchronized inside the block, so a reset takes effect and ends on the block's own clock edges. The minimum length of either reset, alone or together, is 64 ns (16 fabric cycles) with both clocks running.
+Both resets are asynchronous inputs, active low, and are synchronized inside the block, so a reset takes effect and ends on the block's own clock edges. The minimum length of either reset, alone or together, is 64 ns (16 fabric cycles) with both clocks running. Both resets must be asserted at power-up, and after a reset ends it must stay released for at least 64 ns before it is asserted again.
 
 A core reset clears the sample pipeline, the history, the capture banks, the estimator, the coefficient sets, every configuration register and every counter. Before the core logic enters reset, the fabric side lowers ``cfg_in_tready``, so no beat is accepted while the logic behind it is in reset. Requests that the core had not yet processed are lost. After the reset ends, ``cfg_in_tready`` rises within 40 fabric cycles.
 

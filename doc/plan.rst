@@ -195,9 +195,9 @@ The clocks are asynchronous. All control and coefficient registers live in the c
 
 ASAP7 has no scan flop with an asynchronous reset, so every flop uses a synchronous reset. Each reset port enters a three-flop synchronizer (``nlc_reset_sync``) in its own domain, with assertion and release both synchronous.
 
-The two halves of each FIFO are reset together by a request and acknowledge handshake, each leg through an ``nlc_sync``. A core reset raises the core's request. The fabric side lowers ``cfg_in_tready``, stops presenting new response beats, clears its halves and acknowledges. Only then does the core logic enter reset, so no beat is accepted while the logic behind the port is in reset. When the core reset ends, the request falls, the fabric side drops its acknowledge and accepts beats again, and the core leaves reset once it sees the acknowledge fall. A fabric reset works the other way round: the fabric side is in reset at once, with ``cfg_in_tready`` and ``cfg_out_tvalid`` low, and the core side abandons its request and response, clears its halves and acknowledges.
+The two halves of each FIFO are reset together by a request and acknowledge handshake, each leg through an ``nlc_sync``. A core reset raises the core's request. The fabric side lowers ``cfg_in_tready``, stops presenting new response beats, clears its halves and acknowledges. Only then does the core logic enter reset, so no beat is accepted while the logic behind the port is in reset. When the core reset ends, the core logic leaves reset as its request falls, while the core halves of the FIFOs stay halted until the acknowledge falls. The fabric side drops its acknowledge and only then accepts beats again, so ``cfg_in_tready`` is low whenever the logic on either side is in reset. A fabric reset works the other way round: the fabric side is in reset at once, with ``cfg_in_tready`` and ``cfg_out_tvalid`` low, and the core side abandons its request and response, clears its halves and acknowledges.
 
-Minimum reset length. The core request passes the three-flop reset synchronizer (3 core cycles), its own flop (1) and two fabric flops (2 fabric cycles), the fabric registers its response (1), and the acknowledge passes two core flops and one more (3). That is 7 core cycles and 3 fabric cycles, 18.2 ns, before the core enters reset. The core logic then needs one cycle with every clock gate open to clear, and the release handshake mirrors the assertion. 64 ns (16 fabric cycles) covers the assertion path three times over, and the bench tests both resets at exactly that length.
+Minimum reset length. The core request passes the three-flop reset synchronizer (3 core cycles), its own flop (1) and two fabric flops (2 fabric cycles), the fabric registers its response (1), and the acknowledge passes two core flops and one more (3). That is 7 core cycles and 3 fabric cycles, 18.2 ns, before the core enters reset. The core logic then needs one cycle with every clock gate open to clear, and the release handshake mirrors the assertion. 64 ns (16 fabric cycles) covers the core assertion path 3.3 times and the fabric one (7 fabric and 3 core cycles, 30.7 ns) twice, and the bench tests both resets at exactly that length. The handshake flops carry no reset of their own, because each side's flops settle from its own held reset and the other side's acknowledge. Both resets must therefore be asserted at power-up, and a reset must stay released for at least 64 ns before it is asserted again, since a reset that returns inside the release handshake can take the old acknowledge.
 
 Constraints
 -----------

@@ -1,68 +1,65 @@
-// Configuration packet parser, settings, reference writes, status counters and responses
-//
-// Beats from cfg_in are taken one at a time into a beat register and parsed in order, so a write
-// takes effect, or a response is queued, before the next packet is looked at. Multi-word writes
-// are staged and committed only at a well-formed end, and a refused packet gets an error response
-// and is discarded up to its tlast. A read waits a few cycles after any write so that its snapshot,
-// taken in one cycle, already shows the write in the other units.
+// Configuration parser, which takes cfg_in beats one at a time and finishes each packet (a write,
+// a queued response or an error response) before it looks at the next. Multi-word writes are
+// staged and committed only at a well-formed end, and a refused packet is discarded up to its
+// tlast. Reads are answered from a snapshot taken in one cycle, a little after the last write.
 module nlc_config
   import nlc_pkg::*;
 (
-  input  logic                clk,
-  input  logic                rst,
-  input  logic                scan_en,
-  input  logic                fabric_abort,
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+  input  logic                       fabric_abort,
 
-  input  logic                in_valid,
-  input  logic [32:0]         in_data,
-  output logic                in_ready,
+  input  logic                       in_valid,
+  input  logic [32:0]                in_data,
+  output logic                       in_ready,
 
-  output logic                out_valid,
-  output logic [32:0]         out_data,
-  input  logic                out_ready,
+  output logic                       out_valid,
+  output logic [32:0]                out_data,
+  input  logic                       out_ready,
 
-  output logic [31:0]         lambda,
-  output logic [31:0]         delta_inv,
-  output logic [31:0]         floor,
-  output logic                restart,
-  output logic [7:0]          every,
-  output logic                every_we,
+  output logic [31:0]                lambda,
+  output logic [31:0]                delta_inv,
+  output logic [31:0]                floor,
+  output logic                       restart,
+  output logic [7:0]                 every,
+  output logic                       every_we,
 
-  output logic                ref_valid,
-  output logic                ref_write_start,
-  output logic                ref_wr_req,
-  input  logic                ref_wr_grant,
-  output logic                ref_wr_en,
-  output logic [8:0]          ref_wr_word,
-  output logic [63:0]         ref_wr_data,
+  output logic                       ref_valid,
+  output logic                       ref_write_start,
+  output logic                       ref_wr_req,
+  input  logic                       ref_wr_grant,
+  output logic                       ref_wr_en,
+  output logic [8:0]                 ref_wr_word,
+  output logic [63:0]                ref_wr_data,
 
-  output logic                cfg_pending_we,
-  output logic [NREG*COEFF_BITS-1:0]  cfg_pending_coeff,
-  output logic                cfg_enables_we,
-  output logic [1:0]          cfg_order_en,
-  output logic [TAPS-1:0]     cfg_tap_en,
-  output logic                cfg_swap_now,
+  output logic                       cfg_pending_we,
+  output logic [NREG*COEFF_BITS-1:0] cfg_pending_coeff,
+  output logic                       cfg_enables_we,
+  output logic [1:0]                 cfg_order_en,
+  output logic [TAPS-1:0]            cfg_tap_en,
+  output logic                       cfg_swap_now,
 
-  input  logic [NREG*COEFF_BITS-1:0]  active_coeff,
-  input  logic [1:0]          active_order_en,
-  input  logic [TAPS-1:0]     active_tap_en,
-  input  logic [NREG*COEFF_BITS-1:0]  pending_coeff,
-  input  logic [1:0]          pending_order_en,
-  input  logic [TAPS-1:0]     pending_tap_en,
-  input  logic                pending_ready,
-  input  logic                swap_pulse,
+  input  logic [NREG*COEFF_BITS-1:0] active_coeff,
+  input  logic [1:0]                 active_order_en,
+  input  logic [TAPS-1:0]            active_tap_en,
+  input  logic [NREG*COEFF_BITS-1:0] pending_coeff,
+  input  logic [1:0]                 pending_order_en,
+  input  logic [TAPS-1:0]            pending_tap_en,
+  input  logic                       pending_ready,
+  input  logic                       swap_pulse,
 
-  input  logic [1:0][1:0]     bank_state,
-  input  logic                window_seen,
-  input  logic                window_captured,
-  input  logic                window_dropped,
-  input  logic                window_overlong,
+  input  logic [1:0][1:0]            bank_state,
+  input  logic                       window_seen,
+  input  logic                       window_captured,
+  input  logic                       window_dropped,
+  input  logic                       window_overlong,
 
-  input  logic                busy,
-  input  logic                published,
-  input  logic                discarded,
-  input  logic                skipped,
-  input  logic                abandoned
+  input  logic                       busy,
+  input  logic                       published,
+  input  logic                       discarded,
+  input  logic                       skipped,
+  input  logic                       abandoned
 );
 
   localparam logic [7:0] OP_WRITE_REF       = 8'h01;
@@ -410,7 +407,7 @@ module nlc_config
       request_opcode <= '0;
       request_tag <= '0;
     end else begin
-      request_opcode <= beat_word[31:24];
+      request_opcode <= beat_opcode;
       request_tag <= beat_word[23:16];
     end
   end
@@ -430,7 +427,8 @@ module nlc_config
     end
   end
 
-  // Staged words. Word 0 also holds the even half of a reference pair until the odd word arrives.
+  // staged words
+  // Word 0 also holds the even half of a reference pair until the odd word arrives.
   for (genvar m = 0; m < TAPS; m++) begin : g_staging
     logic stage_clk;
     logic stage_load;
@@ -536,7 +534,7 @@ module nlc_config
     end
   end
 
-  // Effect pulses, one cycle after the commit so that the new value is already in its register.
+  // Send each effect pulse one cycle after its commit, so that the new value is already in place.
   always_ff @(posedge clk) begin
     if (rst) begin
       restart <= 1'b0;
@@ -601,8 +599,10 @@ module nlc_config
 
   // response sources
   for (genvar m = 0; m < TAPS; m++) begin : g_coeff_word
-    assign coeff_word[m] = {active_coeff[(TAPS+m)*COEFF_BITS +: COEFF_BITS], active_coeff[m*COEFF_BITS +: COEFF_BITS]};
-    assign coeff_word[TAPS+m] = {pending_coeff[(TAPS+m)*COEFF_BITS +: COEFF_BITS], pending_coeff[m*COEFF_BITS +: COEFF_BITS]};
+    assign coeff_word[m] = {active_coeff[(TAPS+m)*COEFF_BITS +: COEFF_BITS],
+                            active_coeff[m*COEFF_BITS +: COEFF_BITS]};
+    assign coeff_word[TAPS+m] = {pending_coeff[(TAPS+m)*COEFF_BITS +: COEFF_BITS],
+                                 pending_coeff[m*COEFF_BITS +: COEFF_BITS]};
   end
 
   always_comb begin
@@ -661,7 +661,7 @@ module nlc_config
     end
   end
 
-  // Snapshot of the read, shifted out one word per beat
+  // read snapshot, shifted out
   nlc_clock_gate u_buffer_gate (
     .clk         (clk),
     .enable      (load_coeff | load_status | (response_accept & response_header_sent) | rst),
@@ -721,7 +721,7 @@ module nlc_config
     endcase
   end
 
-  assign response_payload = (response_kind == RESPONSE_ERROR) ? {request_opcode, 16'h0, 5'h0, response_code}
+  assign response_payload = (response_kind == RESPONSE_ERROR) ? {request_opcode, 21'h0, response_code}
                                                                : response_word[0];
   assign response_done = response_header_sent & (response_left == 4'd1);
   assign out_valid = (state == RESPOND) & ~fabric_abort;

@@ -1,9 +1,7 @@
-// AXI4-Stream port pair on fabric_clk and the fabric side of the reset handshake
-//
-// Request beats go straight into the cfg_in FIFO and response beats leave through one output
-// register. The port closes while either side of the handshake is active, and reopens only after
-// the core has seen the fabric halves cleared. A core reset that cuts a request makes the port drop
-// the rest of it up to tlast, and one that cuts a response closes it with 0xFFFFFFFF and tlast.
+// AXI4-Stream port pair on fabric_clk, where request beats go straight into the cfg_in FIFO and
+// responses leave through one output register. The port is closed while either reset handshake
+// runs. A core reset that cuts a request makes the port drop the rest of it up to tlast, and one
+// that cuts a response closes it with 0xFFFFFFFF and tlast after the beat already presented.
 module nlc_fabric_port (
   input  logic        clk,
   input  logic        rst_n,

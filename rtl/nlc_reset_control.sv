@@ -1,9 +1,7 @@
-// Core side of the reset handshake with the fabric port
-//
-// A synchronized core reset raises core_request and halts the core halves of both FIFOs. The core
-// logic enters reset (rst) only once the fabric acknowledges, and leaves it when the reset input
-// is released, which drops the request. The core halves stay halted until the acknowledge falls.
-// A fabric request is answered by aborting the parser and clearing the core halves, then core_ack.
+// Core side of the reset handshake, where a core reset raises core_request and halts the core
+// halves of both FIFOs. The core logic enters reset (rst) once the fabric acknowledges, leaves it
+// when the input is released, and its FIFO halves reopen when the acknowledge falls. A fabric
+// request aborts the parser and clears the core halves before core_ack answers it.
 module nlc_reset_control (
   input  logic clk,
   input  logic rst_n,

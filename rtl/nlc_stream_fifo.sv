@@ -1,9 +1,7 @@
-// Asynchronous stream FIFO, eight entries, Gray-coded pointers
-//
-// The write half owns the entries and the write pointer, the read half the read pointer, and each
-// half sees the other's Gray pointer only through an nlc_sync. A halted half neither pushes nor
-// pops, and a cleared half returns its pointer to zero. The reset handshake clears a half only
-// while the opposite half is halted, so both pointers meet at zero and no stale entry is read.
+// Asynchronous FIFO of eight stream beats, with each half seeing the other's Gray pointer only
+// through an nlc_sync. A halted half neither pushes nor pops, and a cleared half returns its
+// pointer to zero. The reset handshake clears a half only while the opposite half is halted, so
+// both pointers meet at zero and no stale entry is ever read.
 module nlc_stream_fifo #(
   parameter int WIDTH = 33
 ) (
@@ -109,8 +107,8 @@ module nlc_stream_fifo #(
   assign rd_pop = rd_valid & rd_ready;
   assign rd_binary_next = rd_binary + 1'b1;
 
-  // The entry is read across the clock boundary. It was written at least two read edges before
-  // the write pointer that covers it arrives here, so the read mux sees settled data.
+  // The entry is read across the clock boundary without a register. It was written on the edge
+  // that moved the write pointer, and that pointer needs two read edges to get here.
   assign rd_data = entries[rd_binary[ADDR_BITS-1:0]];
 
   nlc_clock_gate u_rd_pointer_gate (
