@@ -314,8 +314,13 @@ module nlc_capture (
   end
 
   always_ff @(posedge write_clk) begin
-    write_bank <= fill_bank;
-    write_word <= window_pairs[9:1];
+    if (rst) begin
+      write_bank <= 1'b0;
+      write_word <= '0;
+    end else begin
+      write_bank <= fill_bank;
+      write_word <= window_pairs[9:1];
+    end
     write_data <= write_pair ? {pair_word, half_word} : {32'd0, half_word};
   end
 

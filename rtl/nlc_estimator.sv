@@ -1,48 +1,47 @@
 // RLS estimator: sequencer, state registers and pilot reference.
-// The estimator takes one full capture bank at a time and runs an exponentially weighted RLS update for every
-// sample past the first TAPS - 1, over the terms enabled in the pending set, and publishes the rounded weights
-// when the window ends. Each update is issued as two operation streams, one per MAC, and an operation stalls
-// while a result it reads is still in a MAC pipeline. Every P element is finished by MAC 1 straight from the
-// t result of MAC 0, so t is never stored. The reciprocal unit gives gamma for every update that passes the
-// floor and 1/lambda at every restart.
+// The estimator takes one full capture bank at a time, runs an exponentially weighted RLS update over the
+// enabled terms for every sample past the first TAPS - 1, and publishes the rounded weights when the window ends.
+// Each update is issued as two operation streams, one per MAC, and an operation stalls while a result that it
+// reads is still in a MAC pipeline. MAC 1 finishes every P element straight from the t result of MAC 0, and the
+// reciprocal unit gives gamma for each update that passes the floor and 1/lambda at each restart.
 module nlc_estimator
   import nlc_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst,
-  input  logic                   scan_en,
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
 
-  input  logic                   full_available,
-  input  logic                   oldest_full_bank,
-  input  logic [11:0]            oldest_full_len,
-  output logic                   est_take,
-  output logic                   est_release,
-  output logic                   est_rd_en,
-  output logic                   est_rd_bank,
-  output logic [8:0]             est_rd_word,
-  input  logic [63:0]            est_rd_data,
+  input  logic                        full_available,
+  input  logic                        oldest_full_bank,
+  input  logic [11:0]                 oldest_full_len,
+  output logic                        est_take,
+  output logic                        est_release,
+  output logic                        est_rd_en,
+  output logic                        est_rd_bank,
+  output logic [8:0]                  est_rd_word,
+  input  logic [63:0]                 est_rd_data,
 
-  input  logic                   ref_valid,
-  input  logic [31:0]            lambda,
-  input  logic [31:0]            delta_inv,
-  input  logic [31:0]            floor,
-  input  logic [1:0]             order_en,
-  input  logic [TAPS-1:0]        tap_en,
-  input  logic                   restart,
+  input  logic                        ref_valid,
+  input  logic [31:0]                 lambda,
+  input  logic [31:0]                 delta_inv,
+  input  logic [31:0]                 floor,
+  input  logic [1:0]                  order_en,
+  input  logic [TAPS-1:0]             tap_en,
+  input  logic                        restart,
 
-  input  logic                   ref_wr_req,
-  output logic                   ref_wr_grant,
-  input  logic                   ref_wr_en,
-  input  logic [8:0]             ref_wr_word,
-  input  logic [63:0]            ref_wr_data,
+  input  logic                        ref_wr_req,
+  output logic                        ref_wr_grant,
+  input  logic                        ref_wr_en,
+  input  logic [8:0]                  ref_wr_word,
+  input  logic [63:0]                 ref_wr_data,
 
-  output logic                   est_publish,
-  output logic [NREG*COEFF_BITS-1:0] est_coeff,
-  output logic                   busy,
-  output logic                   published,
-  output logic                   discarded,
-  output logic                   skipped,
-  output logic                   abandoned
+  output logic                        est_publish,
+  output logic [NREG*COEFF_BITS-1:0]  est_coeff,
+  output logic                        busy,
+  output logic                        published,
+  output logic                        discarded,
+  output logic                        skipped,
+  output logic                        abandoned
 );
 
   localparam int NP = NREG * (NREG + 1) / 2;
@@ -65,6 +64,7 @@ module nlc_estimator
   typedef struct packed {
     logic          write;
     kind_t         kind;
+    logic [1:0]    shift;
     logic [EW-1:0] index;
   } tag_t;
 
@@ -134,6 +134,10 @@ module nlc_estimator
     return result;
   endfunction
 
+  function automatic logic [NREG-1:0] one_hot(input logic [TW-1:0] index);
+    return NREG'(1) << index;
+  endfunction
+
   function automatic bit diagonal(int n);
     bit result;
     result = 1'b0;
@@ -145,32 +149,21 @@ module nlc_estimator
     return result;
   endfunction
 
+  localparam logic [1:0] SHIFT_11 = 2'd0;
+  localparam logic [1:0] SHIFT_23 = 2'd1;
+  localparam logic [1:0] SHIFT_30 = 2'd2;
+
   // Every sum starts from an addend that already holds 2^(s-1), so rnd(v, s) is a plain shift here and the
-  // write-back path has no incrementer. The result is then clipped to 32 bits.
+  // write-back path has no incrementer. A value that does not fit in 32 bits is written truncated and only
+  // raises the clip bit, because any clip discards the window and restarts, so the value is never used.
   function automatic logic [32:0] round_saturate(input logic [71:0] value, input logic [1:0] shift_code);
     logic [71:0] rounded;
-    logic        clip;
     case (shift_code)
-      2'd0: rounded = 72'($signed(value) >>> 11);
-      2'd1: rounded = 72'($signed(value) >>> 23);
+      SHIFT_11: rounded = 72'($signed(value) >>> 11);
+      SHIFT_23: rounded = 72'($signed(value) >>> 23);
       default: rounded = 72'($signed(value) >>> 30);
     endcase
-    clip = (rounded[71:31] != {41{rounded[71]}});
-    if (!clip) begin
-      return {1'b0, rounded[31:0]};
-    end else if (rounded[71]) begin
-      return {1'b1, 32'h8000_0000};
-    end else begin
-      return {1'b1, 32'h7FFF_FFFF};
-    end
-  endfunction
-
-  function automatic logic [1:0] shift_of(input kind_t kind);
-    case (kind)
-      KIND_U2, KIND_U3: return 2'd0;
-      KIND_W, KIND_T: return 2'd1;
-      default: return 2'd2;
-    endcase
+    return {rounded[71:31] != {41{rounded[71]}}, rounded[31:0]};
   endfunction
 
   // v 2^23 + 2^22, the start of a sum rounded at 23 bits
@@ -205,6 +198,11 @@ module nlc_estimator
   logic            gamma_ready;
   logic            any_update;
   logic            has_next;
+  logic            has_next_2;
+  logic            below_floor;
+  logic            reference_valid;
+  logic            reference_busy;
+  logic [32:0]     lambda_rounded;
 
   logic [10:0]     sample;
   logic [11:0]     length;
@@ -221,6 +219,11 @@ module nlc_estimator
   logic [TW-1:0]   w_row;
   logic [TW-1:0]   t_row;
   logic [TW-1:0]   t_col;
+  logic [NREG-1:0] row0_hot;
+  logic [NREG-1:0] row1_hot;
+  logic [NREG-1:0] col_hot;
+  logic [NREG-1:0] t_row_hot;
+  logic [NREG-1:0] t_col_hot;
 
   // state registers
   logic [31:0] p_word [NP];
@@ -232,7 +235,6 @@ module nlc_estimator
   logic [31:0] u3_next;
   logic [31:0] d_value;
   logic [31:0] e_value;
-  logic [31:0] a_value;
   logic [31:0] denominator;
   logic [31:0] lambda_inverse;
   logic [SAMPLE_BITS-1:0] y_next;
@@ -296,9 +298,7 @@ module nlc_estimator
   assign col_first = term_none | (col == term_first);
   assign col_last = term_none | ~col_after[TW];
 
-  // read ports
-  logic [EW-1:0] p0_index;
-  logic [EW-1:0] p1_index;
+  // read ports, P selected by one-hot row and column pointers
   logic [EW-1:0] t_element;
   logic [TW-1:0] pi_index;
   logic [TW-1:0] w_index;
@@ -311,17 +311,25 @@ module nlc_estimator
   logic [31:0]   k_read1;
 
   assign t_element = element(t_row, t_col);
-  assign p0_index = (state == ST_PI) ? element(row0, col) : t_element;
-  assign p1_index = element(row1, col);
   assign pi_index = (state == ST_AD) ? col : ((mac0_step == M0_K) ? k_row : t_col);
   assign w_index = (mac0_step == M0_E) ? col : w_row;
 
   always_comb begin
     p_read0 = '0;
     p_read1 = '0;
-    for (int n = 0; n < NP; n++) begin
-      p_read0 = p_read0 | ({32{p0_index == EW'(n)}} & p_word[n]);
-      p_read1 = p_read1 | ({32{p1_index == EW'(n)}} & p_word[n]);
+    for (int r = 0; r < NREG; r++) begin
+      for (int c = r; c < NREG; c++) begin
+        logic pick0;
+        logic pick1;
+        if (state == ST_PI) begin
+          pick0 = (row0_hot[r] & col_hot[c]) | (row0_hot[c] & col_hot[r]);
+        end else begin
+          pick0 = t_row_hot[r] & t_col_hot[c];
+        end
+        pick1 = (row1_hot[r] & col_hot[c]) | (row1_hot[c] & col_hot[r]);
+        p_read0 = p_read0 | ({32{pick0}} & p_word[element_number(r, c)]);
+        p_read1 = p_read1 | ({32{pick1}} & p_word[element_number(r, c)]);
+      end
     end
   end
 
@@ -333,7 +341,7 @@ module nlc_estimator
     k_read1 = '0;
     for (int j = 0; j < NREG; j++) begin
       pi_read = pi_read | ({32{pi_index == TW'(j)}} & pi_word[j]);
-      u_read = u_read | ({32{col == TW'(j)}} & u_word[j]);
+      u_read = u_read | ({32{col_hot[j]}} & u_word[j]);
       w_read = w_read | ({32{w_index == TW'(j)}} & w_word[j]);
       k_read0 = k_read0 | ({32{t_row == TW'(j)}} & k_word[j]);
       k_read1 = k_read1 | ({32{w_row == TW'(j)}} & k_word[j]);
@@ -384,7 +392,7 @@ module nlc_estimator
 
   assign y_wide = {{20{y_next[11]}}, y_next};
   assign y_shifted = {y_next[11], y_next, 19'd0};
-  assign lambda_addend = {{17{lambda[31]}}, lambda, 23'd0} + HALF_30;
+  assign lambda_addend = {{16{lambda_rounded[32]}}, lambda_rounded, 23'd0};
   assign d_addend = {{10{d_value[31]}}, d_value, 1'b1, 29'd0};
   assign pi_or_zero = term_none ? 32'd0 : pi_read;
   assign w_or_zero = term_none ? 32'd0 : w_read;
@@ -402,8 +410,8 @@ module nlc_estimator
 
   assign result_tag0 = tag_stage3[0];
   assign result_tag1 = tag_stage3[1];
-  assign result0 = round_saturate(acc0, shift_of(result_tag0.kind));
-  assign result1 = round_saturate(acc1, shift_of(result_tag1.kind));
+  assign result0 = round_saturate(acc0, result_tag0.shift);
+  assign result1 = round_saturate(acc1, result_tag1.shift);
   assign value0 = result0[31:0];
   assign value1 = result1[31:0];
 
@@ -463,15 +471,17 @@ module nlc_estimator
   logic            shift;
   logic            advance;
   logic            p_init;
+  logic            restart_enter;
   logic            lambda_we;
   logic            update_begin;
   logic [11:0]     update_next_index;
+  logic            update_fetch;
   logic            update_taken;
   logic            saturate_now;
   logic            abandon_request;
   logic [11:0]     sample_plus_one;
 
-  assign abandon_request = restart | restart_pending | ref_wr_req | ~ref_valid;
+  assign abandon_request = restart_pending | reference_busy | ~reference_valid;
   assign sample_plus_one = {1'b0, sample} + 12'd1;
 
   always_comb begin
@@ -500,18 +510,17 @@ module nlc_estimator
     fetch_sample = '0;
     shift = 1'b0;
     advance = 1'b0;
-    p_init = 1'b0;
     divide_start = 1'b0;
     divide_lambda = 1'b0;
     lambda_we = 1'b0;
     update_begin = 1'b0;
     update_next_index = '0;
+    update_fetch = 1'b0;
     update_taken = 1'b0;
     saturate_now = 1'b0;
 
     case (state)
       ST_RESTART: begin
-        p_init = 1'b1;
         divide_start = 1'b1;
         divide_lambda = 1'b1;
         state_next = ST_LAMBDA;
@@ -525,9 +534,9 @@ module nlc_estimator
       end
 
       ST_IDLE: begin
-        if (restart || restart_pending) begin
+        if (restart_pending) begin
           state_next = ST_RESTART;
-        end else if (ref_valid && !ref_wr_req && full_available) begin
+        end else if (reference_valid && !reference_busy && full_available) begin
           take = 1'b1;
           fetch_start = 1'b1;
           fetch_sample = '0;
@@ -542,11 +551,11 @@ module nlc_estimator
       ST_LOAD: begin
         if (mac1_step == M1_U2 && next_ready) begin
           op1 = '{valid: 1'b1, clear: 1'b1, subtract: 1'b0, a: y_wide, b: y_shifted, addend: HALF_11,
-                  tag: '{write: 1'b1, kind: KIND_U2, index: '0}};
+                  tag: '{write: 1'b1, kind: KIND_U2, shift: SHIFT_11, index: '0}};
           mac1_step_next = M1_U3;
         end else if (mac1_step == M1_U3 && !hazard_u3) begin
           op1 = '{valid: 1'b1, clear: 1'b1, subtract: 1'b0, a: y_wide, b: u2_next, addend: HALF_11,
-                  tag: '{write: 1'b1, kind: KIND_U3, index: '0}};
+                  tag: '{write: 1'b1, kind: KIND_U3, shift: SHIFT_11, index: '0}};
           mac1_step_next = M1_DONE;
         end
 
@@ -559,6 +568,7 @@ module nlc_estimator
           end else if (sample == 11'(TAPS - 1)) begin
             update_begin = 1'b1;
             update_next_index = sample_plus_one;
+            update_fetch = (sample_plus_one < length);
           end else if (sample_plus_one == length) begin
             release_now = 1'b1;
             state_next = ST_IDLE;
@@ -575,10 +585,10 @@ module nlc_estimator
       ST_PI: begin
         op0 = '{valid: 1'b1, clear: col_first, subtract: 1'b0, a: p_read0, b: u_read,
                 addend: col_first ? HALF_30 : '0,
-                tag: '{write: col_last, kind: KIND_PI, index: EW'(row0)}};
+                tag: '{write: col_last, kind: KIND_PI, shift: SHIFT_30, index: EW'(row0)}};
         op1 = '{valid: row1_valid, clear: col_first, subtract: 1'b0, a: p_read1, b: u_read,
                 addend: col_first ? HALF_30 : '0,
-                tag: '{write: col_last & row1_valid, kind: KIND_PI, index: EW'(row1)}};
+                tag: '{write: col_last & row1_valid, kind: KIND_PI, shift: SHIFT_30, index: EW'(row1)}};
         if (col_last) begin
           col_next = term_first;
           if (row1_valid && row_after1[TW]) begin
@@ -598,10 +608,10 @@ module nlc_estimator
         if (!hazard_ad) begin
           op0 = '{valid: 1'b1, clear: col_first, subtract: 1'b0, a: pi_or_zero, b: u_read,
                   addend: col_first ? HALF_30 : '0,
-                  tag: '{write: col_last, kind: KIND_A, index: '0}};
+                  tag: '{write: col_last, kind: KIND_A, shift: SHIFT_30, index: '0}};
           op1 = '{valid: 1'b1, clear: col_first, subtract: 1'b0, a: pi_or_zero, b: u_read,
                   addend: col_first ? lambda_addend : '0,
-                  tag: '{write: col_last, kind: KIND_D, index: '0}};
+                  tag: '{write: col_last, kind: KIND_D, shift: SHIFT_30, index: '0}};
           if (col_last) begin
             state_next = ST_FLOOR;
           end else begin
@@ -614,7 +624,7 @@ module nlc_estimator
         if (pipe_empty) begin
           if (saturated) begin
             state_next = ST_END;
-          end else if ($signed(a_value) < $signed(floor)) begin
+          end else if (below_floor) begin
             skip_now = 1'b1;
             mac0_step_next = M0_DONE;
             mac1_step_next = has_next ? M1_U2 : M1_DONE;
@@ -648,7 +658,7 @@ module nlc_estimator
             M0_E: begin
               op0 = '{valid: 1'b1, clear: col_first, subtract: 1'b1, a: w_or_zero, b: u_read,
                       addend: col_first ? d_addend : '0,
-                      tag: '{write: col_last, kind: KIND_E, index: '0}};
+                      tag: '{write: col_last, kind: KIND_E, shift: SHIFT_30, index: '0}};
               if (col_last) begin
                 mac0_step_next = term_none ? M0_DONE : M0_K;
                 k_row_next = term_first;
@@ -659,7 +669,7 @@ module nlc_estimator
             M0_K: begin
               if (gamma_ready) begin
                 op0 = '{valid: 1'b1, clear: 1'b1, subtract: 1'b0, a: pi_read, b: gamma, addend: HALF_30,
-                        tag: '{write: 1'b1, kind: KIND_K, index: EW'(k_row)}};
+                        tag: '{write: 1'b1, kind: KIND_K, shift: SHIFT_30, index: EW'(k_row)}};
                 if (k_after[TW]) begin
                   k_row_next = k_after[TW-1:0];
                 end else begin
@@ -674,7 +684,7 @@ module nlc_estimator
               if (!hazard_t && mac1_step == M1_PF) begin
                 op0 = '{valid: 1'b1, clear: 1'b1, subtract: 1'b1, a: k_read0, b: pi_read,
                         addend: scaled_23(p_read0),
-                        tag: '{write: 1'b1, kind: KIND_T, index: t_element}};
+                        tag: '{write: 1'b1, kind: KIND_T, shift: SHIFT_23, index: t_element}};
                 if (t_col_after[TW]) begin
                   t_col_next = t_col_after[TW-1:0];
                 end else if (t_row_after[TW]) begin
@@ -693,14 +703,14 @@ module nlc_estimator
             M1_U2: begin
               if (next_ready) begin
                 op1 = '{valid: 1'b1, clear: 1'b1, subtract: 1'b0, a: y_wide, b: y_shifted, addend: HALF_11,
-                        tag: '{write: 1'b1, kind: KIND_U2, index: '0}};
+                        tag: '{write: 1'b1, kind: KIND_U2, shift: SHIFT_11, index: '0}};
                 mac1_step_next = M1_U3;
               end
             end
             M1_U3: begin
               if (!hazard_u3) begin
                 op1 = '{valid: 1'b1, clear: 1'b1, subtract: 1'b0, a: y_wide, b: u2_next, addend: HALF_11,
-                        tag: '{write: 1'b1, kind: KIND_U3, index: '0}};
+                        tag: '{write: 1'b1, kind: KIND_U3, shift: SHIFT_11, index: '0}};
                 mac1_step_next = load_then_weights ? M1_W : M1_DONE;
               end
             end
@@ -708,7 +718,7 @@ module nlc_estimator
               if (k_passed && !hazard_w) begin
                 op1 = '{valid: 1'b1, clear: 1'b1, subtract: 1'b0, a: k_read1, b: e_value,
                         addend: scaled_23(w_read),
-                        tag: '{write: 1'b1, kind: KIND_W, index: EW'(w_row)}};
+                        tag: '{write: 1'b1, kind: KIND_W, shift: SHIFT_23, index: EW'(w_row)}};
                 if (w_after[TW]) begin
                   w_row_next = w_after[TW-1:0];
                 end else begin
@@ -719,7 +729,7 @@ module nlc_estimator
             M1_PF: begin
               if (write0_t) begin
                 op1 = '{valid: 1'b1, clear: 1'b1, subtract: 1'b0, a: value0, b: lambda_inverse, addend: HALF_30,
-                        tag: '{write: 1'b1, kind: KIND_PF, index: result_tag0.index}};
+                        tag: '{write: 1'b1, kind: KIND_PF, shift: SHIFT_30, index: result_tag0.index}};
               end else if (mac0_step == M0_DONE && !t_in_flight) begin
                 mac1_step_next = M1_DONE;
               end
@@ -754,6 +764,7 @@ module nlc_estimator
             advance = 1'b1;
             update_begin = 1'b1;
             update_next_index = sample_plus_one + 12'd1;
+            update_fetch = has_next_2;
           end
         end
       end
@@ -764,7 +775,7 @@ module nlc_estimator
     endcase
 
     if (update_begin) begin
-      if (update_next_index < length) begin
+      if (update_fetch) begin
         fetch_start = 1'b1;
         fetch_sample = update_next_index[10:0];
       end
@@ -836,9 +847,14 @@ module nlc_estimator
     end
   end
 
+  // The restart load of P and w reaches about 1,400 flops, so it comes from a flop of its own rather than from
+  // a decode of the state.
+  assign restart_enter = (state_next == ST_RESTART);
+
   // sequencer control
   always_ff @(posedge clk) begin
     if (rst) begin
+      p_init <= 1'b1;
       state <= ST_RESTART;
       mac0_step <= M0_DONE;
       mac1_step <= M1_DONE;
@@ -850,7 +866,16 @@ module nlc_estimator
       gamma_ready <= 1'b0;
       any_update <= 1'b0;
       has_next <= 1'b0;
+      has_next_2 <= 1'b0;
+      reference_valid <= 1'b0;
+      reference_busy <= 1'b0;
+      lambda_rounded <= '0;
     end else begin
+      reference_valid <= ref_valid;
+      reference_busy <= ref_wr_req;
+      // lambda 2^23 + 2^29 as (lambda + 64) 2^23, ready a cycle after lambda changes
+      lambda_rounded <= {lambda[31], lambda} + 33'd64;
+      p_init <= restart_enter;
       state <= state_next;
       mac0_step <= mac0_step_next;
       mac1_step <= mac1_step_next;
@@ -886,12 +911,13 @@ module nlc_estimator
       end
 
       if (update_begin) begin
-        has_next <= (update_next_index < length);
+        has_next <= update_fetch;
+        has_next_2 <= (update_next_index + 12'd1 < length);
       end
     end
   end
 
-  // walk pointers
+  // walk pointers, with one-hot copies for the P and u reads
   logic pointer_clk;
 
   nlc_clock_gate pointer_gate (
@@ -911,6 +937,11 @@ module nlc_estimator
       w_row <= '0;
       t_row <= '0;
       t_col <= '0;
+      row0_hot <= '0;
+      row1_hot <= '0;
+      col_hot <= '0;
+      t_row_hot <= '0;
+      t_col_hot <= '0;
     end else begin
       row0 <= row0_next;
       row1 <= row1_next;
@@ -920,6 +951,11 @@ module nlc_estimator
       w_row <= w_row_next;
       t_row <= t_row_next;
       t_col <= t_col_next;
+      row0_hot <= one_hot(row0_next);
+      row1_hot <= one_hot(row1_next) & {NREG{row1_valid_next}};
+      col_hot <= one_hot(col_next);
+      t_row_hot <= one_hot(t_row_next);
+      t_col_hot <= one_hot(t_col_next);
     end
   end
 
@@ -969,7 +1005,7 @@ module nlc_estimator
       skipped <= skip_now;
       abandoned <= abandon_now;
       // once granted, the grant stays until the request falls, and restarts may run meanwhile
-      ref_wr_grant <= ref_wr_req & (ref_wr_grant | ~in_window);
+      ref_wr_grant <= reference_busy & (ref_wr_grant | ~in_window);
     end
   end
 
@@ -1128,7 +1164,7 @@ module nlc_estimator
   );
 
   always_ff @(posedge d_clk) begin
-    d_value <= {y_next[11], y_next, 19'd0} - {{1{s_next[15]}}, s_next, 15'd0};
+    d_value <= {y_next[11], y_next, 19'd0} - {s_next[15], s_next, 15'd0};
   end
 
   nlc_clock_gate e_gate (
@@ -1142,6 +1178,7 @@ module nlc_estimator
     e_value <= value0;
   end
 
+  // the floor check is taken as a is written, so the FSM only sees a flag
   nlc_clock_gate a_gate (
     .clk         (clk),
     .enable      (write0_a | rst),
@@ -1150,7 +1187,7 @@ module nlc_estimator
   );
 
   always_ff @(posedge a_clk) begin
-    a_value <= value0;
+    below_floor <= ($signed(value0) < $signed(floor));
   end
 
   nlc_clock_gate denominator_gate (
@@ -1194,8 +1231,13 @@ module nlc_estimator
   );
 
   always_ff @(posedge fetch_clk) begin
-    fetch_word <= fetch_sample[10:2];
-    fetch_slot <= fetch_sample[1:0];
+    if (rst) begin
+      fetch_word <= '0;
+      fetch_slot <= '0;
+    end else begin
+      fetch_word <= fetch_sample[10:2];
+      fetch_slot <= fetch_sample[1:0];
+    end
   end
 
   always_ff @(posedge clk) begin

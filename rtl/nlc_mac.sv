@@ -1,6 +1,6 @@
 // Pipelined 32 x 32 signed multiply with a 72-bit accumulator.
 // An operation presented in cycle t is registered with its multiplier already Booth coded, its 16 partial
-// products and the addend are compressed to carry-save form in the next cycle, and the accumulator adds them in
+// products and the addend are compressed to three rows in the next cycle, and the accumulator adds them in
 // carry-save form in the cycle after. One more stage resolves the accumulator, so acc holds the result in
 // cycle t + 4. Each operation adds addend + a*b (or addend - a*b) to the sum, or to zero when in_clear starts
 // a new sum, and back-to-back operations on one sum need no stall.
@@ -103,7 +103,7 @@ module nlc_mac (
     rows[DIGITS+2] = addend_0;
   end
 
-  // carry-save tree, 19 rows to 2 in six levels of full adders
+  // carry-save tree, 19 rows to 3 in five levels of full adders, the last level is in the accumulator
   function automatic logic [71:0] full_sum(input logic [71:0] x, input logic [71:0] y, input logic [71:0] z);
     return x ^ y ^ z;
   endfunction
@@ -117,7 +117,6 @@ module nlc_mac (
   logic [71:0] level_3 [6];
   logic [71:0] level_4 [4];
   logic [71:0] level_5 [3];
-  logic [71:0] level_6 [2];
 
   always_comb begin
     for (int g = 0; g < 6; g++) begin
@@ -145,16 +144,12 @@ module nlc_mac (
     level_5[0] = full_sum(level_4[0], level_4[1], level_4[2]);
     level_5[1] = full_carry(level_4[0], level_4[1], level_4[2]);
     level_5[2] = level_4[3];
-
-    level_6[0] = full_sum(level_5[0], level_5[1], level_5[2]);
-    level_6[1] = full_carry(level_5[0], level_5[1], level_5[2]);
   end
 
-  // carry-save registers
+  // tree registers
   logic        valid_1;
   logic        clear_1;
-  logic [71:0] sum_1;
-  logic [71:0] carry_1;
+  logic [71:0] tree_1 [3];
   logic        tree_clk;
 
   nlc_clock_gate tree_gate (
@@ -174,25 +169,30 @@ module nlc_mac (
 
   always_ff @(posedge tree_clk) begin
     clear_1 <= clear_0;
-    sum_1 <= level_6[0];
-    carry_1 <= level_6[1];
+    for (int r = 0; r < 3; r++) begin
+      tree_1[r] <= level_5[r];
+    end
   end
 
-  // Accumulator in carry-save form. The loop holds only a 4:2 compressor because a 72-bit carry-propagate add
-  // inside it does not fit in one cycle at the slow corner.
+  // Accumulator in carry-save form. The loop holds only three levels of full adders because a 72-bit
+  // carry-propagate add inside it does not fit in one cycle at the slow corner.
   logic        valid_2;
   logic [71:0] sum_2;
   logic [71:0] carry_2;
   logic [71:0] base_sum;
   logic [71:0] base_carry;
-  logic [71:0] partial_sum;
-  logic [71:0] partial_carry;
+  logic [71:0] first_sum;
+  logic [71:0] first_carry;
+  logic [71:0] second_sum;
+  logic [71:0] second_carry;
   logic        accumulator_clk;
 
   assign base_sum = clear_1 ? 72'd0 : sum_2;
   assign base_carry = clear_1 ? 72'd0 : carry_2;
-  assign partial_sum = full_sum(base_sum, base_carry, sum_1);
-  assign partial_carry = full_carry(base_sum, base_carry, sum_1);
+  assign first_sum = full_sum(tree_1[0], tree_1[1], tree_1[2]);
+  assign first_carry = full_carry(tree_1[0], tree_1[1], tree_1[2]);
+  assign second_sum = full_sum(base_sum, base_carry, first_sum);
+  assign second_carry = full_carry(base_sum, base_carry, first_sum);
 
   nlc_clock_gate accumulator_gate (
     .clk         (clk),
@@ -210,8 +210,8 @@ module nlc_mac (
   end
 
   always_ff @(posedge accumulator_clk) begin
-    sum_2 <= full_sum(partial_sum, partial_carry, carry_1);
-    carry_2 <= full_carry(partial_sum, partial_carry, carry_1);
+    sum_2 <= full_sum(second_sum, second_carry, first_carry);
+    carry_2 <= full_carry(second_sum, second_carry, first_carry);
   end
 
   // resolved result

@@ -1,7 +1,7 @@
 // Sequential reciprocal for gamma and 1/lambda.
 // A restoring divider forms floor((2^54 + v) / 2v) for gamma, or floor((2^61 + v) / 2v) for 1/lambda, one
-// quotient bit per cycle. Both numerators are a power of two plus v, so the first 31 numerator bits reduce to
-// a constant start remainder and the last 31 are the low bits of v. The result is ready 32 cycles after start,
+// quotient bit per cycle. Since v < 2^31, the numerator above bit 30 is the constant 2^23 or 2^30, which starts
+// the remainder, and the 31 bits below it are the low bits of v. The result is ready 32 cycles after start,
 // and overflow is set when v <= 0 or the quotient does not fit in 31 bits.
 module nlc_reciprocal (
   input  logic        clk,
