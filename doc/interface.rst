@@ -298,7 +298,7 @@ Coefficient swaps
 
 The coefficient set is c2[0..TAPS−1], c3[0..TAPS−1], the order enables and the tap enables. The active set corrects the stream. The pending set is written by ``WRITE_PENDING``, ``WRITE_ENABLES`` and the estimator's publication, and each of them makes it ready. A publication writes all coefficients at once, in one cycle, and leaves the pending enables as they are. A disabled order or tap contributes exactly 0, and the estimator publishes 0 for it.
 
-A ready pending set becomes active at the boundary pair of a pilot window: that pair and every later one use it. A set that becomes ready in the cycle in which the boundary pair is registered at the input waits for the next boundary. ``SWAP_NOW`` makes the pending set active from the first pair registered after the request is processed, ready or not. A swap clears the ready bit and is counted.
+A ready pending set becomes active at the boundary pair of a pilot window: that pair and every later one use it. A set that becomes ready in the cycle in which the boundary pair is registered at the input waits for the next boundary. ``SWAP_NOW`` makes the pending set active from the first pair registered after the request is processed, ready or not. A boundary swap also serves a ``SWAP_NOW`` that is still waiting, and a publication in the same cycle as a ``SWAP_NOW`` is taken by it. A swap clears the ready bit and is counted.
 
 A swap takes 8 core cycles to reach every product group. A swap that would start within 8 cycles of the previous one is deferred: ``SWAP_NOW`` to the eighth cycle, a boundary swap to the next boundary.
 

@@ -59,7 +59,7 @@ Every unit is one SystemVerilog module in ``rtl/``. SRAMs, clock gates and synch
    * - ``nlc_fabric_port``
      - AXI4-Stream port logic and the fabric side of the reset handshake
 
-The compensation path has nine register stages.
+The compensation path has nine register stages. Every adder that synthesis builds from ``+`` is a fast prefix adder only with the flow's settings (no ABC mapping of arithmetic and no stock adder map), so the split below assumes them.
 
 .. list-table::
    :header-rows: 1
@@ -67,25 +67,29 @@ The compensation path has nine register stages.
    * - stage
      - work
    * - 1
-     - input registers at the west edge
+     - input registers at the west edge, with no logic in front of them
    * - 2
-     - x²
-   * - 3, 4
-     - x³ = x²·x, resolved to binary
+     - x² in carry-save form from a squarer array, Booth digits of x
+   * - 3
+     - x² carry-propagate add, x³ in carry-save as x times both x² rows
+   * - 4
+     - x³ carry-propagate add, history registers
    * - 5
-     - products, partial products compressed to carry-save
+     - products, Booth-coded −C times the basis, compressed to two rows
    * - 6
-     - transport of the product rows across the L
+     - transport across the L, with one 4:2 compressor per tap
    * - 7
-     - lane merge of 4·TAPS + 1 rows by 4:2 compressors, to carry-save
+     - lane merge of 2·TAPS + 1 rows by 4:2 compressors, to carry-save
    * - 8
-     - 53-bit carry-propagate add, half-even decision from the low 36 bits
+     - 53-bit carry-propagate add, half and sticky bits of the low 36 bits
    * - 9
-     - saturation, output registers under the notch edge
+     - half-even increment, saturation, output registers under the notch edge
+
+Stage 3 is the tightest at synthesis (40 ps of slack at SS with RVT cells and ideal clocks). Putting the add of x² into stage 2 missed by up to 190 ps, and merging all 4·TAPS + 1 rows in stage 7 left under 1 ps at TAPS = 5, hence the split.
 
 The latency is the number of edges from the one that registers a pair at the input to the one that launches its result, 8 cycles against the limit of 12. The spare cycles are held for what placed timing asks for.
 
-Tap *m* of lane 0 uses sample 2\ *k* − *m* and tap *m* of lane 1 uses 2\ *k* + 1 − *m*, so the history holds the basis of the last ⌈TAPS / 2⌉ pairs. Each sample's basis feeds one product per lane per tap position, which is the fan-out named among the requirements' risks. Coefficients are Booth coded once per swap, because they are static between swaps, and the basis is the multiplicand.
+Tap *m* of lane 0 uses sample 2\ *k* − *m* and tap *m* of lane 1 uses 2\ *k* + 1 − *m*, so the history holds the basis of the last TAPS − 1 samples. Each sample's basis feeds one product per lane per tap position, which is the fan-out named among the requirements' risks. Coefficients are Booth coded once per swap, because they are static between swaps, and the basis is the multiplicand.
 
 Enables and swaps travel with the stream. The swap is a token that rides the slot of the boundary pair (or, for ``SWAP_NOW``, the slot in which it is applied) down the stage valid flops, and each product group loads its own copy of its coefficient and enable when the token reaches it. No enable net crosses the die in one cycle, and every pair is corrected by exactly one set. The token needs 8 cycles to clear the pipeline, hence the 8-cycle spacing of swaps in the interface specification.
 

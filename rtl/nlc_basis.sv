@@ -1,8 +1,9 @@
 // Square and cube of one lane's sample
 //
-// Stage 2 forms x^2 from a squarer array on w = |x| - (x < 0), using x^2 = w^2 + (x < 0)(2w + 1), so no Booth
-// coding sits in front of its tree and carry-propagate add. Stage 3 multiplies x^2 by the Booth-coded x into
-// carry-save form and stage 4 resolves it, so p2, p3 and x leave together at stage 4.
+// Stage 2 forms x^2 in carry-save form from a squarer array on w = |x| - (x < 0), using x^2 = w^2 + (x < 0)(2w + 1),
+// and Booth codes x. Every partial product of the squarer is nonnegative, so its two rows add up to x^2 exactly.
+// Stage 3 resolves x^2 and, in parallel, multiplies both rows by x in carry-save form, and stage 4 resolves x^3.
+// This keeps a carry-propagate add out of every stage that also compresses partial products.
 module nlc_basis (
   input  logic        clk,
   input  logic        rst,
@@ -19,24 +20,23 @@ module nlc_basis (
   localparam int SQUARE_BITS = 23;
   localparam int CUBE_BITS = 34;
   localparam int DIGITS = 6;
+  localparam int CUBE_ROWS = 2 * DIGITS + 2;
 
-  // Each Booth row is made nonnegative by inverting its sign bit, which adds 2^24 * 4^i. The correction row removes
-  // the sum of these offsets again, modulo 2^34.
+  // Each Booth row is made nonnegative by inverting its sign bit, which adds 2^24 * 4^i. The correction constant
+  // removes these offsets for the rows of both multiplicands again, modulo 2^34.
   localparam longint DIGIT_WEIGHTS = 1365;
-  localparam logic [CUBE_BITS-1:0] CUBE_CORRECTION = CUBE_BITS'(-(DIGIT_WEIGHTS << 24));
-
-  typedef struct packed {
-    logic negative;
-    logic one;
-    logic two;
-  } digit_t;
+  localparam logic [CUBE_BITS-1:0] CUBE_CORRECTION = CUBE_BITS'(-((2 * DIGIT_WEIGHTS) << 24));
 
   logic stage2_clk;
   logic stage3_clk;
   logic stage4_clk;
 
   logic [11:0] s2_x;
-  logic [22:0] s2_p2;
+  logic [DIGITS-1:0] s2_negative;
+  logic [DIGITS-1:0] s2_one;
+  logic [DIGITS-1:0] s2_two;
+  logic [SQUARE_BITS-1:0] s2_square_sum;
+  logic [SQUARE_BITS-1:0] s2_square_carry;
   logic [11:0] s3_x;
   logic [22:0] s3_p2;
   logic [CUBE_BITS-1:0] s3_cube_sum;
@@ -46,8 +46,10 @@ module nlc_basis (
   logic [SQUARE_BITS-1:0] square_rows [7];
   logic [SQUARE_BITS-1:0] square_sum;
   logic [SQUARE_BITS-1:0] square_carry;
-  digit_t [DIGITS-1:0] digits;
-  logic [CUBE_BITS-1:0] cube_rows [DIGITS+1];
+  logic [DIGITS-1:0] negative;
+  logic [DIGITS-1:0] one;
+  logic [DIGITS-1:0] two;
+  logic [CUBE_BITS-1:0] cube_rows [CUBE_ROWS];
   logic [CUBE_BITS-1:0] cube_sum;
   logic [CUBE_BITS-1:0] cube_carry;
 
@@ -103,7 +105,7 @@ module nlc_basis (
     return row;
   endfunction
 
-  // stage 2: x^2
+  // stage 2: x^2 in carry-save form
   // Rows i and i + 6 of the array do not overlap, so the eleven rows pack into six.
   assign magnitude = x[10:0] ^ {11{x[11]}};
 
@@ -125,6 +127,19 @@ module nlc_basis (
     {square_carry, square_sum} = square_compress(level1_sum, level1_carry, level1_odd_sum, level1_odd_carry);
   end
 
+  // Booth code of x for stage 3
+  always_comb begin
+    logic [12:0] padded;
+    logic [2:0] bits;
+    padded = {x, 1'b0};
+    for (int i = 0; i < DIGITS; i++) begin
+      bits = padded[2*i +: 3];
+      negative[i] = bits[2] & ~(bits[1] & bits[0]);
+      one[i] = bits[1] ^ bits[0];
+      two[i] = bits[2] ? ~(bits[1] | bits[0]) : (bits[1] & bits[0]);
+    end
+  end
+
   nlc_clock_gate u_stage2_gate (
     .clk         (clk),
     .enable      (s1_valid | rst),
@@ -134,44 +149,51 @@ module nlc_basis (
 
   always_ff @(posedge stage2_clk) begin
     s2_x <= x;
-    s2_p2 <= square_sum + square_carry;
+    s2_negative <= negative;
+    s2_one <= one;
+    s2_two <= two;
+    s2_square_sum <= square_sum;
+    s2_square_carry <= square_carry;
   end
 
-  // stage 3: x^2 times x, carry-save
+  // stage 3: x^2 resolved, and both of its rows times x in carry-save form
   always_comb begin
-    logic [12:0] padded;
-    logic [2:0] bits;
-    padded = {s2_x, 1'b0};
+    logic [24:0] sum_selected;
+    logic [24:0] carry_selected;
+    logic [24:0] sum_row;
+    logic [24:0] carry_row;
+    logic [CUBE_BITS-1:0] sum_negatives;
+    logic [CUBE_BITS-1:0] carry_negatives;
+    sum_negatives = CUBE_CORRECTION;
+    carry_negatives = '0;
     for (int i = 0; i < DIGITS; i++) begin
-      bits = padded[2*i +: 3];
-      digits[i].negative = bits[2] & ~(bits[1] & bits[0]);
-      digits[i].one = bits[1] ^ bits[0];
-      digits[i].two = bits[2] ? ~(bits[1] | bits[0]) : (bits[1] & bits[0]);
+      sum_selected = ({2'b00, s2_square_sum} & {25{s2_one[i]}})
+                   | ({1'b0, s2_square_sum, 1'b0} & {25{s2_two[i]}});
+      carry_selected = ({2'b00, s2_square_carry} & {25{s2_one[i]}})
+                     | ({1'b0, s2_square_carry, 1'b0} & {25{s2_two[i]}});
+      sum_row = sum_selected ^ {25{s2_negative[i]}};
+      carry_row = carry_selected ^ {25{s2_negative[i]}};
+      cube_rows[2*i] = CUBE_BITS'({~sum_row[24], sum_row[23:0]}) << (2 * i);
+      cube_rows[2*i+1] = CUBE_BITS'({~carry_row[24], carry_row[23:0]}) << (2 * i);
+      sum_negatives[2*i] = s2_negative[i];
+      carry_negatives[2*i] = s2_negative[i];
     end
+    cube_rows[2*DIGITS] = sum_negatives;
+    cube_rows[2*DIGITS+1] = carry_negatives;
   end
 
   always_comb begin
-    logic [24:0] selected;
-    logic [24:0] row;
-    logic [CUBE_BITS-1:0] negatives;
-    negatives = CUBE_CORRECTION;
-    for (int i = 0; i < DIGITS; i++) begin
-      selected = ({2'b00, s2_p2} & {25{digits[i].one}}) | ({1'b0, s2_p2, 1'b0} & {25{digits[i].two}});
-      row = selected ^ {25{digits[i].negative}};
-      cube_rows[i] = CUBE_BITS'({~row[24], row[23:0]}) << (2 * i);
-      negatives[2*i] = digits[i].negative;
+    logic [CUBE_BITS-1:0] level1_sum [3];
+    logic [CUBE_BITS-1:0] level1_carry [3];
+    logic [CUBE_BITS-1:0] level2_sum [2];
+    logic [CUBE_BITS-1:0] level2_carry [2];
+    for (int group = 0; group < 3; group++) begin
+      {level1_carry[group], level1_sum[group]} = cube_compress(cube_rows[4*group], cube_rows[4*group+1],
+                                                               cube_rows[4*group+2], cube_rows[4*group+3]);
     end
-    cube_rows[DIGITS] = negatives;
-  end
-
-  always_comb begin
-    logic [CUBE_BITS-1:0] level1_sum;
-    logic [CUBE_BITS-1:0] level1_carry;
-    logic [CUBE_BITS-1:0] level1_odd_sum;
-    logic [CUBE_BITS-1:0] level1_odd_carry;
-    {level1_carry, level1_sum} = cube_compress(cube_rows[0], cube_rows[1], cube_rows[2], cube_rows[3]);
-    {level1_odd_carry, level1_odd_sum} = cube_csa(cube_rows[4], cube_rows[5], cube_rows[6]);
-    {cube_carry, cube_sum} = cube_compress(level1_sum, level1_carry, level1_odd_sum, level1_odd_carry);
+    {level2_carry[0], level2_sum[0]} = cube_compress(level1_sum[0], level1_carry[0], level1_sum[1], level1_carry[1]);
+    {level2_carry[1], level2_sum[1]} = cube_compress(level1_sum[2], level1_carry[2], cube_rows[12], cube_rows[13]);
+    {cube_carry, cube_sum} = cube_compress(level2_sum[0], level2_carry[0], level2_sum[1], level2_carry[1]);
   end
 
   nlc_clock_gate u_stage3_gate (
@@ -183,7 +205,7 @@ module nlc_basis (
 
   always_ff @(posedge stage3_clk) begin
     s3_x <= s2_x;
-    s3_p2 <= s2_p2;
+    s3_p2 <= s2_square_sum + s2_square_carry;
     s3_cube_sum <= cube_sum;
     s3_cube_carry <= cube_carry;
   end

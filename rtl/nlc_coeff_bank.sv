@@ -1,9 +1,10 @@
 // Active and pending coefficient sets and the swap token
 //
-// Configuration and the estimator write the pending set, and any write makes it ready. A ready set moves to the
-// active set at the boundary pair of a pilot window, unless it was written in the cycle that registered the boundary
-// pair, and SWAP_NOW moves it in the slot after the request whether it is ready or not. The swap raises swap1 in the
-// stage-1 slot, and the token then loads the new active set into every product group.
+// Configuration and the estimator write the pending set, and any write makes it ready. A ready set becomes active at
+// the boundary pair of a pilot window unless it was written on the edge that registered that pair, and SWAP_NOW makes
+// it active, ready or not, from the pair registered on the edge that takes the request. Swaps are at least eight
+// slots apart, so a boundary swap that comes sooner waits for the next boundary and SWAP_NOW for the eighth slot. A
+// swap raises swap1 in the stage-1 slot, and that token then loads the new set into every product group.
 module nlc_coeff_bank
   import nlc_pkg::*;
 (
@@ -36,14 +37,16 @@ module nlc_coeff_bank
   logic pending_clk;
   logic active_clk;
   logic pending_write;
-  logic fresh;
+  logic just_written;
   logic swap_now_waiting;
   logic [2:0] holdoff;
   logic spacing_met;
 
   assign pending_write = cfg_pending_we | est_publish | cfg_enables_we;
   assign spacing_met = (holdoff == '0);
-  assign swap1 = spacing_met & ((s1_boundary & pending_ready & ~fresh) | swap_now_waiting);
+
+  // A set written on the edge that registered the boundary pair waits for the next boundary.
+  assign swap1 = spacing_met & ((s1_boundary & pending_ready & ~just_written) | swap_now_waiting);
 
   // pending set
   nlc_clock_gate u_pending_gate (
@@ -53,7 +56,7 @@ module nlc_coeff_bank
     .gated_clk   (pending_clk)
   );
 
-  // A configuration write and a publication in the same cycle: the configuration write wins.
+  // A configuration write wins over a publication in the same cycle.
   always_ff @(posedge pending_clk) begin
     if (rst) begin
       pending_coeff <= '0;
@@ -79,9 +82,9 @@ module nlc_coeff_bank
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_ready <= 1'b0;
-      fresh <= 1'b0;
+      just_written <= 1'b0;
     end else begin
-      fresh <= pending_write;
+      just_written <= pending_write;
       if (pending_write) begin
         pending_ready <= 1'b1;
       end else if (swap1) begin

@@ -1,8 +1,7 @@
-// Sample input registers and the stage valid pipeline
+// Input registers, stage valid pipeline and window boundary
 //
-// The pair on the pins is registered at the west edge with no logic in front of the data flops. The stage valid,
-// pilot and swap token flops carry each slot down to stage 4, where the products and the lane sums take over. A
-// window boundary is a valid pilot pair whose previous valid pair had the pilot low.
+// The data flops take the pins with no logic in front of them. The valid, pilot and swap token flops carry each slot
+// down to stage 4, where the products and the lane sums take over.
 module nlc_input (
   input  logic        clk,
   input  logic        rst,

@@ -1,9 +1,10 @@
 // Lane merge, rounding and output registers for one lane
 //
-// The 4*TAPS product rows and the aligned sample cross the die in stage 6, and stage 7 reduces them with 4:2
-// compressors to one carry-save pair of 53 bits. Stage 8 resolves the sum Y into Y / 2^36 rounded down, the half
-// bit and a sticky bit, and stage 9 rounds half to even and saturates to 12 bits in the output registers. The signed
-// carry rows are widened by inverting their sign bits, and the sample row carries the constant that this needs.
+// Stage 6 carries the product rows across the die and compresses the four rows of each tap to two on the way, and
+// stage 7 reduces these and the aligned sample row with 4:2 compressors to one carry-save pair of 53 bits. Stage 8
+// resolves the sum Y into Y / 2^36 rounded down, a half bit and a sticky bit, and stage 9 rounds half to even and
+// saturates to 12 bits in the output registers. The signed carry rows are widened by inverting their sign bits, and
+// the sample row carries the constant that this needs.
 module nlc_lane_sum
   import nlc_pkg::*;
 (
@@ -23,9 +24,9 @@ module nlc_lane_sum
 );
 
   localparam int SUM_BITS = 53;
-  localparam int ROWS = 4 * TAPS + 1;
+  localparam int ROWS = 2 * TAPS + 1;
 
-  // -2^50 for every order-2 carry row and -2^49 for every order-3 carry row, all above bit 36
+  // x plus the sign-bit constants, -2^50 for every order-2 carry row and -2^49 for every order-3 carry row
   localparam logic [16:0] SAMPLE_FILL = 17'(-(TAPS * ((1 << 14) + (1 << 13))));
 
   function automatic int rows_after(input int count);
@@ -91,10 +92,8 @@ module nlc_lane_sum
   logic [16:0] s5_sample_row;
   logic s6_pilot;
   logic [16:0] s6_sample_row;
-  logic [TAPS-1:0][39:0] s6_row2_sum;
-  logic [TAPS-1:0][39:0] s6_row2_carry;
-  logic [TAPS-1:0][49:0] s6_row3_sum;
-  logic [TAPS-1:0][49:0] s6_row3_carry;
+  logic [SUM_BITS-1:0] s6_tap_sum [TAPS];
+  logic [SUM_BITS-1:0] s6_tap_carry [TAPS];
   logic s7_pilot;
   logic [SUM_BITS-1:0] s7_sum;
   logic [SUM_BITS-1:0] s7_carry;
@@ -103,7 +102,7 @@ module nlc_lane_sum
   logic s8_half;
   logic s8_sticky;
 
-  logic [SUM_BITS-1:0] merge_rows [ROWS];
+  logic [SUM_BITS-1:0] tree [LEVELS+1][ROWS];
   logic [SUM_BITS-1:0] merge_sum;
   logic [SUM_BITS-1:0] merge_carry;
   logic [SUM_BITS-1:35] total;
@@ -141,7 +140,7 @@ module nlc_lane_sum
     s5_sample_row <= {{5{s4_x[11]}}, s4_x} + SAMPLE_FILL;
   end
 
-  // stage 6: transport
+  // stage 6: transport, with one 4:2 level per tap
   nlc_clock_gate u_sample_gate (
     .clk         (clk),
     .enable      (s5_valid | rst),
@@ -155,6 +154,15 @@ module nlc_lane_sum
   end
 
   for (genvar m = 0; m < TAPS; m++) begin : g_transport
+    logic [2*SUM_BITS-1:0] tap_rows;
+    logic [SUM_BITS-1:0] tap_sum;
+    logic [SUM_BITS-1:0] tap_carry;
+
+    assign tap_rows = compress(SUM_BITS'(row2_sum[m]) << 11,
+                               SUM_BITS'({~row2_carry[m][39], row2_carry[m][38:0]}) << 11,
+                               SUM_BITS'(row3_sum[m]),
+                               SUM_BITS'({~row3_carry[m][49], row3_carry[m][48:0]}));
+
     nlc_clock_gate u_transport_gate (
       .clk         (clk),
       .enable      (s5_valid | rst),
@@ -162,60 +170,56 @@ module nlc_lane_sum
       .gated_clk   (transport_clk[m])
     );
 
-    logic [39:0] square_sum;
-    logic [39:0] square_carry;
-    logic [49:0] cube_sum;
-    logic [49:0] cube_carry;
-
     always_ff @(posedge transport_clk[m]) begin
-      square_sum <= row2_sum[m];
-      square_carry <= row2_carry[m];
-      cube_sum <= row3_sum[m];
-      cube_carry <= row3_carry[m];
+      tap_sum <= tap_rows[SUM_BITS-1:0];
+      tap_carry <= tap_rows[2*SUM_BITS-1:SUM_BITS];
     end
 
-    assign s6_row2_sum[m] = square_sum;
-    assign s6_row2_carry[m] = square_carry;
-    assign s6_row3_sum[m] = cube_sum;
-    assign s6_row3_carry[m] = cube_carry;
+    assign s6_tap_sum[m] = tap_sum;
+    assign s6_tap_carry[m] = tap_carry;
   end
 
   // stage 7: merge to carry-save
+  // Level 0 of the tree holds the merge rows, and each level reduces groups of four rows to two.
   always_comb begin
-    for (int m = 0; m < TAPS; m++) begin
-      merge_rows[4*m] = SUM_BITS'(s6_row2_sum[m]) << 11;
-      merge_rows[4*m+1] = SUM_BITS'({~s6_row2_carry[m][39], s6_row2_carry[m][38:0]}) << 11;
-      merge_rows[4*m+2] = SUM_BITS'(s6_row3_sum[m]);
-      merge_rows[4*m+3] = SUM_BITS'({~s6_row3_carry[m][49], s6_row3_carry[m][48:0]});
-    end
-    merge_rows[4*TAPS] = {s6_sample_row, 36'd0};
-  end
-
-  always_comb begin
-    logic [SUM_BITS-1:0] work [ROWS];
-    logic [SUM_BITS-1:0] reduced [ROWS];
-    work = merge_rows;
-    for (int level = 0; level < LEVELS; level++) begin
+    logic [2*SUM_BITS-1:0] pair;
+    int count;
+    int groups;
+    for (int level = 0; level <= LEVELS; level++) begin
       for (int row = 0; row < ROWS; row++) begin
-        reduced[row] = '0;
+        tree[level][row] = '0;
       end
-      for (int group = 0; group < rows_at(level) / 4; group++) begin
-        {reduced[2*group+1], reduced[2*group]} = compress(work[4*group], work[4*group+1], work[4*group+2],
-                                                          work[4*group+3]);
-      end
-      if ((rows_at(level) % 4) == 3) begin
-        {reduced[rows_at(level)/4*2+1], reduced[rows_at(level)/4*2]} = csa(work[rows_at(level)/4*4],
-                                                                           work[rows_at(level)/4*4+1],
-                                                                           work[rows_at(level)/4*4+2]);
-      end else begin
-        for (int rest = 0; rest < rows_at(level) % 4; rest++) begin
-          reduced[rows_at(level)/4*2+rest] = work[rows_at(level)/4*4+rest];
+    end
+    for (int m = 0; m < TAPS; m++) begin
+      tree[0][2*m] = s6_tap_sum[m];
+      tree[0][2*m+1] = s6_tap_carry[m];
+    end
+    tree[0][2*TAPS] = {s6_sample_row, 36'd0};
+    for (int level = 0; level < LEVELS; level++) begin
+      count = rows_at(level);
+      groups = count / 4;
+      for (int group = 0; group < ROWS / 4; group++) begin
+        if (group < groups) begin
+          pair = compress(tree[level][4*group], tree[level][4*group+1], tree[level][4*group+2],
+                          tree[level][4*group+3]);
+          tree[level+1][2*group] = pair[SUM_BITS-1:0];
+          tree[level+1][2*group+1] = pair[2*SUM_BITS-1:SUM_BITS];
         end
       end
-      work = reduced;
+      if ((count % 4) == 3) begin
+        pair = csa(tree[level][4*groups], tree[level][4*groups+1], tree[level][4*groups+2]);
+        tree[level+1][2*groups] = pair[SUM_BITS-1:0];
+        tree[level+1][2*groups+1] = pair[2*SUM_BITS-1:SUM_BITS];
+      end else begin
+        for (int rest = 0; rest < 3; rest++) begin
+          if (rest < (count % 4)) begin
+            tree[level+1][2*groups+rest] = tree[level][4*groups+rest];
+          end
+        end
+      end
     end
-    merge_sum = work[0];
-    merge_carry = work[1];
+    merge_sum = tree[LEVELS][0];
+    merge_carry = tree[LEVELS][1];
   end
 
   nlc_clock_gate u_stage7_gate (

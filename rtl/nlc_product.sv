@@ -33,20 +33,18 @@ module nlc_product #(
   localparam longint OFFSET = longint'(1) << (ROW_BITS - 1);
   localparam logic [ROW_BITS-1:0] OFFSET_FILL = ROW_BITS'(OFFSET - (DIGIT_WEIGHTS << (SELECT_BITS - 1)));
 
-  typedef struct packed {
-    logic negative;
-    logic one;
-    logic two;
-  } digit_t;
-
   logic coeff_clk;
   logic row_clk;
   logic next_enable;
   logic s4_enable;
   (* keep *) logic s4_active;
   (* keep *) logic s5_enable;
-  digit_t [DIGITS-1:0] digits;
-  digit_t [DIGITS-1:0] next_digits;
+  logic [DIGITS-1:0] negative;
+  logic [DIGITS-1:0] one;
+  logic [DIGITS-1:0] two;
+  logic [DIGITS-1:0] next_negative;
+  logic [DIGITS-1:0] next_one;
+  logic [DIGITS-1:0] next_two;
   logic [MULTIPLICAND_BITS-1:0] multiplicand;
   logic [ROW_BITS-1:0] rows [DIGITS+1];
   logic [ROW_BITS-1:0] sum;
@@ -81,9 +79,9 @@ module nlc_product #(
     padded = {coeff_in, 1'b0};
     for (int i = 0; i < DIGITS; i++) begin
       bits = padded[2*i +: 3];
-      next_digits[i].negative = ~bits[2] & (bits[1] | bits[0]);
-      next_digits[i].one = bits[1] ^ bits[0];
-      next_digits[i].two = bits[2] ? ~(bits[1] | bits[0]) : (bits[1] & bits[0]);
+      next_negative[i] = ~bits[2] & (bits[1] | bits[0]);
+      next_one[i] = bits[1] ^ bits[0];
+      next_two[i] = bits[2] ? ~(bits[1] | bits[0]) : (bits[1] & bits[0]);
     end
   end
 
@@ -96,10 +94,14 @@ module nlc_product #(
 
   always_ff @(posedge coeff_clk) begin
     if (rst) begin
-      digits <= '0;
+      negative <= '0;
+      one <= '0;
+      two <= '0;
       s4_enable <= 1'b1;
     end else begin
-      digits <= next_digits;
+      negative <= next_negative;
+      one <= next_one;
+      two <= next_two;
       s4_enable <= enable_in;
     end
   end
@@ -131,11 +133,11 @@ module nlc_product #(
     logic [ROW_BITS-1:0] negatives;
     negatives = OFFSET_FILL;
     for (int i = 0; i < DIGITS; i++) begin
-      selected = ({multiplicand[MULTIPLICAND_BITS-1], multiplicand} & {SELECT_BITS{digits[i].one}})
-               | ({multiplicand, 1'b0} & {SELECT_BITS{digits[i].two}});
-      row = selected ^ {SELECT_BITS{digits[i].negative}};
+      selected = ({multiplicand[MULTIPLICAND_BITS-1], multiplicand} & {SELECT_BITS{one[i]}})
+               | ({multiplicand, 1'b0} & {SELECT_BITS{two[i]}});
+      row = selected ^ {SELECT_BITS{negative[i]}};
       rows[i] = ROW_BITS'({~row[SELECT_BITS-1], row[SELECT_BITS-2:0]}) << (2 * i);
-      negatives[2*i] = digits[i].negative;
+      negatives[2*i] = negative[i];
     end
     rows[DIGITS] = negatives;
   end
