@@ -26,6 +26,10 @@ export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export SKIP_REPORT_METRICS = 1
 
+# The SDC leaves scan_en free in the flow, so that repair sees the shift paths
+# and buffers the enable net.
+export NLC_SCAN_FREE = 1
+
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
@@ -48,6 +52,7 @@ export PDN_TCL = $(NLC_FLOW)/nlc/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(NLC_FLOW)/nlc/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(NLC_FLOW)/nlc/place.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,157 @@
+# Palencia-NLC build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= $(CURDIR)/build
+NLC_RTL ?= $(CURDIR)/rtl
+NUM_CORES = 8
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DEFAULT_GOAL = place
+.PHONY: synth scan floorplan gpl place cts route final placed-db early timing picture check check-flow check-floorplan ci-flow units clean ci
+
+# ORFS call
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/nlc/config.mk \
+	WORK_HOME=$(BUILD)/orfs \
+	NLC_ROOT=$(CURDIR) NLC_RTL=$(NLC_RTL) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+RESULTS = $(BUILD)/orfs/results/asap7/nlc/base
+LOGS = $(BUILD)/orfs/logs/asap7/nlc/base
+REPORTS = $(BUILD)/nlc
+STAMPS = $(BUILD)/stamps
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# Stage hashes
+# Each stage is named by a hash of its own inputs and of the stage before it,
+# so a fresh checkout with new file dates reruns nothing, and any change in
+# content reruns that stage and every later one. Comment lines of the scripts
+# and settings do not count.
+CONFIG = flow/nlc/config.mk
+settings = awk '/^\# (design|synthesis|floorplan|placement|clock tree|routing|finishing)$$/ \
+	{ keep = ($$0 == "\# design" || $$0 == "\# $(1)") } NR == 1 { keep = 1 } keep' $(CONFIG)
+uncommented = sed '/^[[:space:]]*\#/d' $(1)
+hash = $(firstword $(shell { echo '$(1)'; $(call uncommented,$(2) /dev/null); $(call settings,$(3)) | sed '/^\#/d'; } | sha1sum))
+
+TOOLS := $(shell yosys -V; openroad -version 2>/dev/null) $(DONT_USE)
+SOURCES := $(NLC_RTL)/nlc_pkg.sv $(filter-out %/nlc_pkg.sv,$(sort $(wildcard $(NLC_RTL)/*.sv)))
+
+SYNTH_HASH := $(call hash,$(TOOLS),$(SOURCES),synthesis)
+SCAN_HASH := $(call hash,$(SYNTH_HASH),constraints/func.sdc flow/nlc/scan.tcl flow/lib/scan.tcl,synthesis)
+FLOORPLAN_HASH := $(call hash,$(SCAN_HASH),flow/nlc/outline.tcl flow/nlc/floorplan.tcl \
+	flow/nlc/pins.tcl flow/nlc/pdn.tcl,floorplan)
+GPL_HASH := $(call hash,$(FLOORPLAN_HASH),flow/nlc/global_place.tcl flow/lib/scan.tcl,placement)
+PLACE_HASH := $(call hash,$(GPL_HASH),flow/nlc/place.tcl,placement)
+CTS_HASH := $(call hash,$(PLACE_HASH),flow/nlc/clock_prepare.tcl flow/nlc/clock.tcl,clock tree)
+ROUTE_HASH := $(call hash,$(CTS_HASH),,routing)
+FINAL_HASH := $(call hash,$(ROUTE_HASH),flow/nlc/final.tcl,finishing)
+
+# A stage runs when its stamp is missing. Prerequisites are order-only, so dates never count.
+define stage
+$(STAMPS)/$(1)-$(2): | $(3)
+	@mkdir -p $(STAMPS) $(REPORTS)
+	rm -f $(STAMPS)/$(1)-*
+	$(4)
+	touch $$@
+$(1): $(STAMPS)/$(1)-$(2)
+endef
+
+# Yosys sees only the RTL and the clock period. The SDC first counts when
+# the netlist is read into OpenROAD, which the scan stage does.
+$(eval $(call stage,synth,$(SYNTH_HASH),,\
+	$(ORFS) do-yosys-canonicalize do-yosys))
+$(eval $(call stage,scan,$(SCAN_HASH),$(STAMPS)/synth-$(SYNTH_HASH),\
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc && \
+	$(ORFS) do-1_synth && \
+	cp $(RESULTS)/1_synth.odb $(RESULTS)/1_synth_noscan.odb && \
+	NLC_ROOT=$(CURDIR) NLC_RESULTS=$(RESULTS) $(OPENROAD) flow/nlc/scan.tcl | tee $(LOGS)/1_4_scan.log))
+$(eval $(call stage,floorplan,$(FLOORPLAN_HASH),$(STAMPS)/scan-$(SCAN_HASH),\
+	$(ORFS) do-floorplan))
+$(eval $(call stage,gpl,$(GPL_HASH),$(STAMPS)/floorplan-$(FLOORPLAN_HASH),\
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call stage,place,$(PLACE_HASH),$(STAMPS)/gpl-$(GPL_HASH),\
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call stage,cts,$(CTS_HASH),$(STAMPS)/place-$(PLACE_HASH),\
+	$(ORFS) do-cts))
+$(eval $(call stage,route,$(ROUTE_HASH),$(STAMPS)/cts-$(CTS_HASH),\
+	$(ORFS) do-route))
+$(eval $(call stage,final,$(FINAL_HASH),$(STAMPS)/route-$(ROUTE_HASH),\
+	$(ORFS) do-finish))
+
+# Placed database for signoff's early run
+# CI stops at global placement; PLACED=place names the legalized database.
+PLACED ?= gpl
+PLACED_DB = $(RESULTS)/$(DB_$(PLACED)).odb
+
+placed-db: $(PLACED)
+	@echo $(PLACED_DB)
+
+early: $(PLACED)
+	signoff run signoff/nlc.toml --early $(PLACED_DB)
+
+# Reports and checks
+# Each runs in openroad with the flow's own settings (ORFS run).
+RUN = $(ORFS) run NLC_REPORTS=$(REPORTS)
+STAGE ?= place
+DB_gpl = 3_3_place_gp
+DB_place = 3_place
+DB_cts = 4_cts
+DB_route = 5_route
+DB_final = 6_final
+STAGE_DB = $(RESULTS)/$(DB_$(STAGE)).odb
+
+timing:
+	$(RUN) NLC_DB=$(STAGE_DB) NLC_STAGE=$(STAGE) \
+		RUN_SCRIPT=$(CURDIR)/flow/lib/report_timing.tcl RUN_LOG_NAME_STEM=nlc_timing_$(STAGE)
+	cp $(LOGS)/nlc_timing_$(STAGE).log $(REPORTS)/timing_$(STAGE).log
+
+# openroad's save_image writes no file on this machine, so klayout draws the DEF.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+picture:
+	NLC_DB=$(STAGE_DB) NLC_DEF=$(REPORTS)/$(STAGE).def $(OPENROAD) flow/lib/picture.tcl
+	klayout -zz -r flow/lib/picture.py -rd design=$(REPORTS)/$(STAGE).def \
+		-rd lefs="$(LEFS)" -rd image=$(REPORTS)/$(STAGE).png
+
+# CI checks through global placement
+CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+check: check-flow check-floorplan
+
+check-flow:
+	$(RUN) NLC_DB=$(CHECK_DB) NLC_MODE=func \
+		RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=nlc_check_func
+	$(RUN) NLC_DB=$(CHECK_DB) NLC_MODE=shift \
+		RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=nlc_check_shift
+
+check-floorplan:
+	$(RUN) NLC_DB=$(CHECK_DB) \
+		RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=nlc_check_floorplan
+
+# Flow part of CI: through global placement, the checks, signoff's early run
+ci-flow: gpl
+	$(MAKE) check
+	$(MAKE) early
+
+# Cell count of each unit, from a second synthesis that keeps every module
+UNITS = $(BUILD)/orfs/reports/asap7/nlc/units/synth_stat.txt
+units:
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+		do-yosys-canonicalize do-yosys
+	@mkdir -p $(REPORTS)
+	awk '/=== design hierarchy ===/ { on = 1 } on && / wires$$/ { exit } \
+		on && $$3 ~ /^nlc/ && $$3 !~ /^nlc_(clock_gate|sram|sync|reset_sync)\$$/ { print $$1, $$3 }' \
+		$(UNITS) | tee $(REPORTS)/units.txt
+
+clean:
+	rm -rf $(BUILD)/orfs $(STAMPS) $(REPORTS)
+
+# CI: model checks, signoff's function checks on the RTL, the flow through global placement
+ci:
+	python3 model/check_model.py
+	signoff run signoff/nlc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	$(MAKE) ci-flow

@@ -1,0 +1,19 @@
+# SRAM clock pins off the tree builder's macro tree
+
+# The tree builder puts the SRAMs on a macro tree of their own, which clocks
+# them well ahead of their registers. Their clock pins are disconnected here
+# and hung on the register tree by clock.tcl.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+    $pin disconnect
+}
+puts "clock: [llength $::sram_clock_pins] SRAM clock pins held back from the tree"
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# and above, so M5 is the closer estimate.
+set_wire_rc -clock -layer M5

@@ -1,0 +1,54 @@
+Runs
+====
+
+Every figure is from the flow's own timing at the SS corner in functional mode, with the SDC read as sign-off reads it (``scan_en`` held at 0), placement parasitics and 5% OCV. Clocks are ideal before the tree. Hold before the tree is not meaningful and is left out. Area is the standard cells without taps, and utilization counts them and the SRAMs over the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um²)
+     - utilization
+   * - first placement, TAPS = 4
+     - 89dc4b8
+     - detailed placement
+     - 65,354
+     - +8.5
+     - 0
+     -
+     - not routed
+     - not routed
+     - 10,333 after the scan swap
+     - 53.7% at the floorplan
+   * - first placement, TAPS = 3
+     - bb15b0a
+     - detailed placement
+     - 55,912
+     - +67.3
+     - 0
+     -
+     - not routed
+     - not routed
+     - 8,636 (8,702 after the scan swap)
+     - 53.3% (53.6% at the floorplan)
+   * - first clock tree, TAPS = 3
+     - bb15b0a
+     - clock tree and repair
+     - 63,260
+     - −15.3
+     - −15.3
+     - −10.7
+     - not routed
+     - not routed
+     - 9,414
+     - 56.5%
+
+The record of these runs is in ``first_placement.rst``.
