@@ -13,4 +13,6 @@ view.max_hier()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.save_image(image, 1600, 1600)
+# pixels on a side, 1600 unless given
+side = int(globals().get("size", 1600))
+view.save_image(image, side, side)
