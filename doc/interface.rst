@@ -111,7 +111,7 @@ Pilot windows
 
 A pilot window is a run of valid pairs with ``in_pilot`` high that follows a valid pair with ``in_pilot`` low. Its first pair is the window's boundary pair. Cycles with ``in_valid`` low neither end nor start a window. After a core reset no window can start until a valid pair with ``in_pilot`` low has been seen, so a window that was in progress when the reset ended is never captured and causes no swap.
 
-A window ends at the first valid pair with ``in_pilot`` low, or at a core reset. A window holds at most 2,048 samples (1,024 pairs). A longer window is cut at 2,048 samples, which are kept, and the overlong count is incremented.
+A window ends at the first valid pair with ``in_pilot`` low, or at a core reset. A window holds at most 2,048 samples (1,024 pairs). A longer window is cut at 2,048 samples, which are kept, and the overlong count is incremented. The count covers every window longer than 2,048 samples, whether it was captured, dropped or discarded.
 
 Configuration stream
 --------------------
@@ -189,7 +189,7 @@ Request opcodes
      - 0
      - response with the status words
 
-A restart abandons the window in progress (counted as abandoned), sets P = δ\ :sup:`-1`·I and the weights to 0, and recomputes 1/λ. It does not touch the capture banks, the pending set or the active set.
+A restart abandons the window in progress at the end of the sample update in progress (counted as abandoned then), sets P = δ\ :sup:`-1`·I and the weights to 0, and recomputes 1/λ. It does not touch the capture banks, the pending set or the active set.
 
 Responses
 ~~~~~~~~~

@@ -73,8 +73,4 @@ package nlc_ref;
     return word;
   endfunction
 
-  function automatic bit same_coeffs(input coeff_set_t a, input coeff_set_t b);
-    return a.c2 == b.c2 && a.c3 == b.c3;
-  endfunction
-
 endpackage

@@ -685,6 +685,8 @@ module nlc_tb;
   bit       tx_taken;
   bit       tx_mid_packet;
   int       tx_gap_pct;
+  int       tx_spacing;
+  int       tx_idle;
   longint   tx_accepted;
   real      tx_last_accept_ns;
   rx_beat_t rx_q[$];
@@ -706,6 +708,8 @@ module nlc_tb;
     tx_taken = 1'b0;
     tx_mid_packet = 1'b0;
     tx_gap_pct = 0;
+    tx_spacing = 0;
+    tx_idle = 0;
     tx_accepted = 0;
     tx_last_accept_ns = 0.0;
     rx_ready_pct = 100;
@@ -738,8 +742,11 @@ module nlc_tb;
         if (tx_q.size() != 0) void'(tx_q.pop_front());
         tx_mid_packet = 1'b0;
       end
+    end else if (!tx_presented && tx_idle < tx_spacing) begin
+      tx_idle++;
     end else if (!tx_presented && tx_q.size() != 0 && $urandom_range(99) >= tx_gap_pct) begin
       tx_presented = 1'b1;
+      tx_idle = 0;
     end
 
     if (cfg_random) begin
@@ -900,7 +907,8 @@ module nlc_tb;
     send1(header(OP_READ_COEFF, tag, 0));
     recv(words, 20000.0);
     if (words.size() != COEFF_WORDS + 1 || words[0] !== header(8'h90, tag, COEFF_WORDS)) begin
-      error($sformatf("READ_COEFF answered with %0d words, header %08h, expected %08h", words.size(), words[0], header(8'h90, tag, COEFF_WORDS)));
+      error($sformatf("READ_COEFF answered with %0d words, header %08h, expected %08h", words.size(), words[0],
+                      header(8'h90, tag, COEFF_WORDS)));
     end
     coeff = words[1:$];
     while (coeff.size() < COEFF_WORDS) coeff.push_back('0);
@@ -1597,9 +1605,12 @@ module nlc_tb;
       core_wait(20);
     end
 
+    // random samples under random sets, full range and moderate
     fill_kind = FILL_RANDOM;
-    load_active(random_set(20000));
-    core_wait(200);
+    for (int i = 0; i < 12; i++) begin
+      load_active(random_set((i < 8) ? 32767 : 2000));
+      core_wait(400);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2020,10 +2031,13 @@ module nlc_tb;
       core_cut_response(offset);
       load_active(random_set(3000));
     end
+    // Beats are spaced so that some of the packet is still to come when cfg_in_tready falls.
     rx_ready_pct = 100;
     for (int beats = 0; beats <= TAPS + 1; beats++) begin
       for (int delay = 0; delay < 6; delay += 5) begin
+        tx_spacing = 6;
         core_cut_request(beats, delay);
+        tx_spacing = 0;
         load_active(random_set(3000));
       end
     end
@@ -2354,6 +2368,14 @@ module nlc_tb;
 
   bit last_published;
 
+  // after an abandoned window, whose updates before the abandon may have been skipped
+  task automatic status_check_abandoned(input string where);
+    logic [31:0] status[$];
+    read_status(status);
+    check_status(status, M_ALL & ~M_SKIPPED, where);
+    st_skipped = field(status, 4, 1);
+  endtask
+
   // wait for the estimator, then take its publications into the model
   task automatic do_settle_estimates_skipping(input int windows, input int skips, input string where);
     logic [31:0] status[$];
@@ -2411,7 +2433,6 @@ module nlc_tb;
 
   task automatic test_windows();
     logic [31:0] status[$];
-    logic [31:0] coeff[$];
     logic [31:0] words[$];
     coeff_set_t  set;
     int          swap_offset;
@@ -2503,7 +2524,7 @@ module nlc_tb;
     st_bank0 = 0;
     st_busy = 1'b0;
     wait_estimator_idle(M_ALL, 20000.0, "after the longest window");
-    status_check(M_ALL, "longest window abandoned");
+    status_check_abandoned("longest window abandoned");
 
     // an over-long window is cut at 2048 samples
     push_random(8, 1'b0);
@@ -2522,7 +2543,38 @@ module nlc_tb;
     st_bank0 = 0;
     st_busy = 1'b0;
     wait_estimator_idle(M_ALL, 20000.0, "after the over-long window");
-    status_check(M_ALL, "over-long window abandoned");
+    status_check_abandoned("over-long window abandoned");
+
+    // Two windows fill while a WRITE_LAMBDA restarts the estimator. Bank 0 filled first, so it must be
+    // the first one taken.
+    begin
+      logic [31:0] status2[$];
+      longint      accepted_start;
+      longint      boundary;
+      align_fabric();
+      accepted_start = tx_accepted;
+      send_single(OP_WRITE_LAMBDA, DEFAULT_LAMBDA);
+      wait_accepted(accepted_start + 1);
+      boundary = last_beat_edge(2) + swap_offset;
+      if (core_cycle >= boundary - 2) fatal("restart window scheduled too late");
+      core_wait_until(boundary - 2);
+      push_random(1, 1'b0);
+      push_window(16, 2);
+      push_random(1, 1'b0);
+      push_window(4, 2);
+      push_random(4, 1'b0);
+      drain_samples();
+      st_captured += 2;
+      repeat (20) begin
+        read_status(status2);
+        check_status(status2, M_ALL & ~M_ESTIMATES & ~M_BUSY & ~M_BANKS & ~M_READY, "two windows during a restart");
+        if (status2[5][4:3] == 2'd3 || status2[5][6:5] == 2'd3) break;
+      end
+      if (status2[5][6:5] == 2'd3 && status2[5][4:3] == 2'd2) begin
+        error("bank 1 was taken ahead of bank 0, which filled first");
+      end
+      settle_estimates(2, "two windows during a restart");
+    end
 
     // back-to-back windows fill both banks, then drop
     for (int w = 0; w < 4; w++) begin
@@ -2543,7 +2595,8 @@ module nlc_tb;
     st_busy = 1'b0;
     settle_estimates(2, "back-to-back windows");
 
-    // a reference write discards bank 0 in use and bank 1 filling
+    // A reference write discards bank 0 in use and bank 1 filling. The discarded window runs past 2048
+    // samples, which must not count as over-long.
     push_random(8, 1'b0);
     push_window(32, 2);
     push_random(4, 1'b0);
@@ -2551,7 +2604,8 @@ module nlc_tb;
     st_captured++;
     wait_estimator_busy("window before the reference write");
     push_random(2, 1'b0);
-    push_window(1600, 2);
+    push_window(2048, 2);
+    push_random(30, 1'b1);
     push_random(4, 1'b0);
     core_wait(40);
     longest_stall_ns = 0.0;
@@ -2570,7 +2624,14 @@ module nlc_tb;
     wait_sent();
     st_abandoned++;
     read_status(status);
-    check_status(status, M_ALL & ~M_BUSY & ~M_BANKS, "windows during a reference write");
+    check_status(status, M_ALL & ~M_BUSY & ~M_BANKS & ~M_SKIPPED & ~M_OVERLONG, "windows during a reference write");
+    st_skipped = field(status, 4, 1);
+
+    // The spec leaves open whether a discarded window that runs past 2048 samples counts as over-long.
+    if (field(status, 1, 0) != st_overlong && field(status, 1, 0) != st_overlong + 1) begin
+      error($sformatf("overlong count moved from %0d to %0d across the reference write", st_overlong, field(status, 1, 0)));
+    end
+    st_overlong = field(status, 1, 0);
     if (longest_stall_ns > 400.0 * core_period_ns + 5.0 * fabric_period_ns) begin
       error($sformatf("the reference write held cfg_in_tready low for %0.1f ns", longest_stall_ns));
     end
@@ -2599,7 +2660,7 @@ module nlc_tb;
     send_bare(OP_RESTART);
     st_abandoned++;
     wait_estimator_idle(M_ALL, 40000.0, "enable change");
-    status_check(M_ALL, "enable change during a window");
+    status_check_abandoned("enable change during a window");
     estimate_window(16, "new enables active after the next boundary");
     for (int m = 0; m < TAPS && last_published; m++) begin
       if (reg_pending.c3[m] !== 16'd0 || (!set.tap_en[m] && reg_pending.c2[m] !== 16'd0)) begin
@@ -2622,11 +2683,12 @@ module nlc_tb;
     int          index;
     int          windows;
     int          samples;
+    int          group;
+    longint      window_end;
     logic [31:0] flags;
     logic [31:0] status[$];
     logic [31:0] coeff[$];
     logic [31:0] words[$];
-    coeff_set_t  set;
     fd = $fopen(file, "r");
     if (fd == 0) begin
       error($sformatf("case file %s is missing", file));
@@ -2663,42 +2725,72 @@ module nlc_tb;
 
     windows = int'(case_words[6]);
     index = 7 + REF_WORDS;
-    for (int w = 0; w < windows; w++) begin
-      samples = int'(case_words[index]);
-      if (samples < 2 || samples > 2048 || samples % 2 != 0) begin
-        error($sformatf("%s: window %0d has length %0d", file, w, samples));
-        return;
-      end
+    for (int w = 0; w < windows; w += group) begin
+      int pending_index;
+      int published;
+      int discarded;
+      int skipped;
+
+      // The last two windows go back to back, so that the second is captured to bank 1 while the first
+      // is estimated. When the first ends early its set may swap in at the second boundary, so the
+      // output data is not judged across the pair.
+      group = (windows >= 2 && w == windows - 2) ? 2 : 1;
+      data_blind = group == 2;
+      published = 0;
+      discarded = 0;
+      skipped = 0;
       push_random(16, 1'b0);
-      for (int k = 0; k < samples / 2; k++) begin
-        push_pair(1'b1, case_words[index + 1 + k][11:0], case_words[index + 1 + k][23:12]);
+      for (int k = 0; k < group; k++) begin
+        samples = int'(case_words[index]);
+        if (samples < 2 || samples > 2048 || samples % 2 != 0) begin
+          error($sformatf("%s: window %0d has length %0d", file, w + k, samples));
+          data_blind = 1'b0;
+          return;
+        end
+        for (int pair = 0; pair < samples / 2; pair++) begin
+          push_pair(1'b1, case_words[index + 1 + pair][11:0], case_words[index + 1 + pair][23:12]);
+        end
+        push_random(4, 1'b0);
+        index += 1 + samples / 2;
+        flags = case_words[index];
+        published += flags[0];
+        discarded += flags[1];
+        skipped += int'(flags[31:16]);
+        pending_index = index + 1;
+        index += 1 + TAPS;
+        st_captured++;
       end
-      push_random(4, 1'b0);
       drain_samples();
-      st_captured++;
-      index += 1 + samples / 2;
-      flags = case_words[index];
-      index++;
+      window_end = core_cycle;
 
       wait_estimator_idle(M_ALL, 400.0 * real'(samples) * core_period_ns * 200.0, "case window");
-      st_published += flags[0];
-      st_discarded += flags[1];
-      st_skipped += int'(flags[31:16]);
-      if (flags[0]) reg_ready = 1'b1;
+      if (group == 1 && samples >= 256 && core_cycle - window_end > 150 * (samples - TAPS + 1) + 2000) begin
+        error($sformatf("%s window %0d: %0d samples took %0d cycles, over 150 an update", file, w, samples, core_cycle - window_end));
+      end
+      st_published += published;
+      st_discarded += discarded;
+      st_skipped += skipped;
+      if (published != 0) reg_ready = 1'b1;
       read_status(status);
-      check_status(status, M_ALL, $sformatf("%s window %0d", file, w));
+      check_status(status, data_blind ? M_ALL & ~M_READY & ~M_SWAPS : M_ALL, $sformatf("%s window %0d", file, w + group - 1));
       adopt_estimates(status);
+      st_swaps = field(status, 3, 1);
 
       read_coeff(coeff);
       for (int m = 0; m < TAPS; m++) begin
-        if (coeff[TAPS + m] !== case_words[index + m]) begin
-          error($sformatf("%s window %0d: pending word %0d is %08h, expected %08h", file, w, m, coeff[TAPS + m], case_words[index + m]));
+        if (coeff[TAPS + m] !== case_words[pending_index + m]) begin
+          error($sformatf("%s window %0d: pending word %0d is %08h, expected %08h", file, w + group - 1, m,
+                          coeff[TAPS + m], case_words[pending_index + m]));
         end
-        reg_pending.c2[m] = case_words[index + m][15:0];
-        reg_pending.c3[m] = case_words[index + m][31:16];
+        reg_pending.c2[m] = case_words[pending_index + m][15:0];
+        reg_pending.c3[m] = case_words[pending_index + m][31:16];
       end
-      check_coeff(coeff, $sformatf("%s window %0d", file, w));
-      index += TAPS;
+      if (data_blind) begin
+        resync_sets(coeff);
+        reg_last_swap = core_cycle;
+        data_blind = 1'b0;
+      end
+      check_coeff(coeff, $sformatf("%s window %0d", file, w + group - 1));
     end
     if (case_words[index] !== CASE_END) begin
       error($sformatf("%s: end marker %08h at word %0d", file, case_words[index], index));
@@ -2857,7 +2949,8 @@ module nlc_tb;
     estimate_pilot(24, 0, "N2 after the dark window");
     for (int m = 0; m < TAPS; m++) begin
       if (coeff_word(reg_pending, m) !== result_plain[m]) begin
-        error($sformatf("after the dark window N2 published %08h at word %0d, without it %08h", coeff_word(reg_pending, m), m, result_plain[m]));
+        error($sformatf("after the dark window N2 published %08h at word %0d, without it %08h", coeff_word(reg_pending, m), m,
+                        result_plain[m]));
       end
     end
 
