@@ -156,6 +156,7 @@ set columns [dict create \
     ref_a {west MY} cap0_a {west MY} cap0_b {west MY} \
     ref_b {notch R0} cap1_a {notch R0} cap1_b {notch R0}]
 set south_band [expr {0.2 * $height}]
+set stacks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -184,6 +185,20 @@ foreach inst [$block getInsts] {
     }
     if {[$box yMin] < $south_band} {
         fail "macros: $name reaches down into the south band"
+    }
+    dict lappend stacks $edge [list [$box yMin] [$box yMax] $name]
+}
+
+# Stacked SRAMs keep 0.96 um apart, or the router cannot reach the lowest pin
+# of the upper one beside the M4 obstruction of the lower one.
+dict for {edge stack} $stacks {
+    set below ""
+    foreach entry [lsort -integer -index 0 $stack] {
+        lassign $entry bottom top name
+        if {$below ne "" && $bottom - [lindex $below 1] < round(0.96 * $dbu)} {
+            fail "macros: $name stands [um [expr {$bottom - [lindex $below 1]}]] um above [lindex $below 2]"
+        }
+        set below $entry
     }
 }
 set channels 0

@@ -32,20 +32,20 @@ Results
      - 53.6%
    * - WNS and TNS after global placement
      - −23.9 ps, −75.6 ps
-     - +13.2 ps, 0
+     - −20.0 ps, −91.6 ps
    * - WNS after detailed placement and setup repair
      - +8.5 ps
-     - +67.3 ps
+     - +52.4 ps
    * - placed cells, SLVT share
      - 65,354, 10.6%
-     - 55,912, 10.8%
+     - 55,916, 10.8%
    * - worst path after placement
      - ``u_estimator.col[2]`` to ``u_mac0.negative_0[12]``, 829 ps
-     - ``u_estimator.state[3]`` to ``u_mac0.one_0[12]``, 766 ps
+     - ``u_mac1.one_0[12]`` to ``u_mac1.tree_1[0][46]``, 782 ps
 
-At TAPS = 3 the port paths after placement have 340 ps of setup slack from the sample inputs to their first flops, 298 ps from the last flops to ``out_*``, 1,724 ps on the configuration inputs and 1,583 ps on its outputs, with ideal clocks.
+At TAPS = 3 the port paths after placement have 369 ps of setup slack from the sample inputs to their first flops, 315 ps from the last flops to ``out_*``, 1,687 ps on the configuration inputs and 1,539 ps on its outputs, with ideal clocks. The TAPS = 3 figures are from the run with the gap between stacked SRAMs described below. The run before it, which abutted them, gave +13.2 ps after global placement and +67.3 ps after placement, so placement alone moves the worst slack by some 30 ps.
 
-After the tree (TAPS = 3) the design holds 63,260 cells, of which 5,610 are hold buffers. Read as sign-off reads the SDC, one clock gate enable misses setup by 15.3 ps (``u_config.beat_word[29]`` to ``u_config.u_buffer_gate``) and eight scan inputs miss hold by up to 10.7 ps at FF. The core clock reaches its registers between 216 and 423 ps, which is far wider than the 30 ps that sign-off allows at the port registers, so the tree settings are the next work.
+After the tree (TAPS = 3) the design holds 63,473 cells, of which 5,808 are hold buffers. Read as sign-off reads the SDC, one clock gate enable misses setup by 9.1 ps (``u_config.beat_word[4]`` to ``u_config.u_delta_inv_gate``), and 45 endpoints miss hold by up to 10.0 ps at FF, scan inputs and the sample input registers among them. The core clock reaches its registers and gates between 232 and 450 ps, far wider than the 30 ps that sign-off allows at the port registers, so the tree settings are the next work.
 
 Problems met on the way
 -----------------------
@@ -62,7 +62,20 @@ The check of the flow found 2,985 port and repair buffers whose supply pins were
 
 ``swapMaster`` refuses DFFHQN for SDFH (``ODB-0045 Failed(termSize)``), so the scan swap destroys and recreates each flop under its own name. It runs on the synthesized database before any SDC names those pins.
 
+Routing
+-------
+
+The design from the tree went on through routing. Global routing had no overflow on any layer and 427 mm of wire, with M2 at 35% and M3 at 38% of their capacity, and its repair added 29 setup and 194 hold buffers. Detailed routing came down from 17,288 violations after the first pass to 73 after the third optimization pass, and then held at four:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: inst:u_capture.cap0_a.u_ram net:u_estimator.ref_a.rdata\[0\]
+       bbox = (17.7760, 136.1760) - (17.8000, 136.2240) on Layer M4
+
+Each of the four is the lowest pin (``rd_out[0]``) of an SRAM that stood directly on the one below it, whose M4 obstruction covers its whole outline. The run was stopped at the 16th iteration, and the columns now keep 0.96 um (20 M4 tracks) between their SRAMs, which the floorplan check holds. The other pins, those outside the core included, routed clean.
+
 Not yet checked
 ---------------
 
-Nothing has been routed, so pin access on the M3 and M4 pins outside the core, the SRAM pins and the grid's via spacing above M6 are unproven. Hold before the tree was not judged. The box is not frozen.
+The route has not been repeated with the gap between the SRAMs, and no timing was read from extracted parasitics. The grid's via spacing above M6 awaits the DRC deck. The box is not frozen.

@@ -31,8 +31,8 @@ Every figure is from the flow's own timing at the SS corner in functional mode, 
    * - first placement, TAPS = 3
      - bb15b0a
      - detailed placement
-     - 55,912
-     - +67.3
+     - 55,916
+     - +52.4
      - 0
      -
      - not routed
@@ -42,13 +42,24 @@ Every figure is from the flow's own timing at the SS corner in functional mode, 
    * - first clock tree, TAPS = 3
      - bb15b0a
      - clock tree and repair
-     - 63,260
-     - −15.3
-     - −15.3
-     - −10.7
+     - 63,473
+     - −9.1
+     - −9.1
+     - −10.0
      - not routed
      - not routed
-     - 9,414
-     - 56.5%
+     - 9,426
+     - 56.6%
+   * - first route, TAPS = 3
+     - bb15b0a
+     - detailed route, stopped at its 16th iteration
+     -
+     -
+     -
+     -
+     - 0
+     - 4
+     -
+     -
 
 The record of these runs is in ``first_placement.rst``.

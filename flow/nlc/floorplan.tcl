@@ -39,7 +39,10 @@ foreach inst [$block getInsts] {
 
 # The SRAM pin centres lie 0.012 um above multiples of 0.048 um, as the M4
 # tracks do, so an origin on a multiple of 0.048 um puts every pin on a track.
+# Abutted SRAMs leave the lowest pin of the upper one too close to the M4
+# obstruction of the lower one, so the column keeps 20 tracks between them.
 set track 0.048
+set gap [expr {20 * $track}]
 set placed 0
 foreach column $columns {
     lassign $column x orientation names
@@ -50,7 +53,7 @@ foreach column $columns {
             error "floorplan: expected one SRAM named like $name, found [llength $found]"
         }
         place_macro -macro_name [lindex $found 0] -location [list $x $y] -orientation $orientation -exact
-        set y [expr {$y - $sram_height}]
+        set y [expr {$y - $sram_height - $gap}]
         incr placed
     }
 }
@@ -64,7 +67,7 @@ if {$placed != [llength $srams]} {
 # the buffers that repair adds later.
 set channel 4.0
 set halo $::env(MACRO_ROWS_HALO_X)
-set column_bottom [expr {$y + $sram_height}]
+set column_bottom [expr {$y + $sram_height + $gap}]
 set west_face [expr {$inset + $sram_width + $halo}]
 set east_face [expr {$notch_x - $inset - $sram_width - $halo}]
 create_blockage -soft -region [list $west_face $column_bottom [expr {$west_face + $channel}] $height]
