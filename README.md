@@ -4,7 +4,7 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 
 ![placed layout](runs/place.png)
 
-**Status: not signed off.** The RTL, testbench, model, constraints and the flow through placement and the clock tree are in place. Routing, the whole sign-off run and RTL freeze are the next work. Figures below come from commit `bb15b0a` of the RTL (TAPS = 3), from the runs named.
+**Status: not signed off.** The RTL, testbench, model, constraints and the flow through placement and the clock tree are in place. Routing, the whole sign-off run and RTL freeze are the next work. Figures below come from the RTL at TAPS = 3 (commit `bb15b0a` for the flow figures), from the runs named. A CI run on a clean clone took 16 min 52 s.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -18,7 +18,7 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 | SLVT share | at most 28% of cells | 10.8% after placement | runs/first_placement.rst |
 | idle and partial-load power | 15% and 60% of full load | not measured yet | |
 | static IR drop | 3% per rail | not measured yet | |
-| sign-off | SIGNOFF PASS | lock, design and bench pass; mutants 80% (bar 85%) | signoff/pending |
+| sign-off | SIGNOFF PASS | lock, design, bench and mutants pass (26 of 30, 17 of 20 in control); the rest not run yet | runs/function_checks.rst |
 
 ## Layout of the repository
 
