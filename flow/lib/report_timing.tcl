@@ -9,7 +9,20 @@ unset -nocomplain ::env(NLC_SCAN_FREE)
 set ::clock_tree_built [expr {$::env(NLC_STAGE) in {cts route final}}]
 read_sdc $::env(NLC_ROOT)/constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed database is extracted, one SPEF read for each corner. Before
+# routing the placement's estimate serves.
+if {$::env(NLC_STAGE) in {route final}} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(NLC_REPORTS)/$::env(NLC_STAGE).spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+} else {
+    estimate_parasitics -placement
+}
 
 # cells
 set block [ord::get_db_block]

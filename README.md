@@ -16,7 +16,7 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 | placed cells | about 50,000 | 55,912 (57,351 at synthesis) | runs/first_placement.rst |
 | starting utilization of the L | 54% | 53.6% (box 179.28 × 179.28 um) | runs/first_placement.rst |
 | SLVT share | at most 28% of cells | 10.8% after placement | runs/first_placement.rst |
-| idle and partial-load power | 15% and 60% of full load | not measured yet | |
+| idle and partial-load power | 15% and 60% of full load | estimates on the clock-tree netlist: 13.1% and 65.7% (partial misses) | `scripts/power_ratio.tcl`, signoff/pending |
 | static IR drop | 3% per rail | not measured yet | |
 | sign-off | SIGNOFF PASS | lock, design, bench and mutants pass (26 of 30, 17 of 20 in control); the rest not run yet | runs/function_checks.rst |
 
@@ -45,3 +45,7 @@ The test command, which CI runs:
 It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan targets), and `signoff run --early` on the placed database. Other targets are `make synth`, `floorplan`, `place`, `cts`, `route` and `final` for the flow stages, and `make timing STAGE=place` for a timing report.
 
 The model's convergence run is `python3 model/converge.py`. On 20 windows of 2,048 samples with a planted distortion it lowers the error of the corrected output from −37.4 dBFS to −70.8 dBFS (TAPS = 3).
+
+## Own checks
+
+`scripts/` holds the project's own checks for what `signoff` does not measure: the SLVT share, the utilization of the L, idle and partial-load power from the bench's runs, a scan flush through every chain, and a four-state reset simulation in Icarus. They are not yet wired into `make`, and so far they have run only on the clock-tree database, whose parasitics are estimated from placement, so their figures are estimates. The partial-load ratio misses its limit there because x³ and the order-3 history keep toggling while order 3 is off, and that is the next RTL change.
