@@ -75,6 +75,15 @@ The design from the tree went on through routing. Global routing had no overflow
 
 Each of the four is the lowest pin (``rd_out[0]``) of an SRAM that stood directly on the one below it, whose M4 obstruction covers its whole outline. The run was stopped at the 16th iteration, and the columns now keep 0.96 um (20 M4 tracks) between their SRAMs, which the floorplan check holds. The other pins, those outside the core included, routed clean.
 
+The floorplan check was run once on a copy of the placed database with ``cap1_a`` turned to R180 and moved off its column and ``out_valid`` moved off the notch edge. It failed as it should:
+
+::
+
+   FAIL pins: out_valid at (0.25, 100.00) is off its place on the notch edge
+   FAIL macros: u_capture.cap1_a.u_ram is R180, its column needs R0
+   FAIL macros: u_capture.cap1_a.u_ram is 16.72 um off the notch edge
+   check_floorplan: 3 failures
+
 Not yet checked
 ---------------
 
