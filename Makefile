@@ -80,7 +80,7 @@ $(eval $(call stage,cts,$(CTS_HASH),$(STAMPS)/place-$(PLACE_HASH),\
 $(eval $(call stage,route,$(ROUTE_HASH),$(STAMPS)/cts-$(CTS_HASH),\
 	$(ORFS) do-route))
 $(eval $(call stage,final,$(FINAL_HASH),$(STAMPS)/route-$(ROUTE_HASH),\
-	$(ORFS) do-finish))
+	$(ORFS) do-finish do-gds))
 
 # Placed database for signoff's early run
 # CI stops at global placement; PLACED=place names the legalized database.
@@ -156,3 +156,50 @@ ci:
 	python3 model/check_model.py
 	signoff run signoff/nlc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) ci-flow
+
+# Own checks
+# Each reads a database or a netlist written from one, and keeps its work in
+# OWN. Give another input with FINAL_DB, NETLIST, FLOORPLAN_DB, PLACE_DB or RTL.
+OWN ?= /var/cache/nlc-own
+CHECK_THREADS = 3
+OWN_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+FINAL_DB ?= $(RESULTS)/6_final.odb
+FLOORPLAN_DB ?= $(RESULTS)/2_floorplan.odb
+PLACE_DB ?= $(RESULTS)/3_place.odb
+SPEF ?= $(basename $(FINAL_DB)).spef
+DB_NETLIST = $(OWN)/netlist/$(notdir $(basename $(FINAL_DB))).v
+NETLIST ?= $(DB_NETLIST)
+RTL ?= $(CURDIR)/rtl
+ASAP7_LIB = $(PLATFORM_DIR)/lib/NLDM
+SS_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+POWER_TESTS = workload idle partial
+
+.PHONY: own-checks slvt-share utilization netlist power-ratio scan-flush reset-x
+own-checks: slvt-share utilization power-ratio scan-flush reset-x
+
+slvt-share:
+	NLC_DB=$(FINAL_DB) $(OWN_OPENROAD) scripts/slvt_share.tcl
+
+utilization:
+	NLC_FLOORPLAN_DB=$(FLOORPLAN_DB) NLC_PLACED_DB=$(PLACE_DB) $(OWN_OPENROAD) scripts/utilization.tcl
+
+netlist:
+	NLC_DB=$(FINAL_DB) NLC_NETLIST=$(DB_NETLIST) $(OWN_OPENROAD) scripts/write_netlist.tcl
+
+power-ratio: netlist
+	@mkdir -p $(OWN)/power
+	python3 scripts/cell_models.py --netlist $(NETLIST) --skip fakeram_256x64 \
+		--liberty $(SS_LIBS) --output $(OWN)/power/cells.v
+	python3 scripts/power_sim.py --netlist $(NETLIST) --cells $(OWN)/power/cells.v \
+		--work $(OWN)/power --tests $(POWER_TESTS) --jobs $(CHECK_THREADS)
+	NLC_DB=$(FINAL_DB) NLC_SPEF=$(SPEF) NLC_SDC=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		NLC_LIBS="$(SS_LIBS) $(ASAP7_LIB)/fakeram_256x64.lib" \
+		NLC_SAIFS="$(foreach test,$(POWER_TESTS),$(OWN)/power/$(test).saif)" \
+		$(OWN_OPENROAD) scripts/power_ratio.tcl
+
+scan-flush: netlist
+	python3 scripts/scan_flush.py --netlist $(NETLIST) --work $(OWN)/scan_flush \
+		--liberty $(SS_LIBS) --lefs $(LEFS)
+
+reset-x:
+	python3 scripts/reset_x.py --rtl $(RTL) --work $(OWN)/reset_x

@@ -15,8 +15,8 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 | configuration budgets | 2.0 ns | 1,724 ps and 1,583 ps of slack left, ideal clocks | runs/first_placement.rst |
 | placed cells | about 50,000 | 55,912 (57,351 at synthesis) | runs/first_placement.rst |
 | starting utilization of the L | 54% | 53.6% (box 179.28 × 179.28 um) | runs/first_placement.rst |
-| SLVT share | at most 28% of cells | 10.8% after placement | runs/first_placement.rst |
-| idle and partial-load power | 15% and 60% of full load | estimates on the clock-tree netlist: 13.1% and 65.7% (partial misses) | `scripts/power_ratio.tcl`, signoff/pending |
+| SLVT share | at most 28% of cells | 9.8% on the first final database | `make slvt-share` |
+| idle and partial-load power | 15% and 60% of full load | 13.1% and 65.6% (partial misses) on the first final database with extracted parasitics | `make power-ratio`, signoff/pending |
 | static IR drop | 3% per rail | not measured yet | |
 | sign-off | SIGNOFF PASS | lock, design, bench and mutants pass (26 of 30, 17 of 20 in control); the rest not run yet | runs/function_checks.rst |
 
@@ -48,4 +48,4 @@ The model's convergence run is `python3 model/converge.py`. On 20 windows of 2,0
 
 ## Own checks
 
-`scripts/` holds the project's own checks for what `signoff` does not measure: the SLVT share, the utilization of the L, idle and partial-load power from the bench's runs, a scan flush through every chain, and a four-state reset simulation in Icarus. They are not yet wired into `make`, and so far they have run only on the clock-tree database, whose parasitics are estimated from placement, so their figures are estimates. The partial-load ratio misses its limit there because x³ and the order-3 history keep toggling while order 3 is off, and that is the next RTL change.
+`scripts/` holds the project's own checks for what `signoff` does not measure, run by `make own-checks` (or one at a time: `slvt-share`, `utilization`, `power-ratio`, `scan-flush`, `reset-x`). Each was seen to fail once on a deliberately bad copy of its input. On the first final database (TAPS = 3, before any whole sign-off run) the SLVT share is 9.8%, the starting utilization of the L 53.6%, the scan flush passes through all 7,700 flops on 16 chains, and the four-state reset check finds no unknown control output. Idle load is 13.1% of full-load standard-cell power, and partial load 65.6%, which misses its limit because x³ and the order-3 history keep toggling while order 3 is off. That is the next RTL change.
