@@ -3,7 +3,7 @@ include = "signoff/nlc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/orfs/results/asap7/nlc/base/1_synth.v"
+synth = "build/orfs/results/asap7/nlc/base/1_2_yosys.v"
 odb = "build/orfs/results/asap7/nlc/base/6_final.odb"
 gds = "build/orfs/results/asap7/nlc/base/6_final.gds"
 
