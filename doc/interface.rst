@@ -102,7 +102,7 @@ A cycle with ``in_valid`` high carries one pair. Samples are numbered in arrival
 
 Each valid input pair produces exactly one valid output pair, in order. The latency is 8 cycles: a pair registered at the input on rising edge *E* is launched on ``out_data`` by edge *E* + 8, with ``out_valid`` high for that one cycle. ``out_pilot`` is the pair's ``in_pilot``. Between valid outputs ``out_data`` and ``out_pilot`` hold the last valid pair's values. After a core reset they are 0, and ``out_valid`` is 0 until a pair that entered after the reset comes out.
 
-The corrected sample for sample index *n* is defined in the plan (Arithmetic). It uses the samples *n*, *n* − 1, ..., *n* − TAPS + 1 and the coefficient set that was active when the pair holding sample *n* was registered at the input. After a core reset the history reads as zero, so the first TAPS − 1 samples see zeros in their older taps.
+The corrected sample for sample index *n* is defined in the plan (Arithmetic). It uses the samples *n*, *n* − 1, ..., *n* − TAPS + 1 and the coefficient set that was active when the pair holding sample *n* was registered at the input. After a core reset the history reads as zero, so the first TAPS − 1 samples see zeros in their older taps. A sample corrected with order 3 disabled enters the history with a zero cube, so after a swap that enables order 3 the first TAPS − 1 samples see zeros in the order-3 terms of their older taps.
 
 During a core reset the sample input is ignored, and ``out_valid`` is 0.
 

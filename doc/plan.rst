@@ -14,7 +14,7 @@ Samples are integers *x* in [−2048, 2047], read as Q0.11. The basis is exact: 
 
    Y = x(n)\,2^{36} - \sum_{m} C_2[m]\,p_2(n-m)\,2^{11} - \sum_{m} C_3[m]\,p_3(n-m), \qquad m = 0 \ldots \mathrm{TAPS}-1
 
-which fits in 53 bits signed at TAPS = 5. The output is Y / 2\ :sup:`36` rounded half to even and saturated to [−2048, 2047]. That is the only rounding in the compensation path. A disabled order or tap contributes exactly 0. In normalized terms the output is x − Σ c2·x² − Σ c3·x³ with x in [−1, 1), which is the form that the estimator fits.
+which fits in 53 bits signed at TAPS = 5. The output is Y / 2\ :sup:`36` rounded half to even and saturated to [−2048, 2047]. That is the only rounding in the compensation path. A disabled order or tap contributes exactly 0. A sample that is corrected with order 3 disabled keeps p3 = 0 in the history, so when a swap enables order 3 again, the older taps of the first TAPS − 1 samples after it read 0 in their order-3 terms, as they do after a reset. This lets the cube path hold still while order 3 is off (see Clock gating). In normalized terms the output is x − Σ c2·x² − Σ c3·x³ with x in [−1, 1), which is the form that the estimator fits.
 
 Some examples, with every coefficient 0 except the one named. With c2[0] = 0.25 (C = 4096) and x = 64 the subtracted term is 4096·64²·2\ :sup:`11` / 2\ :sup:`36` = 0.5, so the exact result 63.5 is a tie and rounds to the even value 64. With x = −64 the result −64.5 rounds to −64. With the same value in c2[1] and a history sample of 64, a current sample of 63 gives 62.5, which rounds down to 62. With c2[0] = −2 (C = −32768) and x = 2047 the term is about −4092 and the result 6139 saturates to 2047.
 
@@ -96,7 +96,7 @@ Enables and swaps travel with the stream. The swap is a token that rides the slo
 Clock gating
 ~~~~~~~~~~~~
 
-Each pipeline stage is clock-gated by the previous stage's valid flop, which sits beside its gate. Each product group is gated by its stage valid and its own enable, and its output is forced to zero while disabled. The estimator's state registers (P, w, π, k) are gated by the sequencer's write enables, and capture and configuration registers by their load enables. Every gate's enable is ORed with its domain's synchronized reset, so that a synchronous reset clocks every gated register for its whole length. Without that, registers behind a closed gate would keep their power-up state through a reset, and a stale history sample would leak into the first outputs after it.
+Each pipeline stage is clock-gated by the previous stage's valid flop, which sits beside its gate. Each product group is gated by its stage valid and its own enable, and its output is forced to zero while disabled; a disabled group also loads the Booth code of zero at the swap, so its array holds still while the basis changes. The cube path is gated by the order-3 enable that each pair is corrected with: the pair's Booth code of x is stored as zero when order 3 is off, so the cube array holds still and the pair's p3 is 0, and the cube registers of stages 3 and 4 and of the history are clocked only while they or the arriving pair hold a pair with order 3 on. The first final database drew 65.6% of full-load standard-cell power at partial load (order 3 off), over the 60% limit, because x³, the order-3 history and the arrays of the disabled order-3 groups kept toggling; these two gates are the RTL change that answered it. The estimator's state registers (P, w, π, k) are gated by the sequencer's write enables, and capture and configuration registers by their load enables. Every gate's enable is ORed with its domain's synchronized reset, so that a synchronous reset clocks every gated register for its whole length. Without that, registers behind a closed gate would keep their power-up state through a reset, and a stale history sample would leak into the first outputs after it.
 
 Memories
 --------

@@ -75,6 +75,20 @@ def check_disabled_terms_are_zero():
             CompensationFilter(TAPS).run(samples, CoefficientSet(TAPS, c2, c3)), f"tap {tap}"
 
 
+def check_cube_history_is_zero_while_order_3_is_off():
+    # Samples corrected with order 3 off keep p3 = 0, so c3 at tap 1 sees zero for the sample before the swap.
+    c3 = [0] * TAPS
+    c3[1] = -16384
+    on = CoefficientSet(TAPS, [0] * TAPS, c3)
+    off = CoefficientSet(TAPS, [0] * TAPS, c3, all_enables(TAPS) & ~0b10)
+    compensation = CompensationFilter(TAPS)
+    compensation.sample(1024, off)
+    assert compensation.sample(0, on) == 0
+    compensation = CompensationFilter(TAPS)
+    compensation.sample(1024, on)
+    assert compensation.sample(0, on) == 256
+
+
 def check_history_is_zero_after_reset():
     coefficients = CoefficientSet(TAPS, [0, 8192, 8192, 8192], [0, 8192, 8192, 8192])
     compensation = CompensationFilter(TAPS)

@@ -61,22 +61,29 @@ class CoefficientSet:
 
 
 class CompensationFilter:
+    """Corrects one sample at a time.
+
+    A sample corrected with order 3 disabled keeps p3 = 0 in the history, so when order 3 is
+    enabled again the older taps of the first samples read zero for it (plan, Arithmetic).
+    """
+
     def __init__(self, taps):
         self.taps = taps
         self.reset()
 
     def reset(self):
-        self.history = [0] * self.taps
+        self.history = [(0, 0)] * self.taps
 
     def sample(self, x, coefficients):
-        self.history = [x] + self.history[:-1]
+        cube = x * x * x if (coefficients.enables >> 1) & 1 else 0
+        self.history = [(x, cube)] + self.history[:-1]
 
         total = x << 36
-        for m, past in enumerate(self.history):
+        for m, (past, past_cube) in enumerate(self.history):
             if term_enabled(coefficients.enables, 2, m):
                 total -= (coefficients.c2[m] * past * past) << 11
             if term_enabled(coefficients.enables, 3, m):
-                total -= coefficients.c3[m] * past * past * past
+                total -= coefficients.c3[m] * past_cube
 
         return clip(round_half_even(total, 36), SAMPLE_MIN, SAMPLE_MAX)
 

@@ -169,19 +169,23 @@ module nlc
   logic [1:0][11:0] s4_x;
   logic [1:0][22:0] s4_p2;
   logic [1:0][33:0] s4_p3;
+  logic [1:0]       s4_cube;
+  logic             cube_enable;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_basis
     nlc_basis u_basis (
-      .clk      (core_clk),
-      .rst      (rst),
-      .scan_en  (scan_en),
-      .s1_valid (s1_valid),
-      .s2_valid (s2_valid),
-      .s3_valid (s3_valid),
-      .x        (s1_data[12*lane +: 12]),
-      .s4_x     (s4_x[lane]),
-      .s4_p2    (s4_p2[lane]),
-      .s4_p3    (s4_p3[lane])
+      .clk         (core_clk),
+      .rst         (rst),
+      .scan_en     (scan_en),
+      .s1_valid    (s1_valid),
+      .s2_valid    (s2_valid),
+      .s3_valid    (s3_valid),
+      .cube_enable (cube_enable),
+      .x           (s1_data[12*lane +: 12]),
+      .s4_x        (s4_x[lane]),
+      .s4_p2       (s4_p2[lane]),
+      .s4_p3       (s4_p3[lane]),
+      .s4_cube     (s4_cube[lane])
     );
   end
 
@@ -198,6 +202,7 @@ module nlc
     .lane0_p3     (s4_p3[0]),
     .lane1_p2     (s4_p2[1]),
     .lane1_p3     (s4_p3[1]),
+    .pair_cube    (s4_cube[1]),
     .lane0_tap_p2 (tap_p2[0]),
     .lane0_tap_p3 (tap_p3[0]),
     .lane1_tap_p2 (tap_p2[1]),
@@ -245,6 +250,10 @@ module nlc
     .pending_ready     (pending_ready),
     .swap_pulse        (swap_pulse)
   );
+
+  // The order-3 enable that the pair at stage 1 is corrected with: the active set's, or the pending set's when the
+  // pair carries a swap token (nlc_coeff_bank loads the active set from the pending set on that edge).
+  assign cube_enable = rst | (swap1 ? pending_order_en[1] : active_order_en[1]);
 
   // product array, lane by lane
   logic [1:0] lane_valid;

@@ -4,6 +4,11 @@
 // and Booth codes x. Every partial product of the squarer is nonnegative, so its two rows add up to x^2 exactly.
 // Stage 3 resolves x^2 and, in parallel, multiplies both rows by x in carry-save form, and stage 4 resolves x^3.
 // This keeps a carry-propagate add out of every stage that also compresses partial products.
+//
+// A pair that is corrected with order 3 disabled has p3 = 0 (plan, Arithmetic). Its Booth code is stored as zero,
+// so the cube array holds still, and the cube registers of stages 3 and 4 are clocked only while they or the pair
+// that arrives hold a pair with order 3 enabled. A register that holds a pair with order 3 disabled holds exactly
+// what that pair would load, so skipping its clock changes nothing. Each stage keeps that pair's order-3 bit.
 module nlc_basis (
   input  logic        clk,
   input  logic        rst,
@@ -11,10 +16,12 @@ module nlc_basis (
   input  logic        s1_valid,
   input  logic        s2_valid,
   input  logic        s3_valid,
+  input  logic        cube_enable,
   input  logic [11:0] x,
   output logic [11:0] s4_x,
   output logic [22:0] s4_p2,
-  output logic [33:0] s4_p3
+  output logic [33:0] s4_p3,
+  output logic        s4_cube
 );
 
   localparam int SQUARE_BITS = 23;
@@ -30,6 +37,10 @@ module nlc_basis (
   logic stage2_clk;
   logic stage3_clk;
   logic stage4_clk;
+  logic cube3_clk;
+  logic cube4_clk;
+  logic s2_cube;
+  logic s3_cube;
 
   logic [11:0] s2_x;
   logic [DIGITS-1:0] s2_negative;
@@ -149,9 +160,10 @@ module nlc_basis (
 
   always_ff @(posedge stage2_clk) begin
     s2_x <= x;
-    s2_negative <= negative;
-    s2_one <= one;
-    s2_two <= two;
+    s2_cube <= cube_enable;
+    s2_negative <= negative & {DIGITS{cube_enable}};
+    s2_one <= one & {DIGITS{cube_enable}};
+    s2_two <= two & {DIGITS{cube_enable}};
     s2_square_sum <= square_sum;
     s2_square_carry <= square_carry;
   end
@@ -206,6 +218,17 @@ module nlc_basis (
   always_ff @(posedge stage3_clk) begin
     s3_x <= s2_x;
     s3_p2 <= s2_square_sum + s2_square_carry;
+  end
+
+  nlc_clock_gate u_cube3_gate (
+    .clk         (clk),
+    .enable      ((s2_valid & (s2_cube | s3_cube)) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (cube3_clk)
+  );
+
+  always_ff @(posedge cube3_clk) begin
+    s3_cube <= s2_cube;
     s3_cube_sum <= cube_sum;
     s3_cube_carry <= cube_carry;
   end
@@ -221,6 +244,17 @@ module nlc_basis (
   always_ff @(posedge stage4_clk) begin
     s4_x <= s3_x;
     s4_p2 <= s3_p2;
+  end
+
+  nlc_clock_gate u_cube4_gate (
+    .clk         (clk),
+    .enable      ((s3_valid & (s3_cube | s4_cube)) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (cube4_clk)
+  );
+
+  always_ff @(posedge cube4_clk) begin
+    s4_cube <= s3_cube;
     s4_p3 <= s3_cube_sum + s3_cube_carry;
   end
 

@@ -3,7 +3,8 @@
 // The group keeps its own Booth-coded copy of the negated coefficient and its enable, and loads them when the swap
 // token passes stage 3, so the pair that carries the token is the first to see them at stage 4. Stage 5 holds the
 // product as two rows whose sum, with the carry row read as signed, is exactly -C times the basis. The rows are
-// clocked only for valid pairs while the group is enabled, and they read as zero while it is disabled.
+// clocked only for valid pairs while the group is enabled, and they read as zero while it is disabled. A disabled
+// group loads the Booth code of zero, so its array holds still while the basis keeps changing.
 module nlc_product #(
   parameter  int ORDER = 2,
   localparam int BASIS_BITS = (ORDER == 2) ? 23 : 34,
@@ -99,9 +100,9 @@ module nlc_product #(
       two <= '0;
       s4_enable <= 1'b1;
     end else begin
-      negative <= next_negative;
-      one <= next_one;
-      two <= next_two;
+      negative <= next_negative & {DIGITS{enable_in}};
+      one <= next_one & {DIGITS{enable_in}};
+      two <= next_two & {DIGITS{enable_in}};
       s4_enable <= enable_in;
     end
   end

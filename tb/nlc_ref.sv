@@ -18,8 +18,9 @@ package nlc_ref;
     return set;
   endfunction
 
-  // x[m] is sample n - m
-  function automatic logic [11:0] correct(input logic [TAPS-1:0][11:0] x, input coeff_set_t set);
+  // x[m] is sample n - m. cube[m] is low for a sample that was corrected with order 3 disabled, whose p3 stays 0.
+  function automatic logic [11:0] correct(input logic [TAPS-1:0][11:0] x, input coeff_set_t set,
+                                          input logic [TAPS-1:0] cube = '1);
     longint sum;
     longint sample;
     longint quotient;
@@ -30,7 +31,7 @@ package nlc_ref;
       if (set.order_en[0] && set.tap_en[m]) begin
         sum -= longint'($signed(set.c2[m])) * sample * sample * 2048;
       end
-      if (set.order_en[1] && set.tap_en[m]) begin
+      if (set.order_en[1] && set.tap_en[m] && cube[m]) begin
         sum -= longint'($signed(set.c3[m])) * sample * sample * sample;
       end
     end

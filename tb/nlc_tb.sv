@@ -426,6 +426,7 @@ module nlc_tb;
   int          prefix_dropped_epoch;
   int          suffix_started_epoch;
   logic [11:0] history[$];
+  logic        history_cube[$];
   int          history_epoch;
   longint      valid_outputs;
   longint      checked_outputs;
@@ -528,17 +529,25 @@ module nlc_tb;
   function automatic logic [23:0] expected_pair(input entry_t entry, input int set_id);
     logic [TAPS-1:0][11:0] lane0;
     logic [TAPS-1:0][11:0] lane1;
+    logic [TAPS-1:0]       lane0_cube;
+    logic [TAPS-1:0]       lane1_cube;
     logic [11:0]           recent [TAPS + 1];
+    logic                  recent_cube [TAPS + 1];
     recent[0] = entry.s1;
     recent[1] = entry.s0;
+    recent_cube[0] = sets[set_id].order_en[1];
+    recent_cube[1] = sets[set_id].order_en[1];
     for (int i = 2; i <= TAPS; i++) begin
       recent[i] = (i - 2 < history.size()) ? history[i - 2] : 12'd0;
+      recent_cube[i] = (i - 2 < history_cube.size()) ? history_cube[i - 2] : 1'b0;
     end
     for (int m = 0; m < TAPS; m++) begin
       lane1[m] = recent[m];
       lane0[m] = recent[m + 1];
+      lane1_cube[m] = recent_cube[m];
+      lane0_cube[m] = recent_cube[m + 1];
     end
-    return {correct(lane1, sets[set_id]), correct(lane0, sets[set_id])};
+    return {correct(lane1, sets[set_id], lane1_cube), correct(lane0, sets[set_id], lane0_cube)};
   endfunction
 
   function automatic void output_missing(input entry_t entry);
@@ -566,6 +575,7 @@ module nlc_tb;
     end
     if (entry.epoch != history_epoch) begin
       history.delete();
+      history_cube.delete();
       history_epoch = entry.epoch;
     end
     set_id = entry.set_id;
@@ -580,6 +590,7 @@ module nlc_tb;
         trans_taken[t] = 1'b1;
         trans_edge[t] = entry.reg_edge;
         expected = other;
+        set_id = trans_to[t];
       end
     end
     if (entry.blind) begin
@@ -593,8 +604,11 @@ module nlc_tb;
     checked_outputs++;
     history.push_front(entry.s0);
     history.push_front(entry.s1);
+    history_cube.push_front(sets[set_id].order_en[1]);
+    history_cube.push_front(sets[set_id].order_en[1]);
     while (history.size() > TAPS) begin
       void'(history.pop_back());
+      void'(history_cube.pop_back());
     end
   endfunction
 
@@ -1778,6 +1792,18 @@ module nlc_tb;
     write_pending(random_set(30000));
     swap_now();
     status_check(M_ALL, "swaps counted");
+
+    // Order 3 switched off and on again while pairs flow: a sample corrected with order 3 off keeps p3 = 0, so the
+    // first pairs after the swap that enables it again see zero in the order-3 terms of their older taps.
+    set = random_set(30000);
+    set.order_en = 2'b01;
+    load_active(set);
+    core_wait(40);
+    set = random_set(30000);
+    for (int m = 1; m < TAPS; m++) set.c3[m] = (m % 2) ? 16'sh6000 : -16'sh6000;
+    load_active(set);
+    core_wait(40);
+    status_check(M_ALL, "order 3 off and on again");
 
     // restart and reads, malformed
     words = {};
