@@ -235,7 +235,7 @@ puts "scan: $flops scan flops"
 set stitched 0
 for {set chain 0} {$chain < 16} {incr chain} {
     set driver [[[$block findBTerm scan_out\[$chain\]] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "NULL" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
         incr stitched
     }
 }

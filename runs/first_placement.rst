@@ -1,7 +1,7 @@
-First placement
-===============
+First placement and route
+=========================
 
-The flow ran from a clean build folder through detailed placement, first on the RTL with TAPS = 4 (89dc4b8) and then with TAPS = 3 (bb15b0a), and on through the clock tree for TAPS = 3. The box follows from the synthesized area after the scan swap at 54% of the L, rounded up to a multiple of 1.08 um. At TAPS = 4 that gave 190.08 um, well over the 164 um of the first estimate, and the placed count was 65,354 cells against the planned 50,000, which is why TAPS went to 3.
+The flow ran from a clean build folder through detailed placement, first on the RTL with TAPS = 4 (89dc4b8) and then with TAPS = 3 (bb15b0a), and on through the clock tree and routing for TAPS = 3. The box follows from the synthesized area after the scan swap at 54% of the L, rounded up to a multiple of 1.08 um. At TAPS = 4 that gave 190.08 um, well over the 164 um of the first estimate, and the placed count was 65,354 cells against the planned 50,000, which is why TAPS went to 3.
 
 Results
 -------
@@ -84,7 +84,41 @@ The floorplan check was run once on a copy of the placed database with ``cap1_a`
    FAIL macros: u_capture.cap1_a.u_ram is 16.72 um off the notch edge
    check_floorplan: 3 failures
 
+The whole flow then ran again with the gap, from synthesis through routing and the final report. Detailed routing took 92 minutes and ended with no violation, the pins outside the core included, on 327 mm of wire. With extracted parasitics at both corners, one MAC operand path misses setup by 3.8 ps (``u_estimator.w_row[0]`` to ``u_mac1.a_0[9]``, TNS −7.8 ps) and hold is met. The sample inputs keep 183 ps of setup slack to their first flops and the outputs 283 ps, both counted from the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, TAPS = 3
+     - cells
+     - WNS
+     - TNS
+     - hold WNS
+   * - after the tree (placement estimate)
+     - 63,473
+     - −9.1 ps
+     - −9.1 ps
+     - −10.0 ps
+   * - after routing (extracted)
+     - 63,679
+     - −3.8 ps
+     - −7.8 ps
+     - met
+
+ORFS's final report stopped at first with ``ODB-1111 You cannot delete a system created obstruction``, because OpenROAD itself reserves the notch of a polygonal die on every layer and ORFS deletes every obstruction before it writes the final DEF. The final hook now leaves those in place, and the GDS then merged with no orphan cell. Our own notch obstructions only doubled OpenROAD's, so the floorplan script no longer makes them; the next run is the first without them.
+
+Sign-off's timing and layout groups then read the routed database (``--only timing,placement,macros,grid,routing,antenna``, from a configuration with both modes). Placement, grid, macros, routing, parasitics, corners, constrained, sdc and exceptions passed. Three groups failed:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.003782 ns (at least 0), u_estimator.w_row[0]$_SDFFE_PP0P_/QN to u_estimator.u_mac1.a_0[9]$_SDFF_PN0_/D
+   fail slew/func/SS: 90 pins over; worst u_config.request_opcode[0]$_SDFF_PP0_/SE 0.368 ns (at most 0.32)
+   fail port_buffers: 11 ports meet logic with no buffer or pad between: scan_in[14], scan_in[4], scan_out[0], ...
+   fail slew/func/TT: 84.107 ps (at most 60), u_estimator.ref_write_valid$_SDFF_PP0_/CLK; 3 of 7700 pins over
+
+The scan ports had no buffer because the chains are stitched after ORFS buffers the ports, so the stitching now puts a buffer at each scan port itself. Repair now keeps 20% below the Liberty slew and capacitance limits (``SLEW_MARGIN``, ``CAP_MARGIN``). Neither change has been routed yet. The clock slew and the spread of the core clock (222 ps) wait for the tree settings.
+
 Not yet checked
 ---------------
 
-The route has not been repeated with the gap between the SRAMs, and no timing was read from extracted parasitics. The grid's via spacing above M6 awaits the DRC deck. The box is not frozen.
+The drop that ORFS reports (41 mV on VDD) rests on its default activity, which gives 316 mW, and is no estimate of ours. The grid's via spacing above M6 awaits the DRC deck. The box is not frozen.

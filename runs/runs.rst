@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure is from the flow's own timing at the SS corner in functional mode, with the SDC read as sign-off reads it (``scan_en`` held at 0), placement parasitics and 5% OCV. Clocks are ideal before the tree. Hold before the tree is not meaningful and is left out. Area is the standard cells without taps, and utilization counts them and the SRAMs over the L.
+Every figure is from the flow's own timing (``make timing``) over the SS and FF corners in functional mode, with the SDC read as sign-off reads it (``scan_en`` held at 0) and 5% OCV. Parasitics are the placement's estimate, and extracted ones once routed. Clocks are ideal before the tree. Hold before the tree is not meaningful and is left out. Area is the standard cells without taps, and utilization counts them and the SRAMs over the L.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +59,28 @@ Every figure is from the flow's own timing at the SS corner in functional mode, 
      -
      - 0
      - 4
+     -
+     -
+   * - route with the SRAMs 0.96 um apart, TAPS = 3
+     - bb15b0a
+     - detailed route and fill
+     - 63,679
+     - −3.8
+     - −7.8
+     - 0
+     - 0
+     - 0
+     -
+     -
+   * - placement with buffered scan ports and a 20% slew margin, TAPS = 3
+     - bb15b0a
+     - detailed placement
+     - 55,971
+     - +22.9
+     - 0
+     -
+     - not routed
+     - not routed
      -
      -
 

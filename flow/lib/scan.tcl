@@ -81,6 +81,29 @@ proc first_stage {inst} {
     return [regexp {\.meta(\\?\[|\$)|reset_sync\.stages\\?\[0} [$inst getName]]
 }
 
+# Puts a buffer between a scan port and the chain, as buffer_ports did for
+# the other ports before the chains existed, and returns the net on the
+# chain's side. The buffer starts at the pin, and legalization moves it into
+# the rows.
+proc port_buffer {port} {
+    set block [ord::get_db_block]
+    set name [string map {[ _ ] {}} [$port getName]]
+    set master [[ord::get_db] findMaster $::env(NLC_PORT_BUFFER)]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT"} {
+        $port disconnect
+        $port connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    return [expr {[$port getIoType] eq "INPUT" ? $buffered : $net}]
+}
+
 # Chains 0 to 14 share the core_clk flops and chain 15 takes the fabric_clk
 # flops. Each domain's flops are ordered in a snake over bands of the die,
 # so every chain is a compact strip. Run after global placement.
@@ -128,7 +151,7 @@ proc stitch_scan_chains {} {
         }
         set flops [concat [lrange $flops 0 [expr {$last - 1}]] [lrange $flops [expr {$last + 1}] end] [list [lindex $flops $last]]]
 
-        set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+        set previous [port_buffer [$block findBTerm scan_in\[$chain\]]]
         foreach flop $flops {
             [$flop findITerm SI] connect $previous
             set previous [[$flop findITerm QN] getNet]
@@ -139,6 +162,7 @@ proc stitch_scan_chains {} {
         set tie_net [$port getNet]
         $port disconnect
         $port connect $previous
+        port_buffer $port
         foreach iterm [$tie_net getITerms] {
             set tie [$iterm getInst]
             if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {

@@ -53,10 +53,18 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(NLC_FLOW)/nlc/global_place.tcl
+export NLC_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(NLC_FLOW)/nlc/place.tcl
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# The first routed database missed setup by 3.8 ps at sign-off on an estimator
+# path that met at global route, so repair keeps 15 ps in hand.
+export SETUP_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
+
+# Routed wires took 90 pins past the Liberty slew limit at sign-off, so repair
+# keeps a fifth below the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

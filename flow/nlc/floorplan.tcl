@@ -10,15 +10,9 @@ set notch_y [expr {$height / 2}]
 set inset [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 
 # notch
-# The rows already stop at the L. The blockages keep the placer, the router
-# and every later step out of the northeast quarter on every layer.
+# The rows already stop at the L, and OpenROAD reserves the notch on every
+# layer for the polygonal die. The blockage keeps global placement out too.
 create_blockage -region [list $notch_x $notch_y $width $height]
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getRoutingLevel] > 0} {
-        odb::dbObstruction_create $block $layer \
-            [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] [$die xMax] [$die yMax]
-    }
-}
 
 # SRAM columns
 # The west column is mirrored so that its pins face east, and the column at
