@@ -8,7 +8,7 @@ NUM_CORES = 8
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DEFAULT_GOAL = place
-.PHONY: synth scan floorplan gpl place cts route final placed-db early timing picture check check-flow check-floorplan ci-flow units clean ci
+.PHONY: synth scan floorplan gpl place cts route final placed-db early timing picture check check-flow check-floorplan ci-flow units clean ci signoff
 
 # ORFS call
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
@@ -156,6 +156,14 @@ ci:
 	python3 model/check_model.py
 	signoff run signoff/nlc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) ci-flow
+
+# Sign-off: the flow to GDS, then the whole signoff run and the project's own
+# checks. Both run whatever the other gives, and the target fails if either does.
+signoff: final
+	status=0; \
+	signoff run signoff/nlc.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # Own checks
 # Each reads a database or a netlist written from one, and keeps its work in

@@ -25,3 +25,42 @@ sdc = ["constraints/shift.sdc"]
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# Scan is added after synthesis: flow/lib/scan.tcl swaps every flop for a scan
+# flop and stitches 16 chains from scan_in to scan_out. Functional mode holds
+# scan_en low; the chains are flushed by the project's own check (make scan-flush).
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis by the project's scan script; shift is checked by the scan flush simulation"
+
+# Clock-domain crossings (plan, Clocks and resets; interface, Resets)
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_control.u_reset_sync.stages"]
+modes = ["func"]
+reason = "the core reset enters through its own three-flop synchronizer, asserted asynchronously and released synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_port.u_reset_sync.stages"]
+modes = ["func"]
+reason = "the fabric reset enters through its own three-flop synchronizer, asserted asynchronously and released synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_port.fabric_ack", "u_fabric_port.fabric_request", "u_reset_control.core_ack", "u_reset_control.core_request"]
+reason = "reset handshake: each request and acknowledge is one level held until answered, taken by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_request_fifo.wr_gray", "u_request_fifo.rd_gray", "u_response_fifo.wr_gray", "u_response_fifo.rd_gray", "u_request_fifo.rd_binary[3]", "u_response_fifo.rd_binary[3]"]
+reason = "FIFO pointers cross in Gray code through two-flop synchronizers; the top bit of a Gray count equals that of its binary count, and synthesis keeps one flop for both"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_fifo.g_entry[*].entry", "u_response_fifo.g_entry[*].entry"]
+reason = "FIFO words are written before the Gray write pointer that announces them crosses, and are read only while the synchronized pointers say the entry is full"
