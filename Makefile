@@ -151,10 +151,11 @@ units:
 clean:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(REPORTS)
 
-# CI: model checks, signoff's function checks on the RTL, the flow through global placement
+# CI: model checks, signoff's function checks on the RTL (coverage from RTL
+# freeze on), the flow through global placement
 ci:
 	python3 model/check_model.py
-	signoff run signoff/nlc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) ci-flow
 
 # Sign-off: the flow to GDS, then the whole signoff run and the project's own
@@ -168,7 +169,7 @@ signoff: final
 # Own checks
 # Each reads a database or a netlist written from one, and keeps its work in
 # OWN. Give another input with FINAL_DB, NETLIST, FLOORPLAN_DB, PLACE_DB or RTL.
-OWN ?= /var/cache/nlc-own
+OWN ?= $(BUILD)/own
 CHECK_THREADS = 3
 OWN_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 FINAL_DB ?= $(RESULTS)/6_final.odb

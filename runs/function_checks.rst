@@ -40,7 +40,47 @@ The bench now spaces the beats of the swept request so that the packet outlives 
      - 9.9 s
      - 12.6 s
 
+Cube gating and a new draw
+--------------------------
+
+The RTL change that holds the cube path still while order 3 is off (commit ``9e27388``) added one rule to the arithmetic: a sample corrected with order 3 disabled keeps p3 = 0 in the history. The bench's reference follows the rule, and ``test=config`` now switches order 3 off and on again while pairs flow. Run on the RTL before the change, the new bench fails exactly there, and in ``test=extremes``, which also re-enables order 3:
+
+.. code-block:: text
+
+   fail run/test=config: pair registered at edge 3811: in 3eb 694 pilot 0, out a4b 7ff pilot 0, expected 4ac 237
+   fail run/test=extremes: pair registered at edge 3812: in 7ff 7ff pilot 0, out c98 852 pilot 0, expected 800 800
+
+The changed RTL drew a new set of mutants, and the first run on it caught 24 of 30 (80%) over all modules and 17 of 20 in control. Two survivors were reachable. A carry lost in lane 1's merge (mutant 10) moves a result by 2\ :sup:`-13` of a step, which shows only where the exact result lies at one half or just above it, so ``test=extremes`` now loads six random sets on taps 0 and 1 and sends 64 pairs each whose results lie in [1/2, 1/2 + 2\ :sup:`-12`]. The discard of a window by a reference write (mutant 94) is now met by a window of 2,048 samples that ends one edge before the discard, which must be captured, and one that ends on it, which must not. Each new check was seen to fail with its mutant applied by hand before it went in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run on the new RTL
+     - with the new checks
+   * - mutants caught, all modules
+     - 24 of 30 (80%)
+     - 25 of 30 (83.3%), bar 85%
+   * - mutants caught, control logic
+     - 17 of 20 (85%)
+     - 18 of 20 (90%)
+   * - lines covered
+     - 99.2% (1,407 of 1,419)
+     - 99.2% (1,407 of 1,419)
+   * - branches covered
+     - 97.7% (416 of 426)
+     - 97.7% (416 of 426)
+
+The five survivors over all modules change nothing at the ports, as far as we can tell from reading the mutated netlist:
+
+- Mutant 4 turns a Booth zero digit into a negative zero, whose row is one lower and whose correction bit adds the one back. A model of the product array gave no mismatch in 20,000 random cases.
+- Mutant 11 holds a cube-history flag at 1, which only opens the history's cube clock for pairs that load the same zeros.
+- Mutants 19 and 20 sit on MAC 1's stage-1 hazard tag. A weight operation never meets a MAC 1 operation with its own index there, and MAC 1 issues no gain operation, so neither ever stalls the estimator.
+- Mutant 22 corrupts the column counter on the way into the floor test, where nothing reads it before it is loaded again.
+
+In control, mutant 99 leaves the stage-0 tag loading 0 during reset anyway, and mutant 110 would show only after a core reset shorter than the handshake, which the interface rules out. The miss of the 85% bar stands in ``signoff/pending``.
+
 Still open
 ----------
 
-Four survivors remain. Two of them, a Booth negative select in a product group and a carry bit in lane 1's merge, showed no effect under any stimulus tried, and their proofs stopped undecided at 8 frames. The other two sit in the estimator's hazard tags, and the long case takes exactly 207,653 cycles with or without them, so nothing at the ports shows them. They stay survivors, not proofs. Coverage has not been run yet; it joins CI at RTL freeze. The bench's own open items are the ``bench_*`` rows of ``signoff/pending``.
+Five mutants over all modules survive and are listed above, and the score stays below the 85% bar. Coverage is 99.2% of lines and 97.7% of branches over all runs (``signoff run --only coverage``), with no exclusion, and runs in CI from RTL freeze on. The branches not covered are all in the estimator: the clipped-D and no-term paths of the update, a window that ends on its TAPS − 1 history samples, the default state and the clamp of a published coefficient (rtl/nlc_estimator.sv, uncovered.txt of that run). The bench's own open items are the ``bench_*`` rows of ``signoff/pending``.

@@ -12,6 +12,7 @@ module nlc_tb;
   localparam int SWAP_SPACING = 8;
   localparam int COEFF_WORDS = 2 * TAPS + 1;
   localparam int REF_WORDS = 1024;
+  localparam int MAX_WINDOW_PAIRS = 1024;
 
   // The resets are synchronized inside the block, so we give each one a settling allowance before
   // judging its effect. Entry covers the core handshake (7 core and 3 fabric cycles) plus sampling.
@@ -1531,6 +1532,45 @@ module nlc_tb;
     if (correct_single(set, -2048) !== 12'h800) error("reference: negative sum does not saturate to -2048");
   endtask
 
+  // Each sample is picked so that its result, under a set with taps 0 and 1 alone, lies at one half or at
+  // most 2^-12 of a step above it. A carry lost anywhere in the merge moves such a result across the
+  // rounding point. Where no sample fits, a random one is taken.
+  task automatic push_near_half(input coeff_set_t set, input int pairs);
+    localparam longint HALF = 64'sd1 <<< 35;
+    longint      term0 [4096];
+    longint      term1 [4096];
+    longint      fraction;
+    logic [11:0] samples[$];
+    int          previous;
+    int          start;
+    int          pick;
+    int          x;
+    for (int i = 0; i < 4096; i++) begin
+      x = i - 2048;
+      term0[i] = longint'($signed(set.c2[0])) * x * x * 2048 + longint'($signed(set.c3[0])) * x * x * x;
+      term1[i] = longint'($signed(set.c2[1])) * x * x * 2048 + longint'($signed(set.c3[1])) * x * x * x;
+    end
+
+    samples.push_back(random_sample(FILL_RANDOM));
+    while (samples.size() < 2 * pairs) begin
+      previous = int'($signed(samples[samples.size() - 1])) + 2048;
+      start = $urandom_range(4095);
+      pick = start;
+      for (int i = 0; i < 4096; i++) begin
+        fraction = -(term0[(start + i) % 4096] + term1[previous]) & ((64'sd1 <<< 36) - 1);
+        if (fraction >= HALF && fraction < HALF + (64'sd1 <<< 24)) begin
+          pick = (start + i) % 4096;
+          break;
+        end
+      end
+      samples.push_back(12'(pick - 2048));
+    end
+
+    for (int k = 0; k < pairs; k++) begin
+      push_pair(1'b0, samples[2 * k], samples[2 * k + 1]);
+    end
+  endtask
+
   task automatic push_extreme_pairs();
     logic [11:0] values [6];
     values = '{12'h800, 12'h7FF, 12'h801, 12'h000, 12'hFFF, 12'h001};
@@ -1572,6 +1612,18 @@ module nlc_tb;
     push_pair(1'b0, 12'd63, 12'd0);
     push_pair(1'b0, 12'hFC1, 12'hFC0);
     drain_samples();
+
+    // results at or just above one half
+    repeat (6) begin
+      set = random_set(32767);
+      for (int m = 2; m < TAPS; m++) begin
+        set.c2[m] = '0;
+        set.c3[m] = '0;
+      end
+      load_active(set);
+      push_near_half(set, 64);
+      drain_samples();
+    end
 
     // saturation both ways
     set = reset_set();
@@ -2392,6 +2444,58 @@ module nlc_tb;
     end
   endtask
 
+  longint first_word_taken;
+
+  // A pilot window of `early` pairs is opened, then a WRITE_REF is sent, and one more pair is registered
+  // `offset` edges after the first payload word is taken. That pair closes the window, either as its
+  // 1024th pilot pair or as the pilot-low pair after it, and the window counts as captured only if it
+  // closed before the write discarded the banks.
+  task automatic window_against_ref_write(input int early, input bit closing_pilot, input int offset,
+                                          output bit captured);
+    logic [31:0] status[$];
+    logic [31:0] words[$];
+    longint      accepted_start;
+    longint      first_word;
+    fill_valid_pct = 0;
+    pilot_ref_words(words);
+    push_pair(1'b0, random_sample(FILL_MEDIUM), random_sample(FILL_MEDIUM));
+    repeat (early) push_pair(1'b1, random_sample(FILL_MEDIUM), random_sample(FILL_MEDIUM));
+    while (drive_q.size() != 0) @(negedge core_clk);
+
+    // The closing pair may be due before the payload word is taken, so a separate process checks that
+    // the word followed its header straight away.
+    align_fabric();
+    accepted_start = tx_accepted;
+    first_word_taken = -1;
+    write_ref_words(words);
+    fork
+      begin
+        wait_accepted(accepted_start + 2);
+        first_word_taken = core_edges_at(tx_last_accept_ns);
+      end
+    join_none
+    wait_accepted(accepted_start + 1);
+    first_word = last_beat_edge(2);
+    if (core_cycle >= first_word + offset - 1) fatal("closing pair scheduled too late");
+    core_wait_until(first_word + offset - 1);
+    push_pair(closing_pilot, random_sample(FILL_MEDIUM), random_sample(FILL_MEDIUM));
+    repeat (4) push_pair(1'b0, random_sample(FILL_MEDIUM), random_sample(FILL_MEDIUM));
+    drain_samples();
+    fill_valid_pct = 100;
+    wait_sent();
+    if (first_word_taken != first_word) begin
+      error($sformatf("first payload word of the WRITE_REF taken at edge %0d, expected %0d", first_word_taken, first_word));
+    end
+
+    wait_estimator_idle(M_ALL & ~M_CAPTURED, 20000.0, "window against a reference write");
+    read_status(status);
+    check_status(status, M_ALL & ~M_CAPTURED & ~M_ABANDONED & ~M_SKIPPED, "window against a reference write");
+    st_abandoned = field(status, 3, 0);
+    st_skipped = field(status, 4, 1);
+    captured = field(status, 0, 0) != st_captured;
+    st_captured = field(status, 0, 0);
+  endtask
+
   bit last_published;
 
   // after an abandoned window, whose updates before the abandon may have been skipped
@@ -2692,6 +2796,25 @@ module nlc_tb;
       if (reg_pending.c3[m] !== 16'd0 || (!set.tap_en[m] && reg_pending.c2[m] !== 16'd0)) begin
         error($sformatf("the estimator published a disabled term at tap %0d", m));
       end
+    end
+
+    // A window that reaches 2048 samples in the cycle in which a reference write discards the banks.
+    // Short windows ended by a pilot-low pair find the first edge at which the discard wins.
+    begin
+      int threshold;
+      bit captured;
+      threshold = -1;
+      for (int offset = 0; offset < 12 && threshold < 0; offset++) begin
+        window_against_ref_write(1, 1'b0, offset, captured);
+        if (offset == 0 && !captured) fatal("a window ended with the first payload word of a WRITE_REF was discarded");
+        if (!captured) threshold = offset;
+      end
+      if (threshold < 0) fatal("no window was discarded by the WRITE_REF");
+      $display("note: a window ending %0d edges after the first WRITE_REF payload word is discarded", threshold);
+      window_against_ref_write(MAX_WINDOW_PAIRS - 1, 1'b1, threshold - 1, captured);
+      if (!captured) error("a window cut at 2048 samples just before the discard was not captured");
+      window_against_ref_write(MAX_WINDOW_PAIRS - 1, 1'b1, threshold, captured);
+      if (captured) error("a window cut at 2048 samples in the cycle of the discard was counted as captured");
     end
   endtask
 
