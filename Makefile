@@ -8,7 +8,7 @@ NUM_CORES = 8
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DEFAULT_GOAL = place
-.PHONY: synth scan floorplan gpl place cts route final placed-db early timing picture check check-flow check-floorplan ci-flow units clean ci signoff
+.PHONY: synth scan floorplan gpl place cts route eco final placed-db early timing picture check check-flow check-floorplan ci-flow units clean ci signoff
 
 # ORFS call
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
@@ -48,7 +48,8 @@ GPL_HASH := $(call hash,$(FLOORPLAN_HASH),flow/nlc/global_place.tcl flow/lib/sca
 PLACE_HASH := $(call hash,$(GPL_HASH),flow/nlc/place.tcl,placement)
 CTS_HASH := $(call hash,$(PLACE_HASH),flow/nlc/clock_prepare.tcl flow/nlc/clock.tcl,clock tree)
 ROUTE_HASH := $(call hash,$(CTS_HASH),,routing)
-FINAL_HASH := $(call hash,$(ROUTE_HASH),flow/nlc/final.tcl,finishing)
+ECO_HASH := $(call hash,$(ROUTE_HASH),flow/nlc/eco.tcl,finishing)
+FINAL_HASH := $(call hash,$(ECO_HASH),flow/nlc/final.tcl,finishing)
 
 # A stage runs when its stamp is missing. Prerequisites are order-only, so dates never count.
 define stage
@@ -78,8 +79,15 @@ $(eval $(call stage,place,$(PLACE_HASH),$(STAMPS)/gpl-$(GPL_HASH),\
 $(eval $(call stage,cts,$(CTS_HASH),$(STAMPS)/place-$(PLACE_HASH),\
 	$(ORFS) do-cts))
 $(eval $(call stage,route,$(ROUTE_HASH),$(STAMPS)/cts-$(CTS_HASH),\
-	$(ORFS) do-route))
-$(eval $(call stage,final,$(FINAL_HASH),$(STAMPS)/route-$(ROUTE_HASH),\
+	rm -f $(RESULTS)/5_route_routed.odb && $(ORFS) do-route))
+
+# The ECO starts from the routed database each time and writes 5_route.odb,
+# which the finishing stage reads.
+$(eval $(call stage,eco,$(ECO_HASH),$(STAMPS)/route-$(ROUTE_HASH),\
+	{ test -f $(RESULTS)/5_route_routed.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb; } && \
+	$(ORFS) run NLC_ECO_IN=$(RESULTS)/5_route_routed.odb NLC_ECO_OUT=$(RESULTS)/5_route.odb \
+		RUN_SCRIPT=$(CURDIR)/flow/nlc/eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
+$(eval $(call stage,final,$(FINAL_HASH),$(STAMPS)/eco-$(ECO_HASH),\
 	$(ORFS) do-finish do-gds))
 
 # Placed database for signoff's early run

@@ -78,4 +78,8 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # finishing
+# The ECO swaps logic on paths within 5 ps of a setup miss to SLVT, and keeps
+# a cell whose own hold slack is under 10 ps.
+export NLC_ECO_SETUP_MARGIN = 5
+export NLC_ECO_HOLD_FLOOR = 10
 export PRE_FINAL_REPORT_TCL = $(NLC_FLOW)/nlc/final.tcl

@@ -1,0 +1,103 @@
+# Setup ECO on the routed database by threshold-voltage swap
+
+# A swap between LVT or RVT and SLVT keeps each cell's footprint and pins, so
+# the wires stay as routed and only the GDS changes. Timing is read as sign-off
+# reads it: functional mode, clock tree propagated, parasitics extracted from
+# the routed wires for both corners.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(NLC_ECO_IN)
+
+unset -nocomplain ::env(NLC_SCAN_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(NLC_ROOT)/constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(NLC_ECO_OUT).spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# swaps
+# Only logic cells on the failing paths change; flops and clock cells keep
+# their flavor, so clock arrivals and launch times stay as they are. A cell
+# also stays if its own hold slack is small, since SLVT is faster at FF too.
+set margin [expr {$::env(NLC_ECO_SETUP_MARGIN)}]
+set hold_floor [expr {$::env(NLC_ECO_HOLD_FLOOR)}]
+set db [ord::get_db]
+set swapped {}
+for {set round 0} {$round < 10} {incr round} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                          -slack_max $margin -sort_by_slack] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set inst [get_property $pin full_name]
+            set inst [string range $inst 0 [expr {[string last / $inst] - 1}]]
+            set cell [get_cells $inst]
+            set master [get_property $cell ref_name]
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor]} {
+                continue
+            }
+            if {[regexp {^(DFF|SDF|ICG|DHL|DLL|BUFx12f|TAPCELL)} $master]} {
+                continue
+            }
+            dict set candidates $inst ${stem}SL
+        }
+    }
+
+    set changed 0
+    dict for {inst target} $candidates {
+        set worst_hold 1e9
+        foreach pin [get_pins $inst/*] {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack ne "INF" && $slack < $worst_hold} {
+                set worst_hold $slack
+            }
+        }
+        if {$worst_hold < $hold_floor} {
+            puts "eco: $inst kept, hold slack $worst_hold"
+            continue
+        }
+        set odb_inst [[ord::get_db_block] findInst $inst]
+        set new_master [$db findMaster $target]
+        if {$new_master eq "NULL"} {
+            continue
+        }
+        set old [[$odb_inst getMaster] getName]
+        $odb_inst swapMaster $new_master
+        lappend swapped [list $inst $old $target]
+        incr changed
+    }
+    puts "eco: round $round, [dict size $candidates] cells on paths within $margin ps, $changed swapped"
+    if {$changed == 0} {
+        break
+    }
+}
+
+# A master swap drops the parasitics of the cell's nets, so the SPEF is read again.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+
+puts "eco: after, [llength $swapped] cells swapped to SLVT"
+foreach entry $swapped {
+    puts "eco: [join $entry { }]"
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -format end -group_path_count 5
+
+write_db $::env(NLC_ECO_OUT)
