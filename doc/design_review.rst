@@ -16,7 +16,7 @@ The plan was worked through case by case against the requirements, looking for f
      - During a synchronous reset no valid sample enters, so valid-driven clock gates stay closed and the history, stage and output registers keep their power-up state. After a mid-traffic reset a pair (0, 0) with c2[1] = 0.5 would read a stale history sample of 2047 and give −1023 where 0 is due, and ``out_data`` would stay unknown in a four-state run.
      - high
      - Every clock gate's enable is ORed with its domain's synchronized reset.
-     - bench runs ``test=reset_core`` and ``test=review``; gate-level runs from random and all-ones starts; the four-state reset check in Icarus
+     - bench runs ``test=reset_core`` and ``test=review``; sign-off's gate-level runs on the synthesized and final netlists from three random starts and from all ones, and the four-state reset check in Icarus, both passed in the first whole sign-off (runs/first_signoff.rst)
    * - DR2
      - With EVERY = 1 and windows closer than one estimate, the estimator is never idle, so a reference write that waits for idle would hold ``cfg_in_tready`` low for ever, and every later request would wait behind it.
      - high
@@ -46,7 +46,7 @@ The plan was worked through case by case against the requirements, looking for f
      - Power and IR drop were judged at TT, while every target holds at SS, where leakage is about seven times higher and 3% of the supply is 18.9 mV. The 5 mW per SRAM was to replace the SRAM's own Liberty figure instead of adding to it.
      - medium
      - Power is judged at SS, and 5 mW is added to each SRAM's Liberty power. The idle and partial-load ratios are computed at SS too.
-     - sign-off power and ir at SS; the project's power ratio script on the final netlist
+     - sign-off power and ir at SS and the project's power ratio script on the final netlist, in the first whole sign-off (runs/first_signoff.rst)
    * - DR8
      - The outline was sized so that 54% would hold after scan and repair, which made the L 10 to 20% larger than the starting utilization of 54% asks.
      - medium
@@ -56,7 +56,7 @@ The plan was worked through case by case against the requirements, looking for f
      - Port-register skew was aimed at the mean of the port registers, while sign-off measures each port register against the mean over all ``core_clk`` registers, so registers close to each other can still miss by 30 ps or more.
      - medium
      - The clock tree holds the sample port registers within 30 ps of the mean over all ``core_clk`` registers at every corner.
-     - sign-off clocks check at SS, TT and FF in the first full run
+     - sign-off clocks check at SS, TT and FF in the first whole sign-off (runs/first_signoff.rst), which passed within its own bound of 5% of the period; the latest port register stood 38.7 ps from the mean at SS, so the 30 ps set here is not yet met and is listed in ``signoff/pending``
    * - DR10
      - After a reference rewrite, a bank that holds a window of the old pilot is trained against the new reference, so the difference between the pilots is fitted as distortion and published.
      - high

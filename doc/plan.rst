@@ -215,6 +215,29 @@ Floorplan
 
 The outline is an L: the bounding box less its northeast quarter, where the channelizer's input buffer sits. Nothing of ours is placed or routed in the notch. The starting utilization is 54%, counted at the floorplan as the synthesized cells after the scan swap plus the six SRAMs (4,213 um²) over the area of the L. The box is derived from the first synthesis in runs/ and fixed at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit ``9e27388``, the change that gates the cube path while order 3 is off. The first routed run of that RTL met every limit that the RTL decides, partial-load power included, so no further RTL change is planned. The outline is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bounding box
+     - 179.28 × 179.28 um
+   * - notch
+     - x ≥ 89.64 um and y ≥ 89.64 um, the northeast quarter
+   * - die area of the bounding box (``die_area_um2``)
+     - 32,141.3 um²
+   * - area of the L
+     - 24,106 um²
+   * - starting utilization
+     - 53.5% (8,683 um² of cells after the scan swap and 4,213 um² of SRAMs)
+
+From freeze on, CI runs coverage with the bench, and any RTL change needs a failing test, a report or a review finding as its reason.
+
 .. list-table::
    :header-rows: 1
 
