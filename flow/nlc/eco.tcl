@@ -43,24 +43,24 @@ for {set round 0} {$round < 10} {incr round} {
             if {[get_property $pin is_port]} {
                 continue
             }
-            set inst [get_property $pin full_name]
-            set inst [string range $inst 0 [expr {[string last / $inst] - 1}]]
-            set cell [get_cells $inst]
-            set master [get_property $cell ref_name]
+            set odb_inst [[sta::sta_to_db_pin $pin] getInst]
+            set inst [$odb_inst getName]
+            set master [[$odb_inst getMaster] getName]
             if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor]} {
                 continue
             }
             if {[regexp {^(DFF|SDF|ICG|DHL|DLL|BUFx12f|TAPCELL)} $master]} {
                 continue
             }
-            dict set candidates $inst ${stem}SL
+            dict set candidates $inst [list $odb_inst ${stem}SL [$pin instance]]
         }
     }
 
     set changed 0
-    dict for {inst target} $candidates {
+    dict for {inst entry} $candidates {
+        lassign $entry odb_inst target sta_inst
         set worst_hold 1e9
-        foreach pin [get_pins $inst/*] {
+        foreach pin [get_pins -of_objects $sta_inst] {
             set slack [get_property $pin slack_min]
             if {$slack ne "" && $slack ne "INF" && $slack < $worst_hold} {
                 set worst_hold $slack
@@ -70,7 +70,6 @@ for {set round 0} {$round < 10} {incr round} {
             puts "eco: $inst kept, hold slack $worst_hold"
             continue
         }
-        set odb_inst [[ord::get_db_block] findInst $inst]
         set new_master [$db findMaster $target]
         if {$new_master eq "NULL"} {
             continue
