@@ -48,7 +48,7 @@ GPL_HASH := $(call hash,$(FLOORPLAN_HASH),flow/nlc/global_place.tcl flow/lib/sca
 PLACE_HASH := $(call hash,$(GPL_HASH),flow/nlc/place.tcl,placement)
 CTS_HASH := $(call hash,$(PLACE_HASH),flow/nlc/clock_prepare.tcl flow/nlc/clock.tcl,clock tree)
 ROUTE_HASH := $(call hash,$(CTS_HASH),,routing)
-ECO_HASH := $(call hash,$(ROUTE_HASH),flow/nlc/eco.tcl,finishing)
+ECO_HASH := $(call hash,$(ROUTE_HASH),flow/nlc/eco.tcl flow/nlc/eco_apply.tcl,finishing)
 FINAL_HASH := $(call hash,$(ECO_HASH),flow/nlc/final.tcl,finishing)
 
 # A stage runs when its stamp is missing. Prerequisites are order-only, so dates never count.
@@ -85,8 +85,10 @@ $(eval $(call stage,route,$(ROUTE_HASH),$(STAMPS)/cts-$(CTS_HASH),\
 # which the finishing stage reads.
 $(eval $(call stage,eco,$(ECO_HASH),$(STAMPS)/route-$(ROUTE_HASH),\
 	{ test -f $(RESULTS)/5_route_routed.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb; } && \
-	$(ORFS) run NLC_ECO_IN=$(RESULTS)/5_route_routed.odb NLC_ECO_OUT=$(RESULTS)/5_route.odb \
-		RUN_SCRIPT=$(CURDIR)/flow/nlc/eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
+	$(ORFS) run NLC_ECO_IN=$(RESULTS)/5_route_routed.odb NLC_ECO_SWAPS=$(RESULTS)/5_4_eco_swaps.tsv \
+		RUN_SCRIPT=$(CURDIR)/flow/nlc/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	NLC_ECO_IN=$(RESULTS)/5_route_routed.odb NLC_ECO_SWAPS=$(RESULTS)/5_4_eco_swaps.tsv \
+		NLC_ECO_OUT=$(RESULTS)/5_route.odb $(OPENROAD) flow/nlc/eco_apply.tcl | tee $(LOGS)/5_5_eco_apply.log))
 $(eval $(call stage,final,$(FINAL_HASH),$(STAMPS)/eco-$(ECO_HASH),\
 	$(ORFS) do-finish do-gds))
 

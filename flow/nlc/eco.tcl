@@ -3,7 +3,9 @@
 # A swap between LVT or RVT and SLVT keeps each cell's footprint and pins, so
 # the wires stay as routed and only the GDS changes. Timing is read as sign-off
 # reads it: functional mode, clock tree propagated, parasitics extracted from
-# the routed wires for both corners.
+# the routed wires for both corners. Extraction drops the router's patches from
+# the database, so this session only writes the list of swaps, and
+# eco_apply.tcl makes them on the routed database as it was.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(NLC_ECO_IN)
@@ -15,7 +17,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(NLC_ECO_OUT).spef
+set spef $::env(NLC_ECO_SWAPS).spef
 write_spef $spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -99,4 +101,8 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -format end -group_path_count 5
 
-write_db $::env(NLC_ECO_OUT)
+set list [open $::env(NLC_ECO_SWAPS) w]
+foreach entry $swapped {
+    puts $list [join $entry "\t"]
+}
+close $list
