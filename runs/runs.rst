@@ -83,5 +83,27 @@ Every figure is from the flow's own timing (``make timing``) over the SS and FF 
      - not routed
      -
      -
+   * - make signoff, run 1, frozen RTL
+     - 9e27388
+     - sign-off, whole
+     - 63,514
+     - −2.1
+     - −6.1
+     - +0.3
+     - 0
+     - 0
+     - 9,420.6
+     - 53.5%
+   * - make signoff, run 3, with the ECO
+     - 9e27388
+     - sign-off, whole
+     - 63,514
+     - +8.9
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 9,420.6
+     - 53.5%
 
-The record of these runs is in ``first_placement.rst``.
+The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst`` and that of the sign-off runs in ``first_signoff.rst``.
