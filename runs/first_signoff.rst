@@ -131,4 +131,4 @@ The layout picture, ``runs/route.png``, is drawn by ``make picture STAGE=final``
 Not checked
 -----------
 
-The clock check passed at every corner, but the latest port register (``u_input.s1_valid``) arrives 38.7 ps after the mean at SS, 33.9 ps at TT and 31.4 ps at FF. That is inside sign-off's bound of 5% of the period (44.4 ps) and over the 30 ps that the design review set (DR9). Two port registers are over 30 ps at SS, ``u_input.s1_valid`` and lane 0's ``out_valid`` (32.5 ps). An ECO that moves each onto the net above its leaf buffer was written but stopped when its detailed route ran out of memory beside another run, so it is not part of the flow. Hold at SS is met by 0.3 ps, on a ``scan_in`` port to the first flop of its chain, and at FF by 4.2 ps. The SRAMs are timed from their typical view only, as sign-off notes. The power figures leave out glitch power, since the workload's activity comes from a run without cell delays.
+The clock check passed at every corner, but the latest port register (``u_input.s1_valid``) arrives 38.7 ps after the mean at SS, 33.9 ps at TT and 31.4 ps at FF. That is inside sign-off's bound of 5% of the period (44.4 ps) and over the 30 ps that the design review set (DR9). Two port registers are over 30 ps at SS, ``u_input.s1_valid`` and lane 0's ``out_valid`` (32.5 ps). An ECO that moves each onto the net above its leaf buffer was written but stopped when its detailed route ran out of memory beside another run, so it is not part of the flow. Hold at SS is met by 0.3 ps, on a ``scan_in`` port to the first flop of its chain, and at FF by 4.2 ps. The SRAMs are timed from their typical view only, and DRC and LVS take them as black boxes with their LEF pins, as sign-off notes. The DRC deck ran on 65 of the die's 324 windows, as the command draws them, and 60,654 markers in 15 rules that stock blocks also break were not judged. The power figures leave out glitch power, since the workload's activity comes from a run without cell delays.
