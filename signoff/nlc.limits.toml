@@ -75,3 +75,8 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: the box of 179.28 x 179.28 um that 54% starting utilization of the L gives
+[[goal]]
+figure = "die_area_um2"
+max = 32141.4
