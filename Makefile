@@ -46,7 +46,8 @@ FLOORPLAN_HASH := $(call hash,$(SCAN_HASH),flow/nlc/outline.tcl flow/nlc/floorpl
 	flow/nlc/pins.tcl flow/nlc/pdn.tcl,floorplan)
 GPL_HASH := $(call hash,$(FLOORPLAN_HASH),flow/nlc/global_place.tcl flow/lib/scan.tcl,placement)
 PLACE_HASH := $(call hash,$(GPL_HASH),flow/nlc/place.tcl,placement)
-CTS_HASH := $(call hash,$(PLACE_HASH),flow/nlc/clock_prepare.tcl flow/nlc/clock.tcl,clock tree)
+CTS_HASH := $(call hash,$(PLACE_HASH),flow/nlc/clock_prepare.tcl flow/nlc/clock.tcl \
+	flow/lib/scan.tcl flow/lib/scan_order.tcl,clock tree)
 ROUTE_HASH := $(call hash,$(CTS_HASH),,routing)
 ECO_HASH := $(call hash,$(ROUTE_HASH),flow/nlc/eco.tcl flow/nlc/eco_apply.tcl,finishing)
 FINAL_HASH := $(call hash,$(ECO_HASH),flow/nlc/final.tcl,finishing)
@@ -193,8 +194,8 @@ ASAP7_LIB = $(PLATFORM_DIR)/lib/NLDM
 SS_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 POWER_TESTS = workload idle partial
 
-.PHONY: own-checks slvt-share utilization netlist power-ratio scan-flush reset-x
-own-checks: slvt-share utilization power-ratio scan-flush reset-x
+.PHONY: own-checks slvt-share utilization netlist power-ratio scan-flush reset-x clock-report
+own-checks: slvt-share utilization power-ratio scan-flush reset-x clock-report
 
 slvt-share:
 	NLC_DB=$(FINAL_DB) $(OWN_OPENROAD) scripts/slvt_share.tcl
@@ -222,3 +223,37 @@ scan-flush: netlist
 
 reset-x:
 	python3 scripts/reset_x.py --rtl $(RTL) --work $(OWN)/reset_x
+
+# Clock figures at each corner, on sign-off's extracted parasitics where a
+# sign-off run has left them, else on the flow's
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/nlc/parasitics
+CORNER_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+	$(ASAP7_LIB)/fakeram_256x64.lib
+corner_spef = $(if $(wildcard $(SIGNOFF_PARASITICS)/$(1).spef),$(SIGNOFF_PARASITICS)/$(1).spef,$(SPEF))
+# Hold buffers by endpoint class, one session a mode and corner
+# OpenSTA passes no clock edge through a gate held open, so shift mode shows
+# only the ungated registers, and func mode times SI whatever SE is.
+define hold_session
+	NLC_DB=$(FINAL_DB) NLC_SDC=constraints/$(if $(filter shift,$(1)),shift,func).sdc NLC_MODE=$(1) \
+		NLC_CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) NLC_LIBS="$(call CORNER_LIBS,$(2))" \
+		NLC_SPEF=$(call corner_spef,$(2)) NLC_OUT=$(OWN)/hold/hold_$(1)_$(2).tsv \
+		openroad -no_init -no_splash -threads 1 -exit scripts/hold_classes.tcl > $(OWN)/hold/hold_$(1)_$(2).log 2>&1 &
+endef
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(OWN)/hold
+	$(foreach mode,flow func shift,$(foreach corner,SS FF,$(call hold_session,$(mode),$(corner)))) wait
+	grep -h '^hold_classes:' $(OWN)/hold/*.log
+	python3 scripts/hold_table.py --work $(OWN)/hold | tee $(OWN)/hold/table.tsv
+
+define clock_corner
+	NLC_DB=$(FINAL_DB) NLC_SDC=constraints/func.sdc NLC_CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+		NLC_LIBS="$(call CORNER_LIBS,$(1))" NLC_SPEF=$(call corner_spef,$(1)) \
+		NLC_OUT=$(OWN)/clock/latency_$(1).tsv \
+		$(OWN_OPENROAD) scripts/clock_report.tcl | grep -v 'STA-1010\|STA-1212' | tee $(OWN)/clock/$(1).log
+	grep -q '^clock_report: PASS' $(OWN)/clock/$(1).log
+
+endef
+clock-report:
+	@mkdir -p $(OWN)/clock
+	$(foreach corner,SS TT FF,$(call clock_corner,$(corner)))

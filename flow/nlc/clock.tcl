@@ -77,9 +77,125 @@ foreach entry $::sram_clock_pins {
 }
 
 # timing after the tree
-# The SDC is read again with the tree built, so that the port budgets count
-# from the registers' mean clock arrival.
 set ::clock_tree_built 1
+read_sdc $::env(NLC_FUNC_SDC)
+estimate_parasitics -placement
+
+# Each register's clock arrival at the slow corner, by instance name
+proc register_latencies {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set corner [expr {[dict exists $means SS] ? "SS" : [lindex [dict keys $means] 0]}]
+    set latency [dict create]
+    dict for {pin corners} $pins {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        dict set latency [$inst getName] [dict get $corners $corner]
+    }
+    return $latency
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# sample port registers
+set port_registers {}
+foreach path [find_timing_paths -from [get_ports {in_valid in_pilot in_data[*]}] -group_path_count 10000 -endpoint_path_count 1] {
+    lappend port_registers [[[sta::sta_to_db_pin [get_property $path endpoint]] getInst] getName]
+}
+foreach path [find_timing_paths -to [get_ports {out_valid out_pilot out_data[*]}] -group_path_count 10000 -endpoint_path_count 1] {
+    lappend port_registers [[[sta::sta_to_db_pin [get_property $path startpoint]] getInst] getName]
+}
+set port_registers [lsort -unique $port_registers]
+
+# ungated branches
+# The tree builder balances the ungated registers against the clock gates'
+# branches with a string of delay buffers at the root of the register tree.
+# On the first trees this put the ungated registers, among them the sample
+# port registers that carry valid, 20 to 40 ps after the mean arrival. Buffers
+# come off the string while that brings the sample port registers closer to
+# the mean, or, on a clock without them, while the ungated registers' mean
+# is more than half a buffer after the mean of all.
+proc offsets {latency names mean} {
+    return [lmap name $names { expr {[dict exists $latency $name] ? [dict get $latency $name] - $mean : [continue]} }]
+}
+proc spread {values} {
+    if {![llength $values]} {
+        return {0.0 0.0}
+    }
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+foreach clock {core_clk fabric_clk} {
+    set root [$block findNet ${clock}_regs]
+    if {$root eq "NULL"} {
+        continue
+    }
+    set ungated {}
+    foreach net [leaf_nets $root] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+                lappend ungated [[$iterm getInst] getName]
+            }
+        }
+    }
+    set ports_ungated [lmap name $port_registers { expr {$name in $ungated ? $name : [continue]} }]
+    set ports_gated [lmap name $port_registers { expr {$name ni $ungated ? $name : [continue]} }]
+    set step 16e-12
+    while {1} {
+        set latency [register_latencies $clock]
+        set mean_all [mean [dict values $latency]]
+        set offset [expr {[mean [offsets $latency $ungated $mean_all]]}]
+        lassign [spread [offsets $latency $ports_ungated $mean_all]] early_ungated late_ungated
+        lassign [spread [offsets $latency $ports_gated $mean_all]] early_gated late_gated
+        puts [format "clock: %s ungated registers %+.1f ps from the mean, sample port registers %+.1f to %+.1f ps" \
+            $clock [expr {$offset * 1e12}] [expr {min($early_ungated, $early_gated) * 1e12}] \
+            [expr {max($late_ungated, $late_gated) * 1e12}]]
+        if {[info exists last_offset] && $last_offset > $offset} {
+            set step [expr {$last_offset - $offset}]
+        }
+        if {[llength $ports_ungated]} {
+            set now [expr {max($late_ungated, $late_gated, -$early_ungated, -$early_gated)}]
+            set next [expr {max($late_ungated - $step, $late_gated, $step - $early_ungated, -$early_gated)}]
+            set better [expr {$next < $now - 1e-12}]
+        } else {
+            set better [expr {$offset > 0.5 * $step}]
+        }
+        set driver [[[[[$root getFirstOutput] getInst] findITerm A] getNet] getFirstOutput]
+        set delay [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+        if {!$better || $delay eq "NULL" || ![string match delaybuf_* [$delay getName]]} {
+            break
+        }
+        set input [[$delay findITerm A] getNet]
+        set output [[$delay findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        puts "clock: [$delay getName] taken off the $clock register tree"
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        set last_offset $offset
+    }
+    unset -nocomplain last_offset
+}
+
+# scan chains by clock leaf
+source $::env(NLC_FLOW)/lib/scan.tcl
+source $::env(NLC_FLOW)/lib/scan_order.tcl
+set latency [dict create]
+set means [dict create]
+foreach clock {core_clk fabric_clk} {
+    set clock_latency [register_latencies $clock]
+    set latency [dict merge $latency $clock_latency]
+    dict set means $clock [mean [dict values $clock_latency]]
+}
+order_scan_chains $latency $means
+global_connect
+
+# The SDC is read again, so that the port budgets count from the registers'
+# mean clock arrival on the tree as it now stands.
 read_sdc $::env(NLC_FUNC_SDC)
 estimate_parasitics -placement
 
