@@ -230,6 +230,7 @@ SIGNOFF_PARASITICS ?= $(BUILD)/signoff/nlc/parasitics
 CORNER_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
 	$(ASAP7_LIB)/fakeram_256x64.lib
 corner_spef = $(if $(wildcard $(SIGNOFF_PARASITICS)/$(1).spef),$(SIGNOFF_PARASITICS)/$(1).spef,$(SPEF))
+
 # Hold buffers by endpoint class, one session a mode and corner
 # OpenSTA passes no clock edge through a gate held open, so shift mode shows
 # only the ungated registers, and func mode times SI whatever SE is.
@@ -257,3 +258,65 @@ endef
 clock-report:
 	@mkdir -p $(OWN)/clock
 	$(foreach corner,SS TT FF,$(call clock_corner,$(corner)))
+
+# Hand-off views of the hard macro
+# Built from the final database into VIEWS, one openroad session for each
+# corner and mode. Give another input with FINAL_DB, FINAL_GDS or VIEW_FLOORPLAN_DB.
+VIEWS ?= $(BUILD)/views
+FINAL_GDS ?= $(basename $(FINAL_DB)).gds
+VIEW_FLOORPLAN_DB ?= $(FLOORPLAN_DB)
+VIEW_THREADS = 4
+VIEW_OPENROAD = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+
+.PHONY: views view-check
+views:
+	@mkdir -p $(VIEWS)/gds $(VIEWS)/logs
+	test -f $(FINAL_GDS) && cp $(FINAL_GDS) $(VIEWS)/gds/nlc.gds
+	NLC_DB=$(FINAL_DB) NLC_VIEWS=$(VIEWS) $(VIEW_OPENROAD) scripts/views_layout.tcl | tee $(VIEWS)/logs/layout.log
+	python3 scripts/views_lef.py --abstract $(VIEWS)/lef/nlc_abstract.lef \
+		--outline $(VIEWS)/lef/nlc_outline.txt --output $(VIEWS)/lef/nlc.lef
+	@$(foreach corner,$(VIEW_CORNERS),\
+		NLC_DB=$(FINAL_DB) NLC_VIEWS=$(VIEWS) NLC_CORNER=$(corner) NLC_LIBS="$(call CORNER_LIBS,$(corner))" \
+		NLC_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules NLC_SDC=constraints/func.sdc \
+		$(VIEW_OPENROAD) scripts/views_corner.tcl | tee $(VIEWS)/logs/corner_$(corner).log | grep '^views_corner' &&) true
+	@$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+		NLC_DB=$(FINAL_DB) NLC_CORNER=$(corner) NLC_LIBS="$(call CORNER_LIBS,$(corner))" \
+		NLC_SPEF=$(VIEWS)/spef/nlc_$(corner).spef NLC_SDC=constraints/$(mode).sdc \
+		NLC_OUTPUT=$(VIEWS)/sdc/nlc_$(mode)_$(corner).sdc \
+		$(VIEW_OPENROAD) scripts/views_sdc.tcl | tee $(VIEWS)/logs/sdc_$(mode)_$(corner).log | grep '^views_sdc' &&)) true
+
+# Read-back of the views
+# Port slacks of the model in a wrapper are compared with the flat block's
+# in functional mode, both without derates. The resets are left out, because
+# their bound is a set_max_delay to the synchronizers inside.
+VIEW_CHECK = $(VIEWS)/check
+VIEW_LEF ?= $(VIEWS)/lef/nlc.lef
+VIEW_NETLIST ?= $(VIEWS)/verilog/nlc.v
+VIEW_PHYSICAL_NETLIST ?= $(VIEWS)/verilog/nlc_physical.v
+VIEW_LIB_DIR ?= $(VIEWS)/lib
+VIEW_SETUP_TOLERANCE = 10
+VIEW_HOLD_TOLERANCE = 45
+view-check:
+	@mkdir -p $(VIEW_CHECK)
+	status=0; \
+	NLC_FLOORPLAN_DB=$(VIEW_FLOORPLAN_DB) NLC_LEF=$(VIEW_LEF) \
+		$(OWN_OPENROAD) scripts/view_check_lef.tcl | tee $(VIEW_CHECK)/lef.log | grep -E '^(view_check|Error)' || status=1; \
+	NLC_DB=$(FINAL_DB) NLC_NETLIST=$(VIEW_NETLIST) NLC_PHYSICAL_NETLIST=$(VIEW_PHYSICAL_NETLIST) \
+		$(OWN_OPENROAD) scripts/view_check_netlist.tcl | tee $(VIEW_CHECK)/netlist.log | grep -E '^(view_check|Error)' || status=1; \
+	python3 scripts/view_wrapper.py --netlist $(VIEW_NETLIST) --output $(VIEW_CHECK)/wrapper.v || status=1; \
+	$(foreach corner,$(VIEW_CORNERS),\
+		NLC_SIDE=flat NLC_DB=$(FINAL_DB) NLC_SPEF=$(VIEWS)/spef/nlc_$(corner).spef \
+			NLC_LIBS="$(call CORNER_LIBS,$(corner))" NLC_SDC=$(VIEWS)/sdc/nlc_func_$(corner).sdc \
+			NLC_OUTPUT=$(VIEW_CHECK)/flat_$(corner).tsv \
+			$(OWN_OPENROAD) scripts/view_timing.tcl > $(VIEW_CHECK)/flat_$(corner).log 2>&1 || status=1; \
+		NLC_SIDE=model NLC_MODEL=$(VIEW_LIB_DIR)/nlc_$(corner).lib NLC_WRAPPER=$(VIEW_CHECK)/wrapper.v \
+			NLC_LIBS="$(call CORNER_LIBS,$(corner))" NLC_SDC=$(VIEWS)/sdc/nlc_func_$(corner)_boundary.sdc \
+			NLC_OUTPUT=$(VIEW_CHECK)/model_$(corner).tsv \
+			sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/view_timing.tcl \
+			> $(VIEW_CHECK)/model_$(corner).log 2>&1 || status=1; \
+		python3 scripts/view_compare.py --corner $(corner) --flat $(VIEW_CHECK)/flat_$(corner).tsv \
+			--model $(VIEW_CHECK)/model_$(corner).tsv --skip core_rst_n fabric_rst_n \
+			--setup-tolerance $(VIEW_SETUP_TOLERANCE) --hold-tolerance $(VIEW_HOLD_TOLERANCE) || status=1;) \
+	exit $$status

@@ -56,6 +56,8 @@ The model's convergence run is `python3 model/converge.py`. On 20 windows of 2,0
 
 `scripts/` holds the project's own checks for what `signoff` does not measure, run by `make own-checks` (or one at a time: `slvt-share`, `utilization`, `power-ratio`, `scan-flush`, `reset-x`). Each was seen to fail once on a deliberately bad copy of its input. In run 3 the SLVT share is 7.5%, the starting utilization of the L 53.5%, the scan flush passes through all 7,711 flops on 16 chains, and the four-state reset check finds no unknown control output. Idle load is 12.6% and partial load 51.8% of full-load standard-cell power at SS (22.35 mW).
 
+`make views` writes the macro's hand-off views from the final database into `build/views`: the GDS, a LEF abstract of the L, Liberty models and SPEF at SS, TT and FF, the netlist with and without physical-only cells, and stand-alone SDC for each mode and corner. `make view-check` reads them back against the floorplan and final databases. Its timing comparison fails on hold at two outputs, as runs/views.rst explains.
+
 ## Open items
 
 `signoff/pending` lists what is not met, a row each. The bench rows name cases that the bench cannot force from the ports. The mutant score is 25 of 30 over all modules (83.3%, bar 85%), and the five survivors change nothing that the ports show (runs/function_checks.rst). The latest sample port register arrives 38.7 ps after the mean clock arrival at SS, within sign-off's bound of 44.4 ps but over the 30 ps that the design review set (DR9).
