@@ -210,6 +210,38 @@ Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. Sample inputs and
 
 The input register at the west edge has 888.8 − 355 − 27 = 506 ps for the pin-to-flop wire, the input buffer and the setup, and the output register under the notch edge has the same for its clock-to-output and the wire to the pin. That is why stage 1 and stage 9 do no arithmetic.
 
+Clock tree
+----------
+
+``core_clk`` reaches 7,369 registers and the six SRAMs, and ``fabric_clk`` 342 registers. Most registers sit behind one of the 170 clock gates of the RTL (``nlc_clock_gate``, 159 on ``core_clk``). A gate drives between 1 and 203 registers of one pipeline stage, product group or register group, so the placer puts it beside its loads: on the run 3 database a gate stood 3.2 um from the centre of its registers on average and 23 um at most. We therefore do not clone gates. Only 216 ``core_clk`` registers are ungated: the valid flops of the pipeline, the synchronizers, the reset control and the estimator's sequencer.
+
+The tree builder makes one tree over the gates' clock pins and one over the ungated registers, each below the ``core_clk`` root, and a local tree below each gate. It balances the two with delay buffers: a string of them at the root of the ungated tree, sized against the gates' branches, and a few in the gate tree for the gates with the largest local trees. After the tree, ``flow/nlc/clock.tcl`` does three things before timing repair:
+
+* Each SRAM gets a ``BUFx12f`` of its own beside its clock pin, fed from the net that drives the nearest leaf buffer, so the SRAM is clocked one buffer below the same branch as its neighbours and its pin loads no register's leaf net.
+* Delay buffers come off the ungated string while that brings the sample port registers closer to the mean arrival. The design review asks for these registers within 30 ps of the mean (DR9), since the port budgets count from the mean. The stock string put ``u_input.s1_valid`` 38.7 ps after the mean at SS in run 3. Before each buffer comes off, the step checks that the sample port register furthest from the mean would come closer. The placement estimate reads the ungated branch about 8 ps early against extraction (run 3), which this leaves uncorrected.
+* The scan chains are reordered leaf by leaf, latest leaf first (see Scan).
+
+Buffers are ``BUFx12f``, ``BUFx8`` and ``BUFx4`` in LVT, and clock nets are routed on M4 to M7, so the flow estimates clock wires with M5's resistance. The tree must reach these figures at SS on the final database, measured by ``make clock-report``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target at SS
+   * - mean insertion delay, ``core_clk``
+     - 330 ps or less
+   * - global skew over the ``core_clk`` registers (latest less earliest)
+     - 90 ps or less
+   * - sample port registers from the mean ``core_clk`` arrival
+     - 30 ps or less, also at TT and FF (DR9)
+   * - clock slew at any register, TT
+     - 60 ps or less (the kit's limit in sign-off)
+
+Scan
+~~~~
+
+Every flop is a scan flop (``SDFHx*``), stitched into 16 chains after global placement: chains 0 to 14 take the ``core_clk`` flops and chain 15 the ``fabric_clk`` flops, each chain a compact strip of the die. Once the tree is built, each chain keeps its flops but visits them leaf net by leaf net, from the latest clock arrival to the earliest. Neighbours on one leaf see no skew, and a step between leaves goes to a flop clocked no later, so the shift path needs no hold buffer for skew. The chain starts at the latest leaf that is not after the mean and wraps round once, from the earliest leaf to the latest. ``scan_in`` then meets a flop clocked no later than the mean and ``scan_out`` leaves one clocked no earlier, which gives the scan ports the hold budget of the other ports. In run 3, 4,896 of the 5,727 hold buffers sat between scan neighbours on different branches.
+
 Floorplan
 ---------
 

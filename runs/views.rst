@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-``make views`` writes the views that the receiver chip needs to place the ``nlc`` macro four times, and ``make view-check`` reads them back. Both were run on the final database of run 2 (commit ``fccd250``, runs/first_signoff.rst), read in place, with the outputs under a build folder of their own. Every openroad session ran with four threads or fewer.
+``make views`` writes the views that the receiver chip needs to place the ``nlc`` macro four times, and ``make view-check`` reads them back. Both were run on the final database of run 3 (commit ``f778034``, runs/first_signoff.rst), read in place, with the outputs under a build folder of their own. Every openroad session ran with four threads or fewer.
 
 What is made
 ------------
@@ -35,7 +35,7 @@ Everything goes to ``$(BUILD)/views`` and is never committed.
 
 The LEF keeps the abstract's pins as placed and replaces its obstructions. M1 to M7 are blocked over the L only, as a polygon, M8 keeps the mesh straps of the block, and M9 carries only the VDD and VSS pins. An ``OVERLAP`` polygon gives the L to placers, so that a neighbour's cells can go into the notch. The kit's technology LEF leaves the ``OVERLAP`` layer commented out, so OpenROAD reports ``ODB-0176`` and skips that one shape. It is written last, because OpenROAD drops every obstruction that follows it.
 
-ASAP7 has one set of RC rules, so the three SPEF files are the same extraction. On run 2 they equal sign-off's extracted parasitics apart from the date line. The views are extracted afresh and not copied from sign-off, so that ``make views`` does not depend on a sign-off run.
+ASAP7 has one set of RC rules, so the three SPEF files are the same extraction. On run 3 they equal sign-off's extracted parasitics apart from the date line. The views are extracted afresh and not copied from sign-off, so that ``make views`` does not depend on a sign-off run.
 
 Each model comes from the functional SDC with the clock tree propagated and two changes. ``set_driving_cell`` is left out, because ``write_timing_model`` would add the clock port's driver into every arc, and ``scan_en`` is left free (as in the flow), so that it has its own setup and hold checks. Every port has its arcs or checks against ``core_clk`` or ``fabric_clk``. ``scan_in`` has hold checks only, since the functional SDC removes their setup check. The area is OpenSTA's sum of the instances, 13,547.4 um², and not the footprint of the L (24,106 um²).
 
@@ -48,7 +48,7 @@ The SDC files are the sign-off SDC with its ``at_mean_arrival`` budgets resolved
    views_sdc: TT core_clk mean 235.60 ps, reference g_lane[1].g_tap[1].u_order2.negative[6]$_DFF_P_/CLK early 217.17 late 254.02 ps
    views_sdc: FF core_clk mean 192.35 ps, reference g_lane[1].u_lane_sum.g_transport[0].tap_sum[27]$_DFF_P_/CLK early 177.38 late 207.31 ps
 
-These means equal sign-off's ``clock_arrival`` figures of run 2 to 0.01 ps. With the resolved SDC, the flat block's worst setup and hold slack at every port at SS matched those of the source SDC to within 0.01 ps.
+These means equal sign-off's ``clock_arrival`` figures of run 3 to 0.01 ps. With the resolved SDC, the flat block's worst setup and hold slack at every port at SS matched those of the source SDC to within 0.01 ps.
 
 Read-back
 ---------
