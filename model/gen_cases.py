@@ -25,7 +25,9 @@ starting with // are comments. The first comment line says that the file is gene
 
 The testbench plays each case the same way. With both resets released it sends WRITE_LAMBDA,
 WRITE_DELTA_INV, WRITE_FLOOR, WRITE_ENABLES (which restarts the estimator with P = delta_inv * I and
-w = 0), WRITE_EVERY 1 and WRITE_REF. Each window is then sent on its own, as a few valid pairs with
+w = 0), WRITE_EVERY 1 and WRITE_REF, then an out-of-range WRITE_LAMBDA, WRITE_DELTA_INV and
+WRITE_FLOOR, which must be refused and leave the case's values in use, and a RESTART. Each window is
+then sent on its own, as a few valid pairs with
 in_pilot low and random content, the window's pairs with in_pilot high, and more valid pairs with
 in_pilot low. The bench waits until the estimator is idle and both banks are free (READ_STATUS state
 word), reads READ_COEFF, and compares the pending words with the file and the published, discarded and

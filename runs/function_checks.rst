@@ -84,3 +84,66 @@ Still open
 ----------
 
 Five mutants over all modules survive and are listed above, and the score stays below the 85% bar. Coverage is 99.2% of lines and 97.7% of branches over all runs (``signoff run --only coverage``), with no exclusion, and runs in CI from RTL freeze on. The branches not covered are all in the estimator: the clipped-D and no-term paths of the update, a window that ends on its TAPS − 1 history samples, the default state and the clamp of a published coefficient (rtl/nlc_estimator.sv, uncovered.txt of that run). The bench's own open items are the ``bench_*`` rows of ``signoff/pending``.
+
+Survivors and bench gaps
+------------------------
+
+The five survivors above had been judged from the mutated netlist alone, and three ``bench_*`` rows were gaps in the bench rather than cases that the ports cannot force. We applied each survivor by hand to a scratch copy of the RTL, with a monitor on the mutated signal, and ran it through the eleven bench runs and a scratch sweep. The sweep loads each set of enabled terms (all 21 at TAPS = 3, from one term up to all six), estimates a 40-sample window under each, lands a ``WRITE_LAMBDA`` or ``WRITE_ENABLES`` inside an update at a different offset for each set, sends a dark window, and then switches order 3 off and on again eight times while pairs flow, with the gap between the two swaps one core cycle longer each time. For each run we compared a digest of all output port bits in each core and fabric cycle with that of the unmutated RTL. No run differed for any of the five, so none of them can be caught from the ports by a new case. The scratch copy, its monitors and the sweep are not kept in the repository.
+
+The reasons hold in all configurations:
+
+- Mutant 4 turns a zero digit of −C into a negative zero in one order-2 product group. The row becomes (2\ :sup:`24` − 1)·4\ :sup:`i` and the correction bit adds 4\ :sup:`i`, which is the positive zero's 2\ :sup:`24`·4\ :sup:`i`. Every row is nonnegative and the rows add up to less than 2\ :sup:`40`, so the tree loses no carry and the two stage-5 rows still sum to exactly −C times the basis, whatever the coefficient and the basis. A disabled group masks the digit with its enable, so the mutant never reaches its register. We applied it to every digit of every order-2 group.
+- Mutant 11 opens the history's cube clock on every valid pair. The extra shifts come only when the pair at stage 4 has order 3 off and both history flags are 0, and then every register involved holds p3 = 0, so the shift loads what is already there. The monitor counted 204,841 such shifts over all runs, none of which would have changed a register.
+- Mutant 19 also stalls a weight on MAC 1's stage-1 tag when that tag's index equals the weight's row. The pipeline is empty when an update passes the floor, and in the weight phase MAC 1 has issued only u2 and u3 (index 0) and weights of lower rows. So only the weight of row 0 (order 2 at tap 0 enabled) could meet u2 or u3. That weight waits for k\ :sub:`0`, which needs γ from the divider, 32 cycles after the floor check. u2 and u3 issue at the start of the phase, because the next sample was fetched 3 cycles after the update began. An update with no next sample issues no u2 or u3, a skipped update issues no weights, and a restart, enable or λ write or reference write acts only at the end of the update, with the term mask held for the whole window, so no schedule closes the gap. Over 6,204 updates the first weight came at least 32 cycles after the last u2 or u3, and the mutated hazard differed from the original in 24,041 cycles, none with a weight ready to issue.
+- Mutant 20 changes an index compare that is ANDed with a gain-kind compare on a MAC 1 tag. MAC 1 issues u2, u3, π, D, weights and P finishes, never a gain, so the term is 0 with or without the mutant, in any state.
+- Mutant 22 corrupts the column pointer on the way into the floor check. Each way out of that check loads the pointer before it is read: an update that passes loads the first term, a skip issues only u2 and u3 and the next update loads it, and a clip or a saturation ends the window, after which the next window loads it at its first update. The pointer is clocked only inside a window. The sign-off's own proof has settled this mutant as equivalent in one run and timed out on it in another, so the count over all modules can move by one between runs.
+
+Three checks were added to the bench. Each was first run against a hand-made faulty copy of the RTL and failed there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - faulty RTL
+     - first failure
+   * - every estimator case sends a refused ``WRITE_LAMBDA``, ``WRITE_DELTA_INV`` and ``WRITE_FLOOR`` and a ``RESTART`` after its setup, so the later estimates are compared with the model run on the case's own values (``test=estimator``)
+     - the refused λ is stored
+     - ``est_planted.mem window 0: status updates skipped is 4, expected 2``
+   * -
+     - the refused δ\ :sup:`-1` is stored
+     - ``est_planted.mem window 0: pending word 0 is 09930521, expected 094a051a``
+   * -
+     - the refused floor is stored
+     - ``est_planted.mem window 0: status updates skipped is 0, expected 2``
+   * - a window discarded by a reference write while it runs past 2,048 samples counts exactly once as over-long (``test=windows``)
+     - a discarded window is not counted
+     - ``windows during a reference write: status overlong windows is 1, expected 2``
+   * - a ``WRITE_REF`` refused for its length field leaves a valid reference valid, and the next windows are captured (``test=config``)
+     - the valid bit is cleared by the refused header
+     - ``reference length refused: reference valid is 0``, then ``restart: estimator never became busy``
+
+The unchanged RTL passes all three. In particular it counts the discarded over-long window as 1, as the interface states, so no failing test is left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants caught, all modules
+     - 25 of 30 (83.3%)
+     - 25 of 30 (83.3%), bar 85%
+   * - mutants caught, control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+   * - bench runs passing
+     - 11 of 11
+     - 11 of 11
+   * - simulation time of all runs
+     - 9.9 s
+     - 11.8 s
+   * - lines and branches covered
+     - 99.2% and 97.7%
+     - 99.2% and 97.7%
+
+The before column of the mutant and coverage rows is the last function run recorded above, and the other before figures come from a run of ``--only lock,design,bench`` on the same RTL before the change. The after column is one run of ``signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants``, which also proved mutants 6 and 27 equivalent and left mutant 22 undecided. All eleven runs together simulate 704 µs before and 705 µs after, so the longer wall time reflects a busier machine during the second run, not the new checks. The five survivors are the ones listed above, so the score stays under the 85% bar, and ``nlc:mutants:all`` stays in ``signoff/pending`` with the reasons given here.

@@ -1918,13 +1918,16 @@ module nlc_tb;
     expect_refused(words, ERR_OVERLONG, "overlong WRITE_REF");
     st_ref_valid = 1'b0;
     status_check(M_ALL, "overlong reference");
+    write_ref();
+    status_check(M_ALL, "reference rewritten");
+
+    // A request refused for its length field is discarded whole with no effect (Palencia-NLC interface, Error
+    // response), so the reference stays valid. The windows of the restarts below are captured only if it does.
     words = {};
     words.push_back(header(OP_WRITE_REF, new_tag(), REF_WORDS - 1));
     for (int i = 0; i < 3; i++) words.push_back($urandom);
     expect_refused(words, ERR_LENGTH, "WRITE_REF with a short length field");
-    status_check(M_ALL & ~M_REF_VALID, "reference length refused");
-    write_ref();
-    status_check(M_ALL, "reference rewritten");
+    status_check(M_ALL, "reference length refused");
 
     // restarts of a busy estimator, each by its own request
     rx_ready_pct = 80;
@@ -2726,7 +2729,7 @@ module nlc_tb;
     settle_estimates(2, "back-to-back windows");
 
     // A reference write discards bank 0 in use and bank 1 filling. The discarded window runs past 2048
-    // samples, which must not count as over-long.
+    // samples, so it counts as over-long all the same.
     push_random(8, 1'b0);
     push_window(32, 2);
     push_random(4, 1'b0);
@@ -2753,15 +2756,10 @@ module nlc_tb;
     drain_samples();
     wait_sent();
     st_abandoned++;
+    st_overlong++;
     read_status(status);
-    check_status(status, M_ALL & ~M_BUSY & ~M_BANKS & ~M_SKIPPED & ~M_OVERLONG, "windows during a reference write");
+    check_status(status, M_ALL & ~M_BUSY & ~M_BANKS & ~M_SKIPPED, "windows during a reference write");
     st_skipped = field(status, 4, 1);
-
-    // The spec leaves open whether a discarded window that runs past 2048 samples counts as over-long.
-    if (field(status, 1, 0) != st_overlong && field(status, 1, 0) != st_overlong + 1) begin
-      error($sformatf("overlong count moved from %0d to %0d across the reference write", st_overlong, field(status, 1, 0)));
-    end
-    st_overlong = field(status, 1, 0);
     if (longest_stall_ns > 400.0 * core_period_ns + 5.0 * fabric_period_ns) begin
       error($sformatf("the reference write held cfg_in_tready low for %0.1f ns", longest_stall_ns));
     end
@@ -2869,6 +2867,13 @@ module nlc_tb;
     write_ref_words(words);
     wait_sent();
     st_ref_valid = 1'b1;
+
+    // Refused settings must leave the case's own in use. The restart would load P from a wrongly stored delta_inv
+    // and take 1/lambda from a wrongly stored lambda, so every estimate of the case below also checks the refusals.
+    refuse_value(OP_WRITE_LAMBDA, 32'h4000_0000);
+    refuse_value(OP_WRITE_DELTA_INV, (case_words[3] < 32'h2000_0000) ? 32'h4000_0001 : 32'h007F_FFFF);
+    refuse_value(OP_WRITE_FLOOR, 32'h8000_0000);
+    send_bare(OP_RESTART);
     status_check(M_ALL, "case setup");
     coeff_check("case setup");
 
