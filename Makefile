@@ -206,16 +206,33 @@ utilization:
 netlist:
 	NLC_DB=$(FINAL_DB) NLC_NETLIST=$(DB_NETLIST) $(OWN_OPENROAD) scripts/write_netlist.tcl
 
+POWER_CORNERS = SS TT
+
+# Power added to each SRAM's Liberty figure, as sign-off adds it
+MACRO_MW = $(shell python3 -c 'import tomllib; \
+	power = tomllib.load(open("signoff/nlc.limits.toml", "rb"))["power"]; \
+	print(*(f"{name} {value}" for name, value in power["macro_mw"].items()))')
+
+# The ratios are judged in the SS session, which runs first. TT is for information.
+define power_corner
+	NLC_DB=$(FINAL_DB) NLC_SPEF=$(SPEF) NLC_SDC=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		NLC_CORNER=$(1) NLC_LIBS="$(call CORNER_LIBS,$(1))" NLC_MACRO_MW="$(MACRO_MW)" \
+		NLC_SAIFS="$(foreach test,$(POWER_TESTS),$(OWN)/power/$(test).saif)" \
+		NLC_OUT=$(OWN)/power/power_$(1).tsv \
+		$(OWN_OPENROAD) scripts/power_ratio.tcl
+
+endef
 power-ratio: netlist
 	@mkdir -p $(OWN)/power
+	rm -f $(OWN)/power/power*.tsv
 	python3 scripts/cell_models.py --netlist $(NETLIST) --skip fakeram_256x64 \
 		--liberty $(SS_LIBS) --output $(OWN)/power/cells.v
 	python3 scripts/power_sim.py --netlist $(NETLIST) --cells $(OWN)/power/cells.v \
 		--work $(OWN)/power --tests $(POWER_TESTS) --jobs $(CHECK_THREADS)
-	NLC_DB=$(FINAL_DB) NLC_SPEF=$(SPEF) NLC_SDC=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-		NLC_LIBS="$(SS_LIBS) $(ASAP7_LIB)/fakeram_256x64.lib" \
-		NLC_SAIFS="$(foreach test,$(POWER_TESTS),$(OWN)/power/$(test).saif)" \
-		$(OWN_OPENROAD) scripts/power_ratio.tcl
+	$(foreach corner,$(POWER_CORNERS),$(call power_corner,$(corner)))
+	awk 'FNR > 1 || NR == 1' $(foreach corner,$(POWER_CORNERS),$(OWN)/power/power_$(corner).tsv) \
+		> $(OWN)/power/power.tsv
+	column -t $(OWN)/power/power.tsv
 
 scan-flush: netlist
 	python3 scripts/scan_flush.py --netlist $(NETLIST) --work $(OWN)/scan_flush \

@@ -106,4 +106,4 @@ Every figure is from the flow's own timing (``make timing``) over the SS and FF 
      - 9,420.6
      - 53.5%
 
-The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst`` and that of the sign-off runs in ``first_signoff.rst``.
+The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst`` and that of the sign-off runs in ``first_signoff.rst``. Power by mode gives each test's power at SS and TT on run 3's database.

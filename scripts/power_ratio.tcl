@@ -1,6 +1,7 @@
-# Idle and partial-load standard-cell power against the workload's, at SS
+# Power of each bench run at one corner, and the idle and partial-load ratios at SS
 
 set limits [dict create idle 15.0 partial 60.0]
+set judged SS
 set tests {workload idle partial}
 
 proc fail {message} {
@@ -8,7 +9,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {NLC_DB NLC_SDC NLC_SAIFS NLC_LIBS PLATFORM_DIR} {
+foreach name {NLC_DB NLC_SDC NLC_SAIFS NLC_LIBS NLC_CORNER NLC_MACRO_MW NLC_OUT PLATFORM_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -26,12 +27,42 @@ foreach path [concat $::env(NLC_DB) $::env(NLC_SDC) $::env(NLC_LIBS)] {
     }
 }
 
-# SS corner alone, as sign-off reads one corner at a time
+# One corner a session, as sign-off reads them. The SRAM has a typical view
+# only, and it is read at every corner.
+set corner $::env(NLC_CORNER)
 foreach lib $::env(NLC_LIBS) {
+    if {[string match asap7sc7p5t_* [file tail $lib]] && ![string match *_${corner}_* [file tail $lib]]} {
+        fail "[file tail $lib] is not a $corner library"
+    }
     read_liberty $lib
 }
 read_db $::env(NLC_DB)
 set block [ord::get_db_block]
+
+# Power added to each macro's Liberty figure
+set added [dict create]
+foreach {name milliwatts} $::env(NLC_MACRO_MW) {
+    if {![string is double -strict $milliwatts] || $milliwatts < 0} {
+        fail "NLC_MACRO_MW gives '$milliwatts' for $name"
+    }
+    dict set added $name $milliwatts
+}
+set macros 0
+set macro_added 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    if {![dict exists $added [$master getName]]} {
+        fail "NLC_MACRO_MW has no figure for [$master getName] ([$inst getName])"
+    }
+    incr macros
+    set macro_added [expr {$macro_added + [dict get $added [$master getName]]}]
+}
+if {!$macros} {
+    fail "no SRAM in [file tail $::env(NLC_DB)]"
+}
 
 # every cell with a Liberty view
 set masters [dict create]
@@ -65,7 +96,7 @@ if {$spef ne "" && [file exists $spef]} {
     estimate_parasitics -placement
     set parasitics "estimated from placement, no SPEF"
 }
-puts "power_ratio: [file tail $::env(NLC_DB)], clock tree [expr {$::clock_tree_built ? "propagated" : "ideal"}], parasitics $parasitics"
+puts "power_ratio: [file tail $::env(NLC_DB)] at $corner, clock tree [expr {$::clock_tree_built ? "propagated" : "ideal"}], parasitics $parasitics"
 
 # Every run must annotate the same pins, nearly all of them, so that no
 # activity is left over from the run before.
@@ -73,6 +104,9 @@ set scene [sta::cmd_scene]
 set annotation [file join [file dirname [dict get $saifs workload]] annotation.txt]
 set power [dict create]
 set annotated ""
+set suffix [expr {$corner eq $judged ? "" : "_[string tolower $corner]"}]
+set table [open $::env(NLC_OUT) w]
+puts $table [join {corner test total_mw cells_mw srams_liberty_mw srams_mw srams_share_pct} \t]
 foreach test $tests {
     read_saif -scope nlc_tb/dut [dict get $saifs $test]
     report_activity_annotation > $annotation
@@ -105,10 +139,23 @@ foreach test $tests {
     }
     set cells [expr {[lindex $figures 3] - [lindex $figures 19] - [lindex $figures 23]}]
     dict set power $test $cells
+
+    # milliwatts from here on
+    set cells [expr {1000 * $cells}]
+    set srams_liberty [expr {1000 * [lindex $figures 19]}]
+    set srams [expr {$srams_liberty + $macro_added}]
+    set total [expr {1000 * [lindex $figures 3] + $macro_added}]
+    set share [expr {100 * $srams / $total}]
     puts [format "power_ratio: %-8s %7.3f mW standard cells (%.3f mW SRAMs apart), %d pins from the SAIF" \
-        $test [expr {1000 * $cells}] [expr {1000 * [lindex $figures 19]}] $annotated]
-    puts [format "FIGURE power_%s_cells_mw %.3f" $test [expr {1000 * $cells}]]
+        $test $cells $srams_liberty $annotated]
+    puts [format "power_ratio: %-8s %7.3f mW in all and %.3f mW (%.1f%%) in %d SRAMs, %.1f mW added to Liberty's, estimates from the typical SRAM view" \
+        $test $total $srams $share $macros $macro_added]
+    puts [format "FIGURE power_%s_cells%s_mw %.3f" $test $suffix $cells]
+    puts [format "FIGURE power_%s_total%s_mw %.3f" $test $suffix $total]
+    puts $table [join [list $corner $test [format %.3f $total] [format %.3f $cells] \
+        [format %.3f $srams_liberty] [format %.3f $srams] [format %.1f $share]] \t]
 }
+close $table
 
 set full [dict get $power workload]
 if {$full <= 0} {
@@ -116,13 +163,21 @@ if {$full <= 0} {
 }
 set verdict PASS
 set summary {}
+set ratios {}
 dict for {test limit} $limits {
     set ratio [expr {100.0 * [dict get $power $test] / $full}]
-    puts [format "FIGURE power_%s_ratio_pct %.2f" $test $ratio]
+    puts [format "FIGURE power_%s_ratio%s_pct %.2f" $test $suffix $ratio]
     lappend summary [format "%s %.1f%% (limit %.0f%%)" $test $ratio $limit]
+    lappend ratios [format "%s %.1f%%" $test $ratio]
     if {$ratio > $limit} {
         set verdict FAIL
     }
+}
+
+# The limits hold at SS. Other corners are for information.
+if {$corner ne $judged} {
+    puts "power_ratio: $corner for information, [join $ratios {, }] of the workload's standard-cell power"
+    exit 0
 }
 puts "power_ratio: $verdict, [join $summary {, }] of the workload's standard-cell power"
 exit [expr {$verdict ne "PASS"}]

@@ -54,7 +54,7 @@ The model's convergence run is `python3 model/converge.py`. On 20 windows of 2,0
 
 ## Own checks
 
-`scripts/` holds the project's own checks for what `signoff` does not measure, run by `make own-checks` (or one at a time: `slvt-share`, `utilization`, `power-ratio`, `scan-flush`, `reset-x`). Each was seen to fail once on a deliberately bad copy of its input. In run 3 the SLVT share is 7.5%, the starting utilization of the L 53.5%, the scan flush passes through all 7,711 flops on 16 chains, and the four-state reset check finds no unknown control output. Idle load is 12.6% and partial load 51.8% of full-load standard-cell power at SS (22.35 mW).
+`scripts/` holds the project's own checks for what `signoff` does not measure, run by `make own-checks` (or one at a time: `slvt-share`, `utilization`, `power-ratio`, `scan-flush`, `reset-x`). Each was seen to fail once on a deliberately bad copy of its input. In run 3 the SLVT share is 7.5%, the starting utilization of the L 53.5%, the scan flush passes through all 7,711 flops on 16 chains, and the four-state reset check finds no unknown control output. Idle load is 12.6% and partial load 51.8% of full-load standard-cell power at SS (22.35 mW). `make power-ratio` also writes each test's total power at SS and TT to `build/own/power/power.tsv`. At full load and SS the block draws an estimated 71.3 mW, of which 48.9 mW is the six SRAMs with 5 mW each added to their typical Liberty figure (run record Power by mode).
 
 `make views` writes the macro's hand-off views from the final database into `build/views`: the GDS, a LEF abstract of the L, Liberty models and SPEF at SS, TT and FF, the netlist with and without physical-only cells, and stand-alone SDC for each mode and corner. `make view-check` reads them back against the floorplan and final databases. Its timing comparison fails on hold at two outputs, as runs/views.rst explains.
 
