@@ -59,6 +59,69 @@ Every unit is one SystemVerilog module in ``rtl/``. SRAMs, clock gates and synch
    * - ``nlc_fabric_port``
      - AXI4-Stream port logic and the fabric side of the reset handshake
 
+Size
+~~~~
+
+The statement of work expected about 50,000 placed cells. At TAPS = 3, the smallest accepted, synthesis with every module kept (``make units``) gives these counts, in cells after mapping and before scan, buffering and the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells each
+     - cells
+   * - ``nlc_product``, order 2
+     - 6
+     - 1,397
+     - 8,382
+   * - ``nlc_product``, order 3
+     - 6
+     - 1,871
+     - 11,226
+   * - ``nlc_lane_sum``
+     - 2
+     - 2,985
+     - 5,970
+   * - ``nlc_basis``
+     - 2
+     - 3,162
+     - 6,324
+   * - ``nlc_history``, ``nlc_input``
+     - 1
+     -
+     - 672
+   * - ``nlc_estimator`` without its MACs and divider
+     - 1
+     -
+     - 8,825
+   * - ``nlc_mac``
+     - 2
+     - 5,622 and 5,696
+     - 11,318
+   * - ``nlc_reciprocal``
+     - 1
+     -
+     - 661
+   * - ``nlc_config``, ``nlc_capture``, ``nlc_coeff_bank``
+     - 1
+     -
+     - 4,704
+   * - ``nlc_stream_fifo``, ``nlc_fabric_port``, ``nlc_reset_control``
+     -
+     -
+     - 1,869
+   * - top-level glue
+     -
+     -
+     - 296
+   * - all units
+     -
+     -
+     - 60,247
+
+The flat synthesis that the flow uses gives 57,278 cells, because it shares logic across module boundaries. The compensation path (products, lane sums, basis, history and input) takes 32,600 of the kept count and the estimator with its two MACs and divider 20,800. The estimator's share is its two 32 × 32 MACs with 72-bit accumulators (11,300 cells) and its state (the 21 words of P for N = 6, w, π, k) and sequencer (8,800). Placement and routing then add buffers, hold buffers and the clock tree (see Clock tree and the run records). The planned size is therefore about 64,000 placed cells at TAPS = 3, well under the ceiling of 100,000. Nothing was added or left out to reach it.
+
 The compensation path has nine register stages. Every adder that synthesis builds from ``+`` is a fast prefix adder only with the flow's settings (no ABC mapping of arithmetic and no stock adder map), so the split below assumes them.
 
 .. list-table::
