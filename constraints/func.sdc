@@ -84,6 +84,11 @@ if {$scan_free} {
     # scan_en settles before either clock runs, so each clock times only its own registers.
     set_false_path -from [get_clocks core_clk] -through $scan_enable -to [get_clocks fabric_clk]
     set_false_path -from [get_clocks fabric_clk] -through $scan_enable -to [get_clocks core_clk]
+
+    # A 97-load select net met the slew limit at global route and missed it
+    # by 40 ps once routed, so repair splits nets of more than 32 loads. The
+    # limit is the flow's own; sign-off reads no fanout limit.
+    set_max_fanout 32 [current_design]
 }
 
 # The scan ports carry data only in shift mode, where they have 10 ns. Here
