@@ -303,7 +303,7 @@ Buffers are ``BUFx12f``, ``BUFx8`` and ``BUFx4`` in LVT, and clock nets are rout
 Scan
 ~~~~
 
-Every flop is a scan flop (``SDFHx*``), stitched into 16 chains after global placement: chains 0 to 14 take the ``core_clk`` flops and chain 15 the ``fabric_clk`` flops, each chain a compact strip of the die. Once the tree is built, each chain keeps its flops but visits them leaf net by leaf net, from the latest clock arrival to the earliest. Neighbours on one leaf see no skew, and a step between leaves goes to a flop clocked no later, so the shift path needs no hold buffer for skew. The chain starts at the latest leaf that is not after the mean and wraps round once, from the earliest leaf to the latest. ``scan_in`` then meets a flop clocked no later than the mean and ``scan_out`` leaves one clocked no earlier, which gives the scan ports the hold budget of the other ports. In run 3, 4,896 of the 5,727 hold buffers sat between scan neighbours on different branches.
+Every flop is a scan flop (``SDFHx*``), stitched into 16 chains after global placement: chains 0 to 14 take the ``core_clk`` flops and chain 15 the ``fabric_clk`` flops, each chain a compact strip of the die. Once the tree is built, each chain keeps its flops but visits them leaf net by leaf net, from the latest clock arrival to the earliest. Neighbours on one leaf see no skew, and a step between leaves goes to a flop clocked no later, so the shift path needs no hold buffer for skew. The chain starts at its earliest leaf and then steps once from there to the latest, so ``scan_in`` meets the earliest flops of its chain. Its budget counts from the mean arrival, so this gives it a hold margin like that of the other inputs. A chain that started at the mean left ``scan_in`` the worst hold path at SS (5.6 ps in run 4), with ``scan_out`` over 100 ps. In run 3, 4,896 of the 5,727 hold buffers sat between scan neighbours on different branches.
 
 Floorplan
 ---------

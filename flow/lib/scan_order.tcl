@@ -49,15 +49,13 @@ proc sweep_scan_nets {nets} {
 # leaf. Flops on one leaf net shift with no skew between them, and the leaves
 # go from the latest clock arrival to the earliest, so that a step between
 # leaves goes to a flop clocked no later. Bins of 20 ps, with the leaves of a
-# bin taken along x, still left 900 hold buffers between leaves. The chain starts at
-# the latest leaf that is not after the clock's mean arrival and wraps round
-# once, from the earliest leaf to the latest: scan_in then meets a flop
-# clocked no later than the mean, and scan_out leaves one clocked no earlier,
-# which gives the scan ports the same hold budget as the other ports. Most
-# hold buffers on the first layouts sat between scan neighbours on different
-# branches. latency gives each flop's clock arrival and means each clock's
-# mean, in seconds.
-proc order_scan_chains {latency means} {
+# bin taken along x, still left 900 hold buffers between leaves. The earliest
+# leaf comes first, so that scan_in meets the earliest flops of its chain:
+# with the chain starting at the mean, scan_in was the worst hold path at SS
+# (5.6 ps), while scan_out had over 100 ps. The one step from the earliest
+# leaf to the latest gets its hold buffers from repair. latency gives each
+# flop's clock arrival in seconds.
+proc order_scan_chains {latency} {
     set block [ord::get_db_block]
     set bin 1e-12
     set moved 0
@@ -93,12 +91,7 @@ proc order_scan_chains {latency means} {
             lappend leaves [list [expr {-int(floor($arrival / $bin))}] [expr {$x / [llength $members]}] $leaf $arrival]
         }
         set leaves [lsort -integer -index 0 [lsort -integer -index 1 $leaves]]
-        set mean [dict get $means [expr {$chain < 15 ? "core_clk" : "fabric_clk"}]]
-        set split 0
-        while {$split < [llength $leaves] && [lindex $leaves $split 3] > $mean} {
-            incr split
-        }
-        set leaves [concat [lrange $leaves $split end] [lrange $leaves 0 [expr {$split - 1}]]]
+        set leaves [concat [lrange $leaves end end] [lrange $leaves 0 end-1]]
 
         # nearest neighbour within each leaf
         set driver [$head getFirstOutput]

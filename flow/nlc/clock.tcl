@@ -184,14 +184,8 @@ foreach clock {core_clk fabric_clk} {
 # scan chains by clock leaf
 source $::env(NLC_FLOW)/lib/scan.tcl
 source $::env(NLC_FLOW)/lib/scan_order.tcl
-set latency [dict create]
-set means [dict create]
-foreach clock {core_clk fabric_clk} {
-    set clock_latency [register_latencies $clock]
-    set latency [dict merge $latency $clock_latency]
-    dict set means $clock [mean [dict values $clock_latency]]
-}
-order_scan_chains $latency $means
+set latency [dict merge [register_latencies core_clk] [register_latencies fabric_clk]]
+order_scan_chains $latency
 global_connect
 
 # The SDC is read again, so that the port budgets count from the registers'
