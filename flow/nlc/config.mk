@@ -84,8 +84,9 @@ export NLC_ECO_SETUP_MARGIN = 5
 export NLC_ECO_HOLD_FLOOR = 10
 
 # Hold at FF moved by up to 18 ps from global route to the routed wires on
-# the SRAM clock buffers and the ungated tree. A path within 3 ps of a hold
-# miss gets a cell one flavor slower where that cell keeps 40 ps of setup.
-export NLC_ECO_HOLD_TARGET = 3
+# the SRAM clock buffers and the ungated tree. A path within 10 ps of a hold
+# miss gets a cell one flavor slower where that cell keeps 40 ps of setup:
+# the ECO's session reads port paths up to 8 ps better than sign-off does.
+export NLC_ECO_HOLD_TARGET = 10
 export NLC_ECO_SETUP_KEEP = 40
 export PRE_FINAL_REPORT_TCL = $(NLC_FLOW)/nlc/final.tcl
