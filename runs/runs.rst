@@ -105,5 +105,16 @@ Every figure is from the flow's own timing (``make timing``) over the SS and FF 
      - 0
      - 9,420.6
      - 53.5%
+   * - make signoff, run 4, tree and chains to the clock plan
+     - 9e27388 (flow f90ddd3)
+     - sign-off, whole, failed
+     - 59,365
+     - +8.3
+     - 0
+     - −3.1
+     - 0
+     - 0
+     - 9,124.3
+     - 53.5%
 
-The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst`` and that of the sign-off runs in ``first_signoff.rst``. Power by mode gives each test's power at SS and TT on run 3's database.
+The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``. Power by mode gives each test's power at SS and TT on run 3's database.
