@@ -1,7 +1,7 @@
 Palencia-NLC integration
 ========================
 
-``nlc`` is a hard macro on an L-shaped outline, built flat in ASAP7 with about 63,500 placed cells and six ``fakeram_256x64`` SRAMs. The receiver places four instances, one per fiber port. Each notch is left to that port's channelizer input buffer, which takes the corrected samples from the notch edge. Figures on this page come from run 3, the ``make signoff`` run recorded in First whole sign-off, unless another run is named. Pin positions and the power grid were read from run 3's final database.
+``nlc`` is a hard macro on an L-shaped outline, built flat in ASAP7 with about 59,500 placed cells and six ``fakeram_256x64`` SRAMs. The receiver places four instances, one per fiber port. Each notch is left to that port's channelizer input buffer, which takes the corrected samples from the notch edge. Figures on this page come from run 5, the ``make signoff`` run of release 1.0 (commit ``ddd5724``) recorded in Release 1.0, unless a figure names another run. Pin positions and the power grid were read from run 3's final database, whose floorplan and grid run 5 shares.
 
 Outline
 -------
@@ -248,7 +248,7 @@ Budgets are counted from the mean clock arrival over the registers of that clock
      - 4.0 ns in shift
      - 5.97 ns in shift
 
-The behaviour of each port is in the interface specification (Ports). All budgets were met in run 3's slack check at SS, TT and FF, with 5% OCV inside the block.
+The behaviour of each port is in the interface specification (Ports). All budgets were met in run 5's slack check at SS, TT and FF, with 5% OCV inside the block.
 
 Clocks and resets
 -----------------
@@ -258,15 +258,15 @@ Clocks and resets
 
    * - clock
      - period
-     - mean arrival at SS, TT, FF (run 3)
+     - mean arrival at SS, TT, FF (run 5)
    * - ``core_clk``
      - 888.8 ps (1.125 GHz)
-     - 315.2, 235.6, 192.3 ps
+     - 342.3, 246.3, 195.3 ps
    * - ``fabric_clk``
      - 4.0 ns (250 MHz)
-     - 170.3, 122.0, 95.4 ps
+     - 171.3, 122.6, 95.8 ps
 
-The two clocks are asynchronous. All crossings are inside the block, through Gray-pointer FIFOs and two-flop synchronizers, and the chip needs no phase or frequency relation between the clocks. In scan shift both run at 10 ns. Because the port budgets start at the mean arrival, the chip's clock tree should treat each clock pin as a sink with the insertion delay above. The boundary SDC among the views restates the budgets from the clock pins for each corner. At SS, for example, sample inputs may arrive up to 696.6 ps after the ``core_clk`` edge at the pin.
+The two clocks are asynchronous. All crossings are inside the block, through Gray-pointer FIFOs and two-flop synchronizers, and the chip needs no phase or frequency relation between the clocks. In scan shift both run at 10 ns. Because the port budgets start at the mean arrival, the chip's clock tree should treat each clock pin as a sink with the insertion delay above. The boundary SDC among the views restates the budgets from the clock pins for each corner. At SS in run 5, for example, sample inputs may arrive up to 725.5 ps after the ``core_clk`` edge at the pin (355 ps after the reference register's late arrival of 370.5 ps).
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the pins. Each enters a three-flop synchronizer in its own domain. A reset then takes effect and ends on the block's clock edges, and both clocks must run while it is held. The rules, from the interface specification (Resets), are these:
 
@@ -302,18 +302,18 @@ The chip grid must reach all 17 straps. The simplest hookup is a chip M9 mesh of
 Static drop
 -----------
 
-Sign-off's static analysis of run 3 fed each net over all of its M9 pin shapes as ideal sources, at 71.5 mW and 0.63 V at SS. The result is an estimate. 48.9 mW of that power is the SRAMs' typical model plus the assumed 5 mW per SRAM, and both worst points are at SRAMs in the column beside the notch.
+Sign-off's static analysis of run 5 fed each net over all of its M9 pin shapes as ideal sources, at 71.5 mW and 0.63 V at SS. The result is an estimate. 48.9 mW of that power is the SRAMs' typical model plus the assumed 5 mW per SRAM, and in run 3 both worst points were at SRAMs in the column beside the notch.
 
 .. list-table::
    :header-rows: 1
 
    * - net
-     - drop (run 3)
-     - worst point
+     - drop (run 5)
+     - worst point (run 3)
      - share of the 3% limit
      - left for the chip
    * - VDD
-     - 1.93% (12.2 mV)
+     - 1.93% (12.1 mV)
      - ``ref_b`` at (80.2, 157.3) um
      - 64%
      - 1.07% (6.7 mV)
@@ -330,8 +330,6 @@ Power
 
 Full load is the bench's sustained workload, two samples a cycle with the estimator on every window. Partial load runs the same samples with order 3 off and the estimator on one pilot window in eight. Idle has both clocks running, no samples and status reads only.
 
-.. FIGURES: run 3
-
 .. list-table::
    :header-rows: 1
 
@@ -341,24 +339,24 @@ Full load is the bench's sustained workload, two samples a cycle with the estima
      - standard cells, TT
      - total, TT
    * - idle
-     - 2.81 mW
+     - 2.80 mW
      - 51.7 mW
-     - 2.41 mW
+     - 2.40 mW
      - 51.3 mW
    * - partial load, order 3 off
-     - 11.58 mW
+     - 11.55 mW
      - 60.5 mW
-     - 13.43 mW
-     - 62.4 mW
+     - 13.40 mW
+     - 62.3 mW
    * - full load
-     - 22.35 mW
-     - 71.3 mW
-     - 26.89 mW
-     - 75.8 mW
+     - 22.28 mW
+     - 71.2 mW
+     - 26.80 mW
+     - 75.7 mW
 
-The SS columns are run 3's power check (``make power-ratio``), on the final netlist with extracted parasitics. The TT columns, for information, come from the same script with the TT libraries on run 3's final database and activity files, and were not part of run 3. Sign-off judges power at SS only, and its simulation of the full load in run 3 reads 71.5 mW (22.6 mW in the standard cells). That is the figure the drop analysis uses. Four instances at full load draw about 286 mW at SS.
+The figures are run 5's power check (``make power-ratio``), on the final netlist with extracted parasitics, at SS and, for information, at TT. Sign-off judges power at SS only, and its simulation of the full load in run 5 reads 71.5 mW. That is the figure the drop analysis uses. Four instances at full load draw about 286 mW at SS.
 
-The six SRAMs add 48.9 mW in all three modes and at both corners, and the totals above are estimates for that reason. 18.9 mW of it is the kit's typical Liberty model, which has no other corner and shows no change with activity, and 30 mW is the specification's assumption of 5 mW per SRAM, which sign-off adds on top of the model. Idle and partial load draw 12.6% and 51.8% of the full-load standard-cell power at SS, against the specification's 15% and 60%.
+The six SRAMs add 48.9 mW in all three modes and at both corners, and the totals above are estimates for that reason. 18.9 mW of it is the kit's typical Liberty model, which has no other corner and shows no change with activity, and 30 mW is the specification's assumption of 5 mW per SRAM, which sign-off adds on top of the model. Idle and partial load draw 12.6% and 51.9% of the full-load standard-cell power at SS (run 5), against the specification's 15% and 60%.
 
 Scan
 ----
@@ -370,8 +368,8 @@ Scan is mux-D with the kit's ``SDFH`` flops, 7,711 of them in 16 chains. ``scan_
 
    * - chains
      - clock
-     - flops each (run 3)
-     - polarity (run 3)
+     - flops each (run 5)
+     - polarity (run 3, before the chains were reordered by clock leaf)
    * - 0 to 13
      - core_clk
      - 492
@@ -385,12 +383,12 @@ Scan is mux-D with the kit's ``SDFH`` flops, 7,711 of them in 16 chains. ``scan_
      - 342
      - not inverting
 
-The flow reorders the flops within each chain after the clock tree. Pattern generation must read the order and polarity of each chain from the final netlist of the run that is taped out. The scan ports keep their hold checks in functional mode. Run 3's worst hold slack at SS is +0.3 ps, from ``scan_in[4]`` to the first flop of its chain, and the chip must not launch ``scan_in`` earlier than the block's mean clock arrival.
+The flow reorders the flops within each chain after the clock tree. Pattern generation must read the order and polarity of each chain from the final netlist of the run that is taped out. The scan ports keep their hold checks in functional mode. Each chain now starts at its earliest clock leaf, so that ``scan_in`` meets early flops, and the whole block's worst hold slack in run 5 is +16.2 ps at SS and +10.2 ps at FF. The chip must not launch ``scan_in`` earlier than the block's mean clock arrival.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into ``build/views``, and ``make view-check`` reads them back. Both targets are described in the README, and their method and results in Hand-off views. The views that the figures below come from were made from run 3's final database.
+``make views`` writes the hand-off views from the final database into ``build/views``, and ``make view-check`` reads them back. Both targets are described in the README, and their method and results in Hand-off views. The views that the figures below come from were made from run 5's final database.
 
 .. list-table::
    :header-rows: 1
@@ -412,16 +410,16 @@ Views
 
 The abstract blocks M1 to M7 over the L as a polygon, keeps the block's M8 straps as obstructions, carries only VDD and VSS on M9, and gives the L to placers as an ``OVERLAP`` polygon. With the kit's technology LEF, OpenROAD reports ``ODB-0176`` and skips that shape, and a chip flow in OpenROAD must not rely on it to open the notch. The Liberty models are made by ``write_timing_model`` from the functional SDC with the clock tree propagated and ``scan_en`` left free, which gives ``scan_en`` setup and hold checks in the models. The models carry no derates. The boundary SDC keeps only what names ports and clocks, and is what the chip applies at the macro. ASAP7 has one set of RC rules, and the three SPEF files are the same extraction.
 
-The view check passed the LEF (159 signal pins against the floorplan) and both netlists (63,520 and 147,744 instances). Its timing comparison failed on hold at ``cfg_in_tready`` and ``cfg_out_tvalid`` at all three corners, as explained below.
+The view check passed the LEF (159 signal pins against the floorplan) and both netlists (59,461 and 144,454 instances). Its timing comparison failed on hold at ``cfg_in_tready`` and ``cfg_out_tvalid`` at all three corners, as explained below, and at TT and FF on setup at the sample outputs, which the models read 10.6 to 11.4 ps worse than the flat block (on the safe side, over the check's 10 ps).
 
 Not checked or estimated
 ------------------------
 
 * The SRAMs have only the kit's typical model. They are timed from it at all corners with a 10% derate in place of 5%, and their power is that model plus 5 mW each. The power and drop figures on this page are estimates for that reason.
 * Glitch power is not counted, because the activity comes from simulation without cell delays.
-* ASAP7 has no LVS deck. LVS in run 3 traced the GDS to the cells' pins and found no open or short, with the SRAMs as black boxes with their LEF pins.
-* DRC used the kit's deck on 65 of the die's 324 windows in run 3, with the SRAMs as black boxes. It found no violation there, and 60,654 markers in 15 rules that stock blocks also break were not judged.
-* The Liberty models overstate hold slack at outputs, because ``write_timing_model`` keeps one late clock-to-output table and uses it for hold too. At SS the model reads 168.1 ps more than the flat block at ``cfg_in_tready``, 128.0 ps more at ``cfg_out_tvalid``, 21 to 44 ps more at the other outputs and 1 to 8 ps more at the inputs (view check on run 3's views). At those two outputs the chip must not take hold from the model. It can read the block's hold slack at the boundary from the flat block with the full resolved SDC, and should allow for the smaller error at the other outputs.
+* ASAP7 has no LVS deck. LVS in run 5 traced the GDS to the cells' pins and found no open or short, with the SRAMs as black boxes with their LEF pins.
+* DRC used the kit's deck on 65 of the die's 324 windows in run 5, with the SRAMs as black boxes. It found no violation there, and 60,942 markers in 15 rules that stock blocks also break were not judged.
+* The Liberty models overstate hold slack at outputs, because ``write_timing_model`` keeps one late clock-to-output table and uses it for hold too. At SS the model reads 201.4 ps more than the flat block at ``cfg_in_tready`` and 161.4 ps more at ``cfg_out_tvalid`` (view check on run 5's views), and on run 3's views it read 21 to 44 ps more at the other outputs and 1 to 8 ps more at the inputs. At those two outputs the chip must not take hold from the model. It can read the block's hold slack at the boundary from the flat block with the full resolved SDC, and should allow for the smaller error at the other outputs.
 * A global derate applied at the top scales the model's clock-to-output arcs but not its setup and hold checks. Inputs then read 10 to 20 ps better in a derated wrapper than in the derated flat block at SS.
 * No flat timing of the chip with four instances was run, and the models were not loaded into a full-chip tool. Shift mode was not compared through the models, and the GDS copy among the views was not read back.
 * Shift power was not measured.

@@ -1,12 +1,18 @@
 Closure after the first sign-off
 ================================
 
-The first whole sign-off (run 3, commit ``f778034``, Run record of the first sign-off) was SIGNOFF OPEN with the mutant score as its only failing check, but it left margins to chance: 5,727 hold buffers, the sample port registers 38.7 ps from the mean clock arrival against the 30 ps of DR9, hold met by 0.3 ps on a scan input, and setup met only after the SLVT ECO. Three more runs followed. Run 4 (``f90ddd3``) built the tree and the chains to the clock plan (doc/plan.rst, Clock tree and Scan) and was stopped by sign-off on hold at FF and on one net's slew. Run 5 (``ddd5724``) carries the fixes for both and is the one that counts: a single ``make signoff`` from a fresh clone into an empty build folder, then ``signoff run --record`` on that build. Its figures stand in the tables below, beside run 3's.
+The first whole sign-off (run 3, commit ``f778034``, Run record of the first sign-off) was SIGNOFF OPEN with the mutant score as its only failing check, but it left margins to chance: 5,727 hold buffers, the sample port registers 38.7 ps from the mean clock arrival against the 30 ps of DR9, hold met by 0.3 ps on a scan input, and setup met only after the SLVT ECO. Three more runs followed. Run 4 (``f90ddd3``) built the tree and the chains to the clock plan (doc/plan.rst, Clock tree and Scan) and was stopped by sign-off on hold at FF and on one net's slew. Run 5 (``ddd5724``) carries the fixes for both and is the one that counts: a single ``make signoff`` from a fresh clone into an empty build folder, then ``signoff run --record`` on that build. Its figures stand in the tables below, beside run 3's. Every sign-off check of run 5 passes except the mutant score and, in the ``make signoff`` run itself, the comparison with run 3's recorded cell area and wire length, which the record run then replaced:
+
+.. code-block:: text
+
+   SIGNOFF FAIL nlc (not signed off): 27 passed; failed: record; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   fail cell_area_um2: 9115.9, recorded as 9420.6 (within 188)
+   fail wire_length_um: 3.4259e+05, recorded as 3.2448e+05 (within 6.49e+03)
 
 Clock tree
 ----------
 
-The tree builder balances the ungated registers against the clock gates' branches with a string of nine delay buffers at the root of the register tree, and on run 3 that string put the ungated registers 22 ps after the mean arrival. The sample port registers that carry valid are among them, so ``u_input.s1_valid`` sat 38.7 ps after the mean at SS. ``flow/nlc/clock.tcl`` now takes buffers off that string while the sample port register furthest from the mean comes closer. It took two off in runs 4 and 5:
+The tree builder balances the ungated registers against the clock gates' branches with a string of nine delay buffers at the root of the register tree, and on run 3 that string put the ungated registers 22 ps after the mean arrival. The sample port registers that carry valid are among them, so ``u_input.s1_valid`` sat 38.7 ps after the mean at SS. ``flow/nlc/clock.tcl`` now takes buffers off that string while the sample port register furthest from the mean comes closer. It took two off in run 4:
 
 .. code-block:: text
 
@@ -15,6 +21,12 @@ The tree builder balances the ungated registers against the clock gates' branche
    clock: core_clk ungated registers -0.3 ps from the mean, sample port registers -15.4 to +17.5 ps
    clock: delaybuf_59_core_clk taken off the core_clk register tree
    clock: core_clk ungated registers -15.1 ps from the mean, sample port registers -15.0 to +14.6 ps
+
+In run 5, whose placement changed with the fanout limit, the ungated registers already sat at the mean and no buffer came off:
+
+.. code-block:: text
+
+   clock: core_clk ungated registers -3.2 ps from the mean, sample port registers -29.2 to +10.2 ps
 
 These are placement estimates. Extracted, the ungated branch reads about 8 ps later (run 3), which is why the second buffer pays. The gates stay as the RTL has them, one for each register group, since they already sit 3.2 um from the centre of their registers on average (23 um at most). ``make clock-report`` measures the tree on the final database with sign-off's extracted parasitics and fails when a sample port register is more than 30 ps from the mean. On run 3's database it fails at SS, as it should:
 
@@ -28,28 +40,35 @@ These are placement estimates. Extracted, the ungated branch reads about 8 ps la
    * - figure
      - run 3, SS
      - run 4, SS
-     - run 4, TT
-     - run 4, FF
+     - run 5, SS
+     - run 5, TT
+     - run 5, FF
    * - ``core_clk`` insertion delay, min / mean / max
      - 276.4 / 315.2 / 364.2
      - 279.2 / 317.0 / 354.4
-     - 212.1 / 237.0 / 261.7
-     - 174.0 / 193.5 / 218.9
+     - 302.4 / 342.3 / 388.7
+     - 217.5 / 246.3 / 277.7
+     - 172.1 / 195.3 / 218.0
    * - ``core_clk`` global skew (latest less earliest register)
      - 87.8
      - 75.2
-     - 49.7
-     - 44.9
+     - 86.4
+     - 60.2
+     - 45.9
    * - sample port register furthest from the mean
      - +38.7 (``s1_valid``)
      - −13.6 (``s1_data[13]``)
-     - +13.3 (``s1_valid``)
-     - +15.1 (``s1_valid``)
+     - −28.7 (``s1_data[13]``)
+     - +22.0 (``s1_valid``)
+     - +20.7 (``s1_valid``)
    * - ``fabric_clk`` insertion delay, mean, and skew
      - 170.3, 11.8
      - 170.5, 11.4
-     - 122.2, 11.2
-     - 95.5, 11.7
+     - 171.3, 10.7
+     - 122.6, 9.9
+     - 95.8, 10.8
+
+Run 5 meets DR9 at every corner, but with 1.3 ps to spare at SS, where ``u_input.s1_data[13]`` sits early. The step only takes buffers off the ungated string, so it can move the ungated valid registers but not a gated input register that sits early, and in run 5 it took none off. Its mean insertion delay at SS, 342.3 ps, misses the plan's 330 ps, which run 4 met (317.0 ps): the fanout limit of run 5 changed the placement, and with it the tree that the tree builder made. Global skew at SS, 86.4 ps, stays under the plan's 90 ps. Clock slew at TT is 31.4 ps in sign-off, against the kit's 60 ps.
 
 Hold buffers
 ------------
@@ -79,6 +98,19 @@ Scan neighbours on different branches were 85% of them, and almost all were need
    SI pin from scan_in port    19       16      17       19       17       19       1         1
    SE pin                      2        2       1        2        0        0        0         0
    all                         1497     1173    778      1462     777      1460     6         19
+
+Run 5, with the chains starting at their earliest leaf and repair splitting nets of more than 32 loads:
+
+.. code-block:: text
+
+   class                       buffers  chains  flow SS  flow FF  func SS  func FF  shift SS  shift FF
+   SI pin from scan neighbour  657      582     162      653      162      653      0         6
+   functional D pin            251      232     124      249      124      249      0         4
+   SRAM pin                    194      153     89       194      89       194      2         2
+   D pin from input port       157      119     118      157      118      157      3         4
+   SI pin from scan_in port    16       16      11       16       11       16       1         1
+   SE pin                      1        1       1        1        0        0        0         0
+   all                         1276     1103    505      1270     504      1269     6         17
 
 The SRAM pins keep their buffers for a cause in the macro: its typical view asks 50 ps of hold at every pin, and the derate of the typical-only view adds 10% to it. Global routing grew by 2.5% with the new chain order (428,357 to 438,917 um at global route) and stayed free of overflow.
 
@@ -115,24 +147,35 @@ The cause is in the RTL, where the operand select is decoded from the tags in th
    * - check
      - run 3
      - run 4
+     - run 5
    * - setup func SS / TT / FF
      - +8.9 / +231.9 / +338.1
      - +8.3 / +250.6 / +364.8
+     - +13.5 / +247.9 / +345.8
    * - hold func SS / TT / FF
      - +0.3 / +6.2 / +4.2
      - +5.6 / +3.9 / −3.1
+     - +16.2 / +16.7 / +10.2
    * - setup shift SS / TT / FF
      - +541.2 / +653.7 / +717.3
      - +503.4 / +631.6 / +704.2
+     - +504.9 / +638.0 / +708.6
    * - hold shift SS / TT / FF
      - +0.3 / +6.2 / +4.2
      - +5.6 / +3.9 / −3.1
-   * - setup before the ECO, SS
-     - −2.1 (run 1)
-     - +8.3
+     - +16.2 / +16.7 / +10.2
+   * - setup and hold in the ECO's session, before
+     - −2.1 and +4.2 (run 1)
+     - +8.3 and −3.1
+     - +0.4 and +3.9
    * - ECO swaps
      - 25 to SLVT
      - none
+     - 10 to SLVT, 23 slower for hold
+   * - slew and capacitance
+     - met
+     - 37 pins over the slew limit at SS
+     - met
 
 Size
 ----
@@ -143,29 +186,37 @@ Size
    * - kind
      - run 3
      - run 4
+     - run 5
    * - synthesized logic
+     - 45,442
      - 45,442
      - 45,442
    * - flops and clock gates
      - 7,881
      - 7,881
+     - 7,881
    * - repair buffers
      - 2,526
      - 2,629
+     - 2,908
    * - clock tree
      - 1,761
      - 1,759
+     - 1,771
    * - port buffers
+     - 157
      - 157
      - 157
    * - hold buffers
      - 5,727
      - 1,497
+     - 1,276
    * - all, without SRAMs and physical-only cells
      - 63,494
      - 59,365
+     - 59,435
 
-The plan now gives the size by unit (doc/plan.rst, Size).
+Run 5 has 279 more repair buffers than run 4, from the fanout limit, and 221 fewer hold buffers. The plan now gives the size by unit (doc/plan.rst, Size), and the planned size is corrected to about 64,000 placed cells, which run 5's 59,435 meets.
 
 Function
 --------
@@ -175,4 +226,4 @@ The bench gained the three checks that the bench rows asked for, and the five mu
 What failed or went unchecked
 -----------------------------
 
-Run 4 failed sign-off as above and its make signoff took 106 minutes. Runs 1 to 4 each rebuilt from a fresh clone. The ECO change was tried on a copy of run 4's build before run 5 and not on any other database. The SRAM hold and the estimate error of the ungated branch are left to repair and the ECO rather than fixed in the tree.
+Run 4 failed sign-off as above and its make signoff took 106 minutes. Runs 1 to 5 each rebuilt from a fresh clone. The hold ECO was tried on a copy of run 4's build before run 5: at the 10 ps target it made 24 swaps and sign-off's slack check then passed (36 of 36, hold +2.9 ps), with setup unchanged at +8.3 ps. Run 5's detailed routing needed an eighth, stubborn-tiles iteration to reach 0 violations, where run 4 finished in four. The SRAM hold and the estimate error of the ungated branch are left to repair and the ECO rather than fixed in the tree.

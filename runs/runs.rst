@@ -116,5 +116,16 @@ Every figure is from the flow's own timing (``make timing``) over the SS and FF 
      - 0
      - 9,124.3
      - 53.5%
+   * - make signoff, run 5, release 1.0
+     - 9e27388 (flow ddd5724)
+     - sign-off, whole, OPEN after the record run
+     - 59,455
+     - +13.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 9,115.9
+     - 53.5%
 
-The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``. Power by mode gives each test's power at SS and TT on run 3's database.
+The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``. Power by mode gives each test's power at SS and TT on run 3's database, and the release record that of run 5.

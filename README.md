@@ -4,21 +4,37 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 
 ![routed layout](runs/route.png)
 
-**Status: not signed off (SIGNOFF OPEN).** The RTL is frozen (doc/plan.rst, RTL freeze), and the design is built to GDS and judged whole by `make signoff`. Every sign-off check passes except the mutant score, which stands in `signoff/pending` with the other open items. `runs/signoff.csv` holds the recorded figures that later runs are compared with. Figures come from the RTL at TAPS = 3, from the runs named; run 3 is the `make signoff` run of commit `f778034` recorded in runs/first_signoff.rst.
+**Status: not signed off.** The RTL is frozen (doc/plan.rst, RTL freeze), and the design is built to GDS and judged whole by `make signoff`. Every sign-off check of run 5 passes except the mutant score (25 of 30 over all modules, bar 26), which stands open in `signoff/pending` with the other open items, so the block is SIGNOFF OPEN and not signed off. `runs/signoff.csv` holds run 5's recorded figures, which later runs are compared with. Figures come from the RTL at TAPS = 3 and from the runs named. Run 5 is the `make signoff` of commit `ddd5724` from a fresh clone into an empty build folder, followed by `signoff run --record` on that build (runs/closure.rst). Run 3 is the first whole sign-off, of commit `f778034` (runs/first_signoff.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
 | throughput | 2 samples per cycle | 2.0 | bench `test=workload` |
 | input-to-output latency | at most 12 cycles | 8 | bench `test=workload` |
-| core clock, 1.125 GHz | setup and hold met at SS, TT and FF, 5% OCV | setup WNS +8.9 ps at SS, hold WNS +0.3 ps at SS, TNS 0 in both modes at SS, TT and FF | run 3 |
-| port budgets | 355 ps samples, 2.0 ns configuration | met in the slack check | run 3 |
-| placed cells | about 50,000 (ceiling 100,000) | 63,514 (57,278 at synthesis) | run 3 |
-| starting utilization of the L | 54% | 53.5% (box 179.28 × 179.28 um, die_area_um2 32,141.3) | run 3, `make utilization` |
-| SLVT share | at most 28% of cells | 7.5% (4,744 of 63,514) | run 3, `make slvt-share` |
-| idle and partial-load power | 15% and 60% of full load | 12.6% and 51.8% (of 22.35 mW) | run 3, `make power-ratio` |
-| static IR drop at SS | 3% per rail | 1.93% on VDD, 2.05% (12.9 mV) on VSS, at 71.5 mW | run 3 |
-| DRC and LVS | clean | 0 router and 0 DRC deck violations; LVS by tracing the GDS to the cells' pins, with no open or short (ASAP7 has no LVS deck) | run 3 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, the mutant score is open, 6 have nothing to judge | run 3 with `--record` |
+| core clock, 1.125 GHz | setup and hold met at SS, TT and FF, 5% OCV | setup WNS +13.5 ps at SS, hold WNS +10.2 ps at FF (+16.2 at SS), TNS 0 in both modes at SS, TT and FF; 10 cells to SLVT and 23 one flavor slower by the ECO | run 5 |
+| port budgets | 355 ps samples, 2.0 ns configuration | met in the slack check | run 5 |
+| sample port registers (DR9) | within 30 ps of the mean `core_clk` arrival | −28.7 ps at SS (`u_input.s1_data[13]`), +22.0 at TT, +20.7 at FF | run 5, `make clock-report` |
+| placed cells | about 50,000 in the statement of work, about 64,000 planned at TAPS = 3 (doc/plan.rst, Size), ceiling 100,000 | 59,455 (57,278 at synthesis) | run 5 |
+| starting utilization of the L | 54% | 53.5% at the floorplan, 53.3% placed (box 179.28 × 179.28 um, die_area_um2 32,141.3) | run 5, `make utilization` |
+| SLVT share | at most 28% of cells | 8.0% (4,765 of 59,455) | run 5, `make slvt-share` |
+| idle and partial-load power | 15% and 60% of full load | 12.6% and 51.9% at SS (of 22.28 mW of standard cells at full load) | run 5, `make power-ratio` |
+| static IR drop at SS | 3% per rail | 1.93% (12.1 mV) on VDD, 2.05% (12.9 mV) on VSS, at 71.5 mW | run 5 |
+| DRC and LVS | clean | 0 router and 0 DRC deck violations; LVS by tracing the GDS to the cells' pins, with no open or short (ASAP7 has no LVS deck) | run 5 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN after `--record`: every check passes except the mutant score, 6 have nothing to judge | run 5 with `--record` |
+
+## Release 1.0
+
+Release 1.0 is commit `ddd5724`, the commit that run 5 built: `make signoff` from a fresh clone into an empty build folder (134 minutes), `signoff run --record` on that build, and `make views` and `make view-check` on it (runs/release_1_0.rst). It is **not signed off**: sign-off gives SIGNOFF OPEN, with every check passing except the mutant score. What the release holds:
+
+- Signed-off figures: timing in both modes at SS, TT and FF with 5% OCV, port budgets, slew, capacitance and fanout, placement, routing, DRC with the kit's deck and LVS by tracing, the power grid and static drop, equivalence, crossings, the bench on RTL and both netlists, and coverage, all passing in run 5.
+- The project's own checks on run 5's final database: SLVT share, utilization, idle and partial-load power, the scan flush through all 16 chains, the four-state reset check and DR9 on the sample port registers, all passing.
+- The hand-off views of `make views` and the integration notes (doc/integration.rst).
+
+Still open, each with its figure and cause:
+
+- The mutant score, 25 of 30 over all modules (83.3%, bar 85%). None of the five survivors changes a port in any configuration (runs/function_checks.rst).
+- The five `bench_*` rows of `signoff/pending`, cases that the ports cannot force.
+- `make view-check` fails on the Liberty models: hold at `cfg_in_tready` and `cfg_out_tvalid` reads up to 201 ps better in the model than in the flat block at SS, because `write_timing_model` keeps one late clock-to-output table, and setup at the sample outputs reads 10.6 to 11.4 ps worse at TT and FF, over the check's 10 ps tolerance. The LEF and netlist checks pass.
+- The SRAMs have a typical view only, so their timing, power and the drop are estimates.
 
 ## Layout of the repository
 
@@ -42,22 +58,26 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan targets), and `signoff run --early` on the placed database. A CI run on a clean clone took 14 minutes (commit `4fbeede`).
+It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan targets), and `signoff run --early` on the placed database. A CI run on a clean clone took 15 minutes (commit `09354f0`).
 
 The whole build and sign-off:
 
     make signoff
 
-It runs the flow stages (`make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, each redone only when the content of its inputs changes), then `signoff run signoff/nlc.toml` and `make own-checks`, and fails if either does. From a fresh clone with eight threads it took 113 minutes in all (run 1), of which about 90 build the GDS and 65 are detailed routing. `make eco` swaps logic cells on paths within 5 ps of a setup miss to SLVT on the routed database, which needs no new wiring. `make timing STAGE=place` writes a timing report of any stage, and `make picture STAGE=final` a picture of the layout.
+It runs the flow stages (`make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, each redone only when the content of its inputs changes), then `signoff run signoff/nlc.toml` and `make own-checks`, and fails if either does. From a fresh clone with eight threads it took 134 minutes in all (run 5), of which about 112 build the GDS and 90 are detailed routing. `make eco` works on the routed database and needs no new wiring: it swaps logic cells on paths within 5 ps of a setup miss to SLVT, and gives paths within 10 ps of a hold miss one cell one flavor slower, where that cell keeps 40 ps of setup. `make timing STAGE=place` writes a timing report of any stage, and `make picture STAGE=final` a picture of the layout.
 
 The model's convergence run is `python3 model/converge.py`. On 20 windows of 2,048 samples with a planted distortion it lowers the error of the corrected output from −37.4 dBFS to −70.8 dBFS (TAPS = 3).
 
 ## Own checks
 
-`scripts/` holds the project's own checks for what `signoff` does not measure, run by `make own-checks` (or one at a time: `slvt-share`, `utilization`, `power-ratio`, `scan-flush`, `reset-x`). Each was seen to fail once on a deliberately bad copy of its input. In run 3 the SLVT share is 7.5%, the starting utilization of the L 53.5%, the scan flush passes through all 7,711 flops on 16 chains, and the four-state reset check finds no unknown control output. Idle load is 12.6% and partial load 51.8% of full-load standard-cell power at SS (22.35 mW). `make power-ratio` also writes each test's total power at SS and TT to `build/own/power/power.tsv`. At full load and SS the block draws an estimated 71.3 mW, of which 48.9 mW is the six SRAMs with 5 mW each added to their typical Liberty figure (run record Power by mode).
+`scripts/` holds the project's own checks for what `signoff` does not measure, run by `make own-checks` (or one at a time: `slvt-share`, `utilization`, `power-ratio`, `scan-flush`, `reset-x`, `clock-report`). Each was seen to fail once on a bad copy of its input; `clock-report` fails on run 3's database, where a sample port register sits 38.7 ps from the mean. All of them pass on run 5's final database: SLVT share 8.0%, starting utilization of the L 53.5%, the scan flush through all 7,711 flops on 16 chains (342 to 492 flops each), no unknown control output after reset, and the sample port registers within 30 ps of the mean at every corner (−28.7, +22.0 and +20.7 ps at SS, TT and FF). `make power-ratio` also writes each test's total power at SS and TT to `build/own/power/power.tsv`. At full load and SS the block draws an estimated 71.2 mW, of which 48.9 mW is the six SRAMs with 5 mW each added to their typical Liberty figure; idle draws 51.7 mW and partial load 60.5 mW (runs/release_1_0.rst).
 
-`make views` writes the macro's hand-off views from the final database into `build/views`: the GDS, a LEF abstract of the L, Liberty models and SPEF at SS, TT and FF, the netlist with and without physical-only cells, and stand-alone SDC for each mode and corner. `make view-check` reads them back against the floorplan and final databases. Its timing comparison fails on hold at two outputs, as runs/views.rst explains.
+Two reports explain the layout rather than judge it. `make hold-classes` counts the hold buffers by the endpoint that needed them and by the mode and corner that asked (run 3: 5,727, of them 4,896 between scan neighbours; runs/closure.rst), and `scripts/cell_kinds.tcl` counts the cells by the step that made them.
+
+## Hand-off views
+
+`make views` writes the macro's views from the final database into `build/views`: the GDS (the SRAMs as the kit's abstract), a LEF abstract of the L with an `OVERLAP` polygon, Liberty models and SPEF at SS, TT and FF, the netlist with and without physical-only cells, and stand-alone SDC for each mode and corner. `make view-check` reads them back against the floorplan and final databases. The integration notes (doc/integration.rst) tell the chip team how to place the four instances. On run 5's database `make views` took 6 minutes. The LEF check passed on 159 pins and the netlist check on 59,461 instances (144,454 with physical-only cells). The timing check failed as the Release 1.0 section says.
 
 ## Open items
 
-`signoff/pending` lists what is not met, a row each. The bench rows name cases that the bench cannot force from the ports. The mutant score is 25 of 30 over all modules (83.3%, bar 85%), and the five survivors change nothing that the ports show (runs/function_checks.rst). The latest sample port register arrives 38.7 ps after the mean clock arrival at SS, within sign-off's bound of 44.4 ps but over the 30 ps that the design review set (DR9).
+`signoff/pending` lists what is not met, a row each. The bench rows name cases that the bench cannot force from the ports. The mutant score is 25 of 30 over all modules (83.3%, bar 85%), and none of the five survivors changes a port in any configuration, as a sweep of the bench and of every term set showed (runs/function_checks.rst). The Liberty models overstate hold at two outputs, so the top must take hold at those ports from the boundary SDC (runs/views.rst). `make view-check`'s timing comparison fails on run 5's views (see Release 1.0).
