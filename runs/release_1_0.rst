@@ -13,7 +13,13 @@ Verdict
    fail wire_length_um: 3.4259e+05, recorded as 3.2448e+05 (within 6.49e+03)
    fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
 
-The record check failed in the ``make signoff`` run only because run 3's recorded cell area and wire length no longer hold after the hold work. The record run replaced them, and its verdict is RECORD_VERDICT. The block is therefore not signed off, and the mutant score is the one check that stands open.
+The record check failed in the ``make signoff`` run only because run 3's recorded cell area and wire length no longer hold after the hold work. The record run replaced them, and its verdict is:
+
+.. code-block:: text
+
+   SIGNOFF OPEN nlc (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The block is therefore not signed off, and the mutant score is the one check that stands open.
 
 Figures
 -------

@@ -3,16 +3,16 @@ nlc,bench_latency_cycles,8
 nlc,bench_samples_per_cycle,2
 nlc,bench_steady_end_ns,24027.9
 nlc,bench_steady_start_ns,4623.9
-nlc,cell_area_um2,9420.59
+nlc,cell_area_um2,9115.94
 nlc,core_area_um2,31371.5
 nlc,die_area_um2,32141.3
 nlc,excepted_endpoints,789
 nlc,exceptions,22
-nlc,hold_slack_ns,0.000265
+nlc,hold_slack_ns,0.010215
 nlc,max_delays_ns,0.888
 nlc,period_ns,0.8888
-nlc,power_mw,71.5448
-nlc,setup_slack_ns,0.008909
+nlc,power_mw,71.4656
+nlc,setup_slack_ns,0.013488
 nlc,synth_cells,57278
 nlc,timed_endpoints,31824
-nlc,wire_length_um,324484
+nlc,wire_length_um,342593
