@@ -25,7 +25,7 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 
 Release 1.0 is commit `ddd5724`, the commit that run 5 built: `make signoff` from a fresh clone into an empty build folder (134 minutes), `signoff run --record` on that build, and `make views` and `make view-check` on it (runs/release_1_0.rst). It is **not signed off**: sign-off gives SIGNOFF OPEN, with every check passing except the mutant score. What the release holds:
 
-- Signed-off figures: timing in both modes at SS, TT and FF with 5% OCV, port budgets, slew, capacitance and fanout, placement, routing, DRC with the kit's deck and LVS by tracing, the power grid and static drop, equivalence, crossings, the bench on RTL and both netlists, and coverage, all passing in run 5.
+- Checks that pass in run 5's sign-off: timing in both modes at SS, TT and FF with 5% OCV, port budgets, slew, capacitance and fanout, placement, routing, DRC with the kit's deck and LVS by tracing, the power grid and static drop, equivalence, crossings, the bench on RTL and both netlists, and coverage.
 - The project's own checks on run 5's final database: SLVT share, utilization, idle and partial-load power, the scan flush through all 16 chains, the four-state reset check and DR9 on the sample port registers, all passing.
 - The hand-off views of `make views` and the integration notes (doc/integration.rst).
 
