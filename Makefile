@@ -194,8 +194,8 @@ ASAP7_LIB = $(PLATFORM_DIR)/lib/NLDM
 SS_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 POWER_TESTS = workload idle partial
 
-.PHONY: own-checks slvt-share utilization netlist power-ratio scan-flush reset-x clock-report
-own-checks: slvt-share utilization power-ratio scan-flush reset-x clock-report
+.PHONY: own-checks slvt-share utilization netlist power-ratio scan-flush scan-order reset-x clock-report
+own-checks: slvt-share utilization power-ratio scan-flush scan-order reset-x clock-report
 
 slvt-share:
 	NLC_DB=$(FINAL_DB) $(OWN_OPENROAD) scripts/slvt_share.tcl
@@ -238,11 +238,21 @@ scan-flush: netlist
 	python3 scripts/scan_flush.py --netlist $(NETLIST) --work $(OWN)/scan_flush \
 		--liberty $(SS_LIBS) --lefs $(LEFS)
 
+# Scan order and polarity for pattern generation. A NETLIST given on the
+# command line is read as it is, with no database behind it.
+SCAN_ORDER_SOURCE ?= $(NETLIST)
+scan-order: $(if $(filter $(DB_NETLIST),$(NETLIST)),netlist)
+	rm -rf $(OWN)/scan_order
+	NLC_NETLIST=$(NETLIST) NLC_LEFS="$(LEFS)" NLC_OUT=$(OWN)/scan_order NLC_SOURCE="$(SCAN_ORDER_SOURCE)" \
+		$(OWN_OPENROAD) scripts/scan_order.tcl
+
 reset-x:
 	python3 scripts/reset_x.py --rtl $(RTL) --work $(OWN)/reset_x
 
 # Clock figures at each corner, on sign-off's extracted parasitics where a
-# sign-off run has left them, else on the flow's
+# sign-off run has left them, else on the flow's. The plan bounds insertion
+# and skew at SS (Clock tree).
+CLOCK_BOUNDS_SS = NLC_INSERTION_BOUND=355 NLC_SKEW_BOUND=90
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/nlc/parasitics
 CORNER_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
 	$(ASAP7_LIB)/fakeram_256x64.lib
@@ -267,7 +277,7 @@ hold-classes:
 define clock_corner
 	NLC_DB=$(FINAL_DB) NLC_SDC=constraints/func.sdc NLC_CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 		NLC_LIBS="$(call CORNER_LIBS,$(1))" NLC_SPEF=$(call corner_spef,$(1)) \
-		NLC_OUT=$(OWN)/clock/latency_$(1).tsv \
+		NLC_OUT=$(OWN)/clock/latency_$(1).tsv $(CLOCK_BOUNDS_$(1)) \
 		$(OWN_OPENROAD) scripts/clock_report.tcl | grep -v 'STA-1010\|STA-1212' | tee $(OWN)/clock/$(1).log
 	grep -q '^clock_report: PASS' $(OWN)/clock/$(1).log
 

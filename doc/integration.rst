@@ -363,27 +363,13 @@ Scan
 
 Scan is mux-D with the kit's ``SDFH`` flops, 7,711 of them in 16 chains. ``scan_en`` is 0 in functional operation, and the chip must hold it there. In test the tester switches ``scan_en`` only while both clocks are stopped or between bursts, and holds it constant through each capture. The block times only the buffer tree of ``scan_en``, with no budget outside. While ``scan_en`` is 1 all clock gates pass the clock. Shift runs at 10 ns on both clocks, and loading the longest chain takes 492 shift cycles (4.92 us).
 
-.. list-table::
-   :header-rows: 1
+Chains 0 to 14 are clocked by ``core_clk`` and chain 15 by ``fabric_clk``. An ``SDFH`` has only the inverted output ``QN``, so the bit shifted in at ``scan_in`` is stored true and inverted in turn along a chain. In run 5 only buffers sit between the flops, and a chain gives its ``scan_in`` bit at ``scan_out`` inverted exactly when it holds an odd number of flops. The table below is written by ``make scan-order`` from the final netlist of run 5, which is release 1.0's database.
 
-   * - chains
-     - clock
-     - flops each (run 5)
-     - polarity (run 3, before the chains were reordered by clock leaf)
-   * - 0 to 13
-     - core_clk
-     - 492
-     - not inverting
-   * - 14
-     - core_clk
-     - 481
-     - inverting
-   * - 15
-     - fabric_clk
-     - 342
-     - not inverting
+.. include:: scan_chains.rst
 
-The flow reorders the flops within each chain after the clock tree. Pattern generation must read the order and polarity of each chain from the final netlist of the run that is taped out. The scan ports keep their hold checks in functional mode. Each chain now starts at its earliest clock leaf, so that ``scan_in`` meets early flops, and the whole block's worst hold slack in run 5 is +16.2 ps at SS and +10.2 ps at FF. The chip must not launch ``scan_in`` earlier than the block's mean clock arrival.
+The flow reorders the flops within each chain after the clock tree. Pattern generation takes the order and polarity of the chains from the per-flop table that ``make scan-order`` writes from the final netlist of the database that is taped out (``scan_chains.tsv`` in ``build/own/scan_order``, next to the table above). For release 1.0 that is run 5's table, kept in the repository as ``doc/scan_chains.tsv``. It has one line per flop in shift order, with position 1 next to ``scan_in``. Each line gives the flop's instance name, its clock as traced through the clock tree, and the polarity of the bit that the flop stores relative to the bit shifted in at ``scan_in``, counting each ``SDFH`` and inverter passed on the way. The flop's own ``QN`` shows the opposite value. For example, the first bit shifted into chain 0 sits at position 492 after 492 shift cycles and is stored inverted, since 491 flops lie before it. The target stops with ``scan_order: FAIL`` if a chain is broken, starts at another port, passes a flop twice, or passes a cell other than a buffer or an inverter, or if a flop is left out of every chain or sits on the other clock.
+
+The scan ports keep their hold checks in functional mode. Each chain now starts at its earliest clock leaf, so that ``scan_in`` meets early flops, and the whole block's worst hold slack in run 5 is +16.2 ps at SS and +10.2 ps at FF. The chip must not launch ``scan_in`` earlier than the block's mean clock arrival.
 
 Views
 -----

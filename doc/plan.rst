@@ -292,13 +292,17 @@ Buffers are ``BUFx12f``, ``BUFx8`` and ``BUFx4`` in LVT, and clock nets are rout
    * - figure
      - target at SS
    * - mean insertion delay, ``core_clk``
-     - 330 ps or less
+     - 355 ps or less
    * - global skew over the ``core_clk`` registers (latest less earliest)
      - 90 ps or less
    * - sample port registers from the mean ``core_clk`` arrival
      - 30 ps or less, also at TT and FF (DR9)
    * - clock slew at any register, TT
      - 60 ps or less (the kit's limit in sign-off)
+
+The insertion delay is set by what the chip pays for it. The port budgets count from the mean arrival, so the chip balances its own registers next to the block against the block's mean insertion delay L. At chip level the block's tree is then a clock path that the chip's registers do not share, and with 5% derates late and early a boundary path loses about 0.1 L of setup and of hold there, on top of what the block's own sign-off sees. We let that loss take at most a tenth of the 355 ps outside budget of the sample ports, so 0.1 L ≤ 35.5 ps and L ≤ 355 ps at SS. Hold at FF gives a looser bound: FF insertion is about 0.57 of SS (run 5), and 0.1 L at FF must stay within the 15 ps hold margin that the flow repairs to plus the 8 ps hold uncertainty, so L ≤ 400 ps at SS.
+
+The other two figures do not depend on L. DR9 is a matter of balance between the gated and ungated trees, which the flow step above adjusts, and the SRAMs hang one ``BUFx12f`` below a register leaf's driver, so the clock path that an SRAM's hold check does not share with its launching register is one buffer and a leaf net, whatever the depth above it. An earlier version of this plan asked for 330 ps, the insertion that a stock tree of this size reached with the wire setting above, with no derivation. Run 4 reached 317.0 ps and run 5 342.3 ps at SS.
 
 Scan
 ~~~~

@@ -85,6 +85,10 @@ foreach clock {core_clk fabric_clk} {
     set max [tcl::mathfunc::max {*}$times]
     set port_text [expr {$clock eq "core_clk" ? [format "%+.1f" $port_offset] : "-"}]
     puts [format "%-11s %8d %9.1f %9.1f %9.1f %9.1f %11s" $clock [llength $times] $min $mean $max [expr {$max - $min}] $port_text]
+    if {$clock eq "core_clk"} {
+        set core_mean $mean
+        set core_skew [expr {$max - $min}]
+    }
     if {$port_worst ne ""} {
         puts "clock_report: sample port register furthest from the mean: $port_worst"
         set port_offsets($::env(NLC_CORNER)) $port_offset
@@ -159,5 +163,19 @@ set offset $port_offsets($::env(NLC_CORNER))
 if {abs($offset) > $bound} {
     fail [format "a sample port register is %+.1f ps from the mean core_clk arrival, over %.1f ps" $offset $bound]
 }
-puts [format "clock_report: PASS, sample port registers within %.1f ps of the mean core_clk arrival (%+.1f ps at %s)" \
-    $bound $offset $::env(NLC_CORNER)]
+
+# Plan bounds on the tree, given for SS only
+set text [format "sample port registers within %.1f ps of the mean core_clk arrival (%+.1f ps)" $bound $offset]
+if {[info exists ::env(NLC_INSERTION_BOUND)]} {
+    if {$core_mean > $::env(NLC_INSERTION_BOUND)} {
+        fail [format "mean core_clk insertion delay %.1f ps, over %s ps" $core_mean $::env(NLC_INSERTION_BOUND)]
+    }
+    append text [format ", mean insertion %.1f ps within %s ps" $core_mean $::env(NLC_INSERTION_BOUND)]
+}
+if {[info exists ::env(NLC_SKEW_BOUND)]} {
+    if {$core_skew > $::env(NLC_SKEW_BOUND)} {
+        fail [format "core_clk global skew %.1f ps, over %s ps" $core_skew $::env(NLC_SKEW_BOUND)]
+    }
+    append text [format ", global skew %.1f ps within %s ps" $core_skew $::env(NLC_SKEW_BOUND)]
+}
+puts "clock_report: PASS at $::env(NLC_CORNER), $text"

@@ -70,7 +70,7 @@ The model's convergence run is `python3 model/converge.py`. On 20 windows of 2,0
 
 ## Own checks
 
-`scripts/` holds the project's own checks for what `signoff` does not measure, run by `make own-checks` (or one at a time: `slvt-share`, `utilization`, `power-ratio`, `scan-flush`, `reset-x`, `clock-report`). Each was seen to fail once on a bad copy of its input; `clock-report` fails on run 3's database, where a sample port register sits 38.7 ps from the mean. All of them pass on run 5's final database: SLVT share 8.0%, starting utilization of the L 53.5%, the scan flush through all 7,711 flops on 16 chains (342 to 492 flops each), no unknown control output after reset, and the sample port registers within 30 ps of the mean at every corner (−28.7, +22.0 and +20.7 ps at SS, TT and FF). `make power-ratio` also writes each test's total power at SS and TT to `build/own/power/power.tsv`. At full load and SS the block draws an estimated 71.2 mW, of which 48.9 mW is the six SRAMs with 5 mW each added to their typical Liberty figure; idle draws 51.7 mW and partial load 60.5 mW (runs/release_1_0.rst).
+`scripts/` holds the project's own checks for what `signoff` does not measure, run by `make own-checks` (or one at a time: `slvt-share`, `utilization`, `power-ratio`, `scan-flush`, `scan-order`, `reset-x`, `clock-report`). Each was seen to fail once on a bad copy of its input; `clock-report` fails on run 3's database, where a sample port register sits 38.7 ps from the mean, and on run 5's with its insertion bound set to 330 ps. At SS it also holds the mean `core_clk` insertion delay to 355 ps and the global skew to 90 ps, as the plan derives them (Clock tree); run 5 gives 342.3 and 86.4 ps. `make scan-order` writes the order, clock and polarity of every scan flop from the final netlist, for pattern generation (doc/scan_chains.tsv for run 5). All of them pass on run 5's final database: SLVT share 8.0%, starting utilization of the L 53.5%, the scan flush through all 7,711 flops on 16 chains (342 to 492 flops each), no unknown control output after reset, and the sample port registers within 30 ps of the mean at every corner (−28.7, +22.0 and +20.7 ps at SS, TT and FF). `make power-ratio` also writes each test's total power at SS and TT to `build/own/power/power.tsv`. At full load and SS the block draws an estimated 71.2 mW, of which 48.9 mW is the six SRAMs with 5 mW each added to their typical Liberty figure; idle draws 51.7 mW and partial load 60.5 mW (runs/release_1_0.rst).
 
 Two reports explain the layout rather than judge it. `make hold-classes` counts the hold buffers by the endpoint that needed them and by the mode and corner that asked (run 3: 5,727, of them 4,896 between scan neighbours; runs/closure.rst), and `scripts/cell_kinds.tcl` counts the cells by the step that made them.
 
