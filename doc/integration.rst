@@ -336,27 +336,35 @@ Full load is the bench's sustained workload, two samples a cycle with the estima
    * - mode
      - standard cells, SS
      - total, SS
+     - total by SRAM access rate, SS
      - standard cells, TT
      - total, TT
+     - total by SRAM access rate, TT
    * - idle
      - 2.80 mW
      - 51.7 mW
+     - 21.7 mW
      - 2.40 mW
      - 51.3 mW
+     - 21.3 mW
    * - partial load, order 3 off
      - 11.55 mW
      - 60.5 mW
+     - 30.5 mW
      - 13.40 mW
      - 62.3 mW
+     - 32.4 mW
    * - full load
      - 22.28 mW
      - 71.2 mW
+     - 41.3 mW
      - 26.80 mW
      - 75.7 mW
+     - 45.8 mW
 
-The figures are run 5's power check (``make power-ratio``), on the final netlist with extracted parasitics, at SS and, for information, at TT. Sign-off judges power at SS only, and its simulation of the full load in run 5 reads 71.5 mW. That is the figure the drop analysis uses. Four instances at full load draw about 286 mW at SS.
+The figures come from the released database of run 5, read by the power check with its SRAM access count (``make power-ratio``), on the final netlist with extracted parasitics, at SS and, for information, at TT. Every total is an estimate. Sign-off judges power at SS only, and its simulation of the full load in run 5 reads 71.5 mW. That is the figure the drop analysis uses. Four instances at full load draw about 286 mW at SS.
 
-The six SRAMs add 48.9 mW in all three modes and at both corners, and the totals above are estimates for that reason. 18.9 mW of it is the kit's typical Liberty model, which has no other corner and shows no change with activity, and 30 mW is the specification's assumption of 5 mW per SRAM, which sign-off adds on top of the model. Idle and partial load draw 12.6% and 51.9% of the full-load standard-cell power at SS (run 5), against the specification's 15% and 60%.
+In the plain totals the six SRAMs add 48.9 mW in all three modes and at both corners. 18.9 mW of it is the kit's typical Liberty model, which has no other corner and shows no change with activity, and 30 mW is the specification's assumption of 5 mW per SRAM at one access a cycle, which sign-off adds on top of the model. The totals by access rate scale each SRAM's 5 mW by its accesses per ``core_clk`` cycle in the bench's window (cycles with ``ce_in`` high at the clock edge). The bench enables each SRAM on at most 0.58% of cycles at full load, 0.12% at partial load and never in idle, so the SRAMs come to 19.0 mW at full and partial load and 18.9 mW in idle. Power by mode (section "SRAM accesses") gives the rate of each SRAM. Idle and partial load draw 12.6% and 51.9% of the full-load standard-cell power at SS, against the specification's 15% and 60%.
 
 Scan
 ----
@@ -401,7 +409,7 @@ The view check passed the LEF (159 signal pins against the floorplan) and both n
 Not checked or estimated
 ------------------------
 
-* The SRAMs have only the kit's typical model. They are timed from it at all corners with a 10% derate in place of 5%, and their power is that model plus 5 mW each. The power and drop figures on this page are estimates for that reason.
+* The SRAMs have only the kit's typical model. They are timed from it at all corners with a 10% derate in place of 5%, and their power is that model plus 5 mW each, or plus 5 mW times the access rate. The power and drop figures on this page are estimates for that reason.
 * Glitch power is not counted, because the activity comes from simulation without cell delays.
 * ASAP7 has no LVS deck. LVS in run 5 traced the GDS to the cells' pins and found no open or short, with the SRAMs as black boxes with their LEF pins.
 * DRC used the kit's deck on 65 of the die's 324 windows in run 5, with the SRAMs as black boxes. It found no violation there, and 60,942 markers in 15 rules that stock blocks also break were not judged.

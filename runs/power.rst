@@ -3,21 +3,27 @@ Power by mode
 
 ``make power-ratio`` simulates three bench runs on the netlist written from the final database and reads their activity into OpenROAD, once at SS and once at TT. Each corner has its own session, as sign-off reads one corner at a time. The runs are full load (``test=workload``), idle (``test=idle``) and partial load (``test=partial``, order 3 off), and each one's activity is counted over its steady window. The idle and partial-load ratios are judged against their limits of 15% and 60% of full-load standard-cell power at SS only. TT is printed for information. Each session writes its rows to ``power_SS.tsv`` or ``power_TT.tsv`` in ``$(OWN)/power``, and the target joins them in ``power.tsv``.
 
+The six SRAMs are given two figures in every mode. The fixed one is what sign-off uses, the kit's Liberty figure plus 5 mW per SRAM. The other scales the 5 mW by each SRAM's accesses per ``core_clk`` cycle over the same window, so an SRAM that is never enabled adds nothing to its Liberty figure. The ratios are taken on standard-cell power and depend on neither.
+
 The run
 -------
 
-The target was run on the final database of run 3 (commit ``f778034``, First whole sign-off, section "Runs 2 and 3, with the ECO"), read in place with its extracted ``6_final.spef``, and with the scripts of the commit that adds this record:
+The target was run on the released database of run 5 (release 1.0, commit ``ddd5724``, Release 1.0), read in place with its extracted ``6_final.spef``, and with the scripts of the commit that adds the access count:
 
 .. code-block:: text
 
-   make power-ratio OWN=<own folder> FINAL_DB=<run 3 results>/6_final.odb
+   make power-ratio OWN=<own folder> BUILD=<build folder> FINAL_DB=<run 5 results>/6_final.odb
 
-The netlist and the three SAIFs it wrote are byte for byte the same as those of run 3's own checks. The windows are 4,616.0 to 22,908.0 ns for full load, 604.7 to 12,388.7 ns for idle and 4,634.1 to 26,162.1 ns for partial load, and every run annotates the same 221,103 pins. The whole target took 8 min 13 s with three threads, most of it in the Verilator build and the simulations. Run on their own with the same inputs, the SS session took 73 s and the TT session 62 s, each at 1.4 GB.
+The netlist and the three SAIFs it wrote are byte for byte the same as those of run 5's own checks. The windows are 4,616.0 to 22,908.0 ns for full load (20,580 cycles), 604.7 to 12,388.7 ns for idle (13,258 cycles) and 4,634.1 to 26,162.1 ns for partial load (24,221 cycles), and every run annotates the same 212,985 pins. The whole target took 8 min 11 s with three threads, most of it in the Verilator build and the simulations, and each corner's session about 70 s.
 
 .. code-block:: text
 
-   power_ratio: PASS, idle 12.6% (limit 15%), partial 51.8% (limit 60%) of the workload's standard-cell power
-   power_ratio: TT for information, idle 8.9%, partial 50.0% of the workload's standard-cell power
+   power_ratio: workload  71.209 mW in all and 48.933 mW (68.7%) in 6 SRAMs, 30.0 mW added to Liberty's, estimates from the typical SRAM view
+   power_ratio: workload  41.314 mW in all and 19.038 mW in 6 SRAMs by access rate, 0.105 mW added to Liberty's, estimates from the typical SRAM view
+   power_ratio: PASS, idle 12.6% (limit 15%), partial 51.9% (limit 60%) of the workload's standard-cell power
+   power_ratio: TT for information, idle 9.0%, partial 50.0% of the workload's standard-cell power
+
+On run 3's database the same check gave 12.6% and 51.8% at SS.
 
 Power of each mode
 ------------------
@@ -34,67 +40,122 @@ Every figure is in mW. The total, both SRAM columns and the SRAM share include t
      - 6 SRAMs, Liberty (estimate)
      - 6 SRAMs, 5 mW each added (estimate)
      - SRAM share of total (estimate)
+     - 6 SRAMs by access rate (estimate)
+     - total by access rate (estimate)
    * - SS
      - full load
-     - 71.287
-     - 22.353
+     - 71.209
+     - 22.276
      - 18.933
      - 48.933
-     - 68.6%
+     - 68.7%
+     - 19.038
+     - 41.314
    * - SS
      - idle
-     - 51.741
-     - 2.808
+     - 51.735
+     - 2.802
      - 18.933
      - 48.933
      - 94.6%
+     - 18.933
+     - 21.735
    * - SS
      - partial load
-     - 60.513
-     - 11.580
+     - 60.487
+     - 11.554
      - 18.933
      - 48.933
      - 80.9%
+     - 18.955
+     - 30.509
    * - TT
      - full load
-     - 75.823
-     - 26.890
+     - 75.733
+     - 26.799
      - 18.933
      - 48.933
-     - 64.5%
+     - 64.6%
+     - 19.038
+     - 45.838
    * - TT
      - idle
-     - 51.338
-     - 2.405
+     - 51.332
+     - 2.400
      - 18.933
      - 48.933
      - 95.3%
+     - 18.933
+     - 21.332
    * - TT
      - partial load
-     - 62.366
-     - 13.433
+     - 62.334
+     - 13.402
      - 18.933
      - 48.933
      - 78.5%
+     - 18.955
+     - 32.357
 
-Each SRAM is assumed to draw 5 mW more than its Liberty figure, 30 mW for the six. This is the allowance that the specification's power limits give each SRAM for sign-off's power check (``macro_mw``), and the target reads it from the sign-off limits, so the two cannot drift apart. The total is the standard cells, the SRAMs' Liberty figure and the 30 mW.
+Each SRAM is assumed to draw 5 mW more than its Liberty figure, 30 mW for the six. This is the allowance that the specification's power limits give each SRAM for sign-off's power check (``macro_mw``), and the target reads it from the sign-off limits, so the two cannot drift apart. The total is the standard cells, the SRAMs' Liberty figure and the 30 mW. The columns by access rate add 5 mW times each SRAM's rate in place of the 5 mW, and the share column is that of the fixed figure.
 
-Sign-off's own power check gave 71.5 mW for full load at SS in run 3. Its activity window is 4,623.9 to 24,027.9 ns of the workload run, against 4,616.0 to 22,908.0 ns here.
+Sign-off's own power check reads 71.5 mW for full load at SS in run 5, and its drop analysis uses that figure. In run 3 its activity window was 4,623.9 to 24,027.9 ns of the workload run, against 4,616.0 to 22,908.0 ns here.
+
+SRAM accesses
+-------------
+
+An access of ``fakeram_256x64`` is a rising edge of ``clk`` with ``ce_in`` high, a read or a write as ``we_in`` selects. The check finds the nets on each SRAM's ``ce_in`` and ``clk`` pins in the database and reads their records in the ``nlc_tb/dut`` scope of each run's SAIF. The simulation has no cell delays, so ``ce_in`` changes only at a clock edge, and its high time (T1) divided by the clock period is the number of edges at which it was high, each of them one access. The number of cycles is half the toggle count (TC) of the SRAM's clock net, and the period is the window over that number. The count is rounded to a whole access, since the SAIF gives time in whole picoseconds and the period is 888.8 ps. The session stops with ``power_ratio: FAIL`` if either net has no record in the SAIF, if its record has no T1 or TC, or if a count is not a whole number.
+
+The rates are the same at both corners, since both read the same SAIFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - full load, accesses (per cycle)
+     - partial load
+     - idle
+   * - ``u_capture.cap0_a.u_ram``
+     - 120 (0.00583)
+     - 30 (0.00124)
+     - 0
+   * - ``u_capture.cap0_b.u_ram``
+     - 120 (0.00583)
+     - 30 (0.00124)
+     - 0
+   * - ``u_capture.cap1_a.u_ram``
+     - 0
+     - 0
+     - 0
+   * - ``u_capture.cap1_b.u_ram``
+     - 0
+     - 0
+     - 0
+   * - ``u_estimator.ref_a.u_ram``
+     - 96 (0.00466)
+     - 24 (0.00099)
+     - 0
+   * - ``u_estimator.ref_b.u_ram``
+     - 96 (0.00466)
+     - 24 (0.00099)
+     - 0
+
+Every ``ce_in`` pulse in these windows lasts one cycle (240 toggles for 120 cycles high in ``cap0_a`` at full load). The bench's full load enables each SRAM on less than 0.6% of cycles, far from the one access a cycle that the 5 mW assumes, so the SRAMs add 0.105 mW to their Liberty figure at full load, 0.022 mW at partial load and nothing in idle. ``cap1_a`` and ``cap1_b`` are never enabled in any of the three windows.
 
 The SRAM estimate
 -----------------
 
-``fakeram_256x64`` has a typical view only (0.7 V, 25 °C), and both sessions read it. Its figure is 3.16 mW per SRAM in every run and at both corners, of which 3.03 mW is internal power and 0.13 mW leakage (``report_power -instances`` in a separate session on the same inputs). Nearly all the internal power is the clock pin's energy, charged on both edges of the core clock, which reaches every SRAM ungated. The view gives the enable, address and data pins very small energies, and in the idle run these pins do not toggle at all. The SRAM columns therefore do not follow the mode. A real SRAM with its enable low would draw less, so the idle rows are the least certain.
+``fakeram_256x64`` has a typical view only (0.7 V, 25 °C), and both sessions read it. Its figure is 3.16 mW per SRAM in every run and at both corners, of which 3.03 mW is internal power and 0.13 mW leakage (``report_power -instances`` in a separate session on the same inputs). Nearly all the internal power is the clock pin's energy, charged on both edges of the core clock, which reaches every SRAM ungated. The view gives the enable, address and data pins very small energies, and in the idle run these pins do not toggle at all. The Liberty column therefore does not follow the mode, and only the 5 mW part of the figure by access rate does. A real SRAM with its enable low would draw less than its clock pin's energy suggests, so the idle rows are the least certain.
 
 Corners
 -------
 
-Full-load standard-cell power is 20% higher at TT than at SS, since the supply is 0.7 V against 0.63 V. Idle goes the other way (2.41 mW at TT, 2.81 mW at SS), because the SS libraries are characterized at 100 °C. The standard cells leak 0.98 mW in the idle run at SS and 0.13 mW at TT, as read from ``sta::design_power`` in the same separate session. At TT, idle is 8.9% and partial load 50.0% of full load.
+Full-load standard-cell power is 20% higher at TT than at SS, since the supply is 0.7 V against 0.63 V. Idle goes the other way (2.40 mW at TT, 2.80 mW at SS), because the SS libraries are characterized at 100 °C. In run 3 the standard cells leaked 0.98 mW in the idle run at SS and 0.13 mW at TT, as read from ``sta::design_power`` in the same separate session. At TT, idle is 9.0% and partial load 50.0% of full load.
 
 Checks on bad input
 -------------------
 
-Each new check in ``scripts/power_ratio.tcl`` was seen to fail once, in a single session on run 3's database with one input made wrong:
+Each check in ``scripts/power_ratio.tcl`` was seen to fail once, in a single SS session with one input made wrong. The first five rows were run on run 3's database, and the three on the access count on run 5's, each with one of run 5's SAIFs edited:
 
 .. list-table::
    :header-rows: 1
@@ -111,10 +172,16 @@ Each new check in ``scripts/power_ratio.tcl`` was seen to fail once, in a single
      - ``power_ratio: FAIL, NLC_MACRO_MW has no figure for fakeram_256x64 (u_capture.cap0_a.u_ram)``
    * - limits without ``macro_mw`` (a copy, with ``make -n``)
      - ``KeyError: 'macro_mw'`` and an empty ``NLC_MACRO_MW``, on which the session stops with ``power_ratio: FAIL, NLC_MACRO_MW is not set``
+   * - full-load SAIF without the net ``u_capture.cap0_a.ce``
+     - ``power_ratio: FAIL, workload: no_net.saif has no record of u_capture.cap0_a.ce (u_capture.cap0_a.u_ram)``
+   * - idle SAIF with ``(u_estimator.ref_b.ce)`` and no counts
+     - ``power_ratio: FAIL, idle: u_estimator.ref_b.ce (u_estimator.ref_b.u_ram) has no T1 in no_record.saif``
+   * - partial-load SAIF with ``(T1 26663x)`` on ``u_capture.cap0_b.ce``
+     - ``power_ratio: FAIL, partial: cannot read T1 '26663x' of u_capture.cap0_b.ce (u_capture.cap0_b.u_ram)``
 
 Each exited with status 1. The SS verdict was checked again with the full-load SAIF given as idle, and it failed as before with ``power_ratio: FAIL, idle 100.0% (limit 15%), partial 51.8% (limit 60%)``.
 
 Not covered
 -----------
 
-Glitch power is left out, because the activity comes from Verilator runs without cell delays. FF and scan shift were not computed, and neither was IR drop at TT. Both corners use the one extracted SPEF, since ASAP7 has one set of RC rules. OpenSTA takes no activity from the SAIF for the SRAMs' read-data outputs, so the switching power of those 384 nets is not counted. They toggle 4,505 times in all over the full-load window, which comes to about 0.5 µW if every net were 10 fF.
+Glitch power is left out, because the activity comes from Verilator runs without cell delays. FF and scan shift were not computed, and neither was IR drop at TT. Both corners use the one extracted SPEF, since ASAP7 has one set of RC rules. OpenSTA takes no activity from the SAIF for the SRAMs' read-data outputs, so the switching power of those 384 nets is not counted. In run 3 they toggled 4,505 times in all over the full-load window, which comes to about 0.5 µW if every net were 10 fF. The figure by access rate scales the specification's 5 mW linearly with the rate and treats reads and writes alike, and the rates are those of the bench's windows, not of traffic on a live link.

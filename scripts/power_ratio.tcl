@@ -49,6 +49,7 @@ foreach {name milliwatts} $::env(NLC_MACRO_MW) {
 }
 set macros 0
 set macro_added 0.0
+set sram_insts {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -59,9 +60,100 @@ foreach inst [$block getInsts] {
     }
     incr macros
     set macro_added [expr {$macro_added + [dict get $added [$master getName]]}]
+
+    # fakeram pins: an access is a rising clk with ce_in high, read or write
+    set nets {}
+    foreach pin {ce_in clk} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail "[$inst getName] has no net on $pin"
+        }
+        lappend nets [string map {\\ {}} [[$iterm getNet] getName]]
+    }
+    lappend sram_insts [list [$inst getName] [dict get $added [$master getName]] {*}$nets]
 }
 if {!$macros} {
     fail "no SRAM in [file tail $::env(NLC_DB)]"
+}
+
+# High time and toggles of the given nets of nlc_tb/dut. Records are taken
+# one a line, as power_sim.py writes them.
+proc saif_nets {path wanted} {
+    set handle [open $path]
+    set groups {}
+    set duration ""
+    set found [dict create]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*\)\s*$} $line]} {
+            set groups [lrange $groups 0 end-1]
+        } elseif {[regexp {^\s*\((\w+)(?:\s+([^\s()]+))?\s*$} $line -> keyword name]} {
+            lappend groups [expr {$keyword eq "INSTANCE" ? $name : $keyword}]
+        } elseif {[regexp {^\s*\(DURATION\s+(\S+)\)\s*$} $line -> value]} {
+            set duration $value
+        } elseif {$groups eq {SAIFILE nlc_tb dut NET} && [regexp {^\s*\(([^\s()]+)((?:\s+\(.*\))?)\)\s*$} $line -> name fields]} {
+            set name [string map {\\ {}} $name]
+            if {[lsearch -exact $wanted $name] < 0} {
+                continue
+            }
+            if {[dict exists $found $name]} {
+                close $handle
+                fail "[file tail $path] holds $name twice"
+            }
+            set record [dict create]
+            foreach {-> field value} [regexp -all -inline {\((\w+)\s+([^()\s]*)\)} $fields] {
+                dict set record $field $value
+            }
+            dict set found $name $record
+        }
+    }
+    close $handle
+    if {![string is entier -strict $duration] || $duration <= 0} {
+        fail "[file tail $path] gives no duration"
+    }
+    return [list $duration $found]
+}
+
+# SRAM accesses over each run's window, from the time ce_in is high and the
+# cycles of the SRAM's own clock net
+set wanted {}
+foreach sram $sram_insts {
+    lappend wanted {*}[lrange $sram 2 3]
+}
+set rates [dict create]
+set rate_added [dict create]
+foreach test $tests {
+    lassign [saif_nets [dict get $saifs $test] $wanted] duration found
+    set added_mw 0.0
+    foreach sram $sram_insts {
+        lassign $sram inst milliwatts enable clock
+        foreach {net field} [list $enable T1 $clock TC] {
+            if {![dict exists $found $net]} {
+                fail "$test: [file tail [dict get $saifs $test]] has no record of $net ($inst)"
+            }
+            if {![dict exists $found $net $field]} {
+                fail "$test: $net ($inst) has no $field in [file tail [dict get $saifs $test]]"
+            }
+            set value [dict get $found $net $field]
+            if {![string is entier -strict $value] || $value < 0} {
+                fail "$test: cannot read $field '$value' of $net ($inst)"
+            }
+        }
+        set high [dict get $found $enable T1]
+        set cycles [expr {[dict get $found $clock TC] / 2}]
+        if {$high > $duration} {
+            fail "$test: $enable ($inst) is high for $high of $duration"
+        }
+        if {!$cycles} {
+            fail "$test: $clock ($inst) does not toggle"
+        }
+        set accesses [expr {round(double($high) * $cycles / $duration)}]
+        set rate [expr {double($accesses) / $cycles}]
+        dict set rates $test $inst $rate
+        set added_mw [expr {$added_mw + $milliwatts * $rate}]
+        puts [format "power_ratio: %-8s %-24s %6d accesses in %d cycles, %.5f a cycle (%s)" \
+            $test $inst $accesses $cycles $rate $enable]
+    }
+    dict set rate_added $test $added_mw
 }
 
 # every cell with a Liberty view
@@ -106,7 +198,11 @@ set power [dict create]
 set annotated ""
 set suffix [expr {$corner eq $judged ? "" : "_[string tolower $corner]"}]
 set table [open $::env(NLC_OUT) w]
-puts $table [join {corner test total_mw cells_mw srams_liberty_mw srams_mw srams_share_pct} \t]
+set header {corner test total_mw cells_mw srams_liberty_mw srams_mw srams_share_pct total_by_rate_mw srams_by_rate_mw}
+foreach sram $sram_insts {
+    lappend header rate_[lindex $sram 0]
+}
+puts $table [join $header \t]
 foreach test $tests {
     read_saif -scope nlc_tb/dut [dict get $saifs $test]
     report_activity_annotation > $annotation
@@ -150,10 +246,23 @@ foreach test $tests {
         $test $cells $srams_liberty $annotated]
     puts [format "power_ratio: %-8s %7.3f mW in all and %.3f mW (%.1f%%) in %d SRAMs, %.1f mW added to Liberty's, estimates from the typical SRAM view" \
         $test $total $srams $share $macros $macro_added]
+
+    # SRAMs by access rate, 5 mW at one access a cycle
+    set by_rate [dict get $rate_added $test]
+    set srams_by_rate [expr {$srams_liberty + $by_rate}]
+    set total_by_rate [expr {1000 * [lindex $figures 3] + $by_rate}]
+    puts [format "power_ratio: %-8s %7.3f mW in all and %.3f mW in %d SRAMs by access rate, %.3f mW added to Liberty's, estimates from the typical SRAM view" \
+        $test $total_by_rate $srams_by_rate $macros $by_rate]
     puts [format "FIGURE power_%s_cells%s_mw %.3f" $test $suffix $cells]
     puts [format "FIGURE power_%s_total%s_mw %.3f" $test $suffix $total]
-    puts $table [join [list $corner $test [format %.3f $total] [format %.3f $cells] \
-        [format %.3f $srams_liberty] [format %.3f $srams] [format %.1f $share]] \t]
+    puts [format "FIGURE power_%s_srams_by_rate%s_mw %.3f" $test $suffix $srams_by_rate]
+    puts [format "FIGURE power_%s_total_by_rate%s_mw %.3f" $test $suffix $total_by_rate]
+    set row [list $corner $test [format %.3f $total] [format %.3f $cells] [format %.3f $srams_liberty] \
+        [format %.3f $srams] [format %.1f $share] [format %.3f $total_by_rate] [format %.3f $srams_by_rate]]
+    foreach sram $sram_insts {
+        lappend row [format %.5f [dict get $rates $test [lindex $sram 0]]]
+    }
+    puts $table [join $row \t]
 }
 close $table
 

@@ -16,7 +16,7 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 | placed cells | about 50,000 in the statement of work, about 64,000 planned at TAPS = 3 (doc/plan.rst, Size), ceiling 100,000 | 59,455 (57,278 at synthesis) | run 5 |
 | starting utilization of the L | 54% | 53.5% at the floorplan, 53.3% placed (box 179.28 × 179.28 um, die_area_um2 32,141.3) | run 5, `make utilization` |
 | SLVT share | at most 28% of cells | 8.0% (4,765 of 59,455) | run 5, `make slvt-share` |
-| idle and partial-load power | 15% and 60% of full load | 12.6% and 51.9% at SS (of 22.28 mW of standard cells at full load) | run 5, `make power-ratio` |
+| idle and partial-load power | 15% and 60% of full load | 12.6% and 51.9% at SS (of 22.28 mW of standard cells at full load) | run 5's released database, `make power-ratio` with the SRAM access count |
 | static IR drop at SS | 3% per rail | 1.93% (12.1 mV) on VDD, 2.05% (12.9 mV) on VSS, at 71.5 mW | run 5 |
 | DRC and LVS | clean | 0 router and 0 DRC deck violations; LVS by tracing the GDS to the cells' pins, with no open or short (ASAP7 has no LVS deck) | run 5 |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN after `--record`: every check passes except the mutant score, 6 have nothing to judge | run 5 with `--record` |
@@ -70,7 +70,7 @@ The model's convergence run is `python3 model/converge.py`. On 20 windows of 2,0
 
 ## Own checks
 
-`scripts/` holds the project's own checks for what `signoff` does not measure, run by `make own-checks` (or one at a time: `slvt-share`, `utilization`, `power-ratio`, `scan-flush`, `scan-order`, `reset-x`, `clock-report`). Each was seen to fail once on a bad copy of its input; `clock-report` fails on run 3's database, where a sample port register sits 38.7 ps from the mean, and on run 5's with its insertion bound set to 330 ps. At SS it also holds the mean `core_clk` insertion delay to 355 ps and the global skew to 90 ps, as the plan derives them (Clock tree); run 5 gives 342.3 and 86.4 ps. `make scan-order` writes the order, clock and polarity of every scan flop from the final netlist, for pattern generation (doc/scan_chains.tsv for run 5). All of them pass on run 5's final database: SLVT share 8.0%, starting utilization of the L 53.5%, the scan flush through all 7,711 flops on 16 chains (342 to 492 flops each), no unknown control output after reset, and the sample port registers within 30 ps of the mean at every corner (−28.7, +22.0 and +20.7 ps at SS, TT and FF). `make power-ratio` also writes each test's total power at SS and TT to `build/own/power/power.tsv`. At full load and SS the block draws an estimated 71.2 mW, of which 48.9 mW is the six SRAMs with 5 mW each added to their typical Liberty figure; idle draws 51.7 mW and partial load 60.5 mW (runs/release_1_0.rst).
+`scripts/` holds the project's own checks for what `signoff` does not measure, run by `make own-checks` (or one at a time: `slvt-share`, `utilization`, `power-ratio`, `scan-flush`, `scan-order`, `reset-x`, `clock-report`). Each was seen to fail once on a bad copy of its input; `clock-report` fails on run 3's database, where a sample port register sits 38.7 ps from the mean, and on run 5's with its insertion bound set to 330 ps. At SS it also holds the mean `core_clk` insertion delay to 355 ps and the global skew to 90 ps, as the plan derives them (Clock tree); run 5 gives 342.3 and 86.4 ps. `make scan-order` writes the order, clock and polarity of every scan flop from the final netlist, for pattern generation (doc/scan_chains.tsv for run 5). All of them pass on run 5's final database: SLVT share 8.0%, starting utilization of the L 53.5%, the scan flush through all 7,711 flops on 16 chains (342 to 492 flops each), no unknown control output after reset, and the sample port registers within 30 ps of the mean at every corner (−28.7, +22.0 and +20.7 ps at SS, TT and FF). `make power-ratio` also writes each test's total power at SS and TT to `build/own/power/power.tsv`, with each SRAM's accesses per cycle. On run 5's released database, at full load and SS, the block draws an estimated 71.2 mW, of which 48.9 mW is the six SRAMs with 5 mW each added to their typical Liberty figure. Idle draws an estimated 51.7 mW and partial load 60.5 mW. With the 5 mW scaled by each SRAM's access rate in the bench (at most 0.0058 accesses a cycle at full load, none in idle), the estimates are 41.3 mW at full load, 30.5 mW at partial load and 21.7 mW in idle (Power by mode).
 
 Two reports explain the layout rather than judge it. `make hold-classes` counts the hold buffers by the endpoint that needed them and by the mode and corner that asked (run 3: 5,727, of them 4,896 between scan neighbours; runs/closure.rst), and `scripts/cell_kinds.tcl` counts the cells by the step that made them.
 
