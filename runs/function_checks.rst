@@ -147,3 +147,32 @@ The unchanged RTL passes all three. In particular it counts the discarded over-l
      - 99.2% and 97.7%
 
 The before column of the mutant and coverage rows is the last function run recorded above, and the other before figures come from a run of ``--only lock,design,bench`` on the same RTL before the change. The after column is one run of ``signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants``, which also proved mutants 6 and 27 equivalent and left mutant 22 undecided. All eleven runs together simulate 704 µs before and 705 µs after, so the longer wall time reflects a busier machine during the second run, not the new checks. The five survivors are the ones listed above, so the score stays under the 85% bar, and ``nlc:mutants:all`` stays in ``signoff/pending`` with the reasons given here.
+
+Proofs with more time
+---------------------
+
+Sign-off runs each proof under ``prlimit --cpu=20`` and gives up there. The configuration's ``patience`` scales the wall-clock time-outs of the tools but not this limit: with ``patience = 10`` and ``patience = 30`` (two runs of ``--only mutants``, thrown away afterwards) every ``proofN.log.cmd`` still read ``--cpu=20``, the five survivors were the same, and the score stayed at 25 of 30. So the setting cannot give the proofs the time they need, and ``signoff/nlc.toml`` leaves it at 1.
+
+We then ran sign-off's own proof script by hand, on its model (``proof.blif`` and ``proof.aig`` of the ``patience = 30`` run, with each survivor's switch tied on as sign-off ties it) and with the CPU limit raised to 1,500 s. The model cuts out the SRAMs and clock gates, so their outputs and the gated clocks' edges are free inputs, and it starts from all zeros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - outcome with 1,500 s
+   * - 4, Booth negative zero
+     - undecided: ``dprove`` gave up after 306 s, with every engine at its own time-out
+   * - 11, cube-history flag stuck at 1
+     - a counterexample of five cycles in the model (0.1 s; the same as within sign-off's 20 s)
+   * - 19, MAC 1 hazard kind compare
+     - undecided after 1,345 s
+   * - 20, MAC 1 hazard index compare
+     - equivalent, proved in 241 s
+   * - 22, column pointer into the floor check
+     - undecided after 1,348 s
+
+Mutant 20 changes no output, as the argument above says, so with the time it needs sign-off would replace it with a new draw. Had that draw been caught, the count would be 26 of 30 (86.7%), over the bar. Mutant 22 is the one that sign-off settled within 20 s in one run and not in another, which is why the verdict can move by one between runs and machines: the limit is CPU time, so a faster machine proves more.
+
+The counterexample to mutant 11 is not a trace of the design. The model's inputs are unnamed, and we read them in the order of the ports, which puts the two clocks where the model has clock ticks. From the all-zero start the trace releases ``core_rst_n`` and raises ``in_valid`` in its first cycle, but it also ticks 9 of the model's gated clocks on their own, with no enable behind them, and it never passes through reset. In the design every gated clock follows its enable, and the reasoning above shows that the extra cube shifts then only reload zeros. It gives no bench case for that reason. We did not build a model with the clock gates kept, so this rests on the argument and the hand-run sweep above, not on a proof.
+
+None of this changes the verdict that sign-off gives, and ``nlc:mutants:all`` stays in ``signoff/pending`` with the figure and, as a fault of the command, with the fixed proof limit named as the reason that mutant 20 is not replaced.

@@ -1,4 +1,9 @@
 # Palencia-NLC sign-off configuration, level nlc
+
+# patience is left at 1. It scales the tools' wall-clock time-outs, and no
+# check of run 5 timed out, but not the 20 s CPU limit of each mutant proof,
+# which is where the survivors stop (Bench and mutants on the RTL, Proofs with
+# more time).
 include = "signoff/nlc.limits.toml"
 design = "design.json"
 

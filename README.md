@@ -31,7 +31,7 @@ Release 1.0 is commit `ddd5724`, the commit that run 5 built: `make signoff` fro
 
 Still open, each with its figure and cause:
 
-- The mutant score, 25 of 30 over all modules (83.3%, bar 85%). None of the five survivors changes a port in any configuration (runs/function_checks.rst).
+- The mutant score, 25 of 30 over all modules (83.3%, bar 85%), a missed target. None of the five survivors changes a port in any configuration. With more time than sign-off gives its proofs, mutant 20 is proved equivalent (241 s), mutants 4, 19 and 22 stay undecided (306 to 1,348 s), and mutant 11 has a counterexample only in the proof's model, where gated clocks tick freely (runs/function_checks.rst, Proofs with more time).
 - The five `bench_*` rows of `signoff/pending`, cases that the ports cannot force.
 - `make view-check` fails on the Liberty models: hold at `cfg_in_tready` and `cfg_out_tvalid` reads up to 201 ps better in the model than in the flat block at SS, because `write_timing_model` keeps one late clock-to-output table, and setup at the sample outputs reads 10.6 to 11.4 ps worse at TT and FF, over the check's 10 ps tolerance. The LEF and netlist checks pass.
 - The SRAMs have a typical view only, so their timing, power and the drop are estimates.
@@ -80,4 +80,4 @@ Two reports explain the layout rather than judge it. `make hold-classes` counts 
 
 ## Open items
 
-`signoff/pending` lists what is not met, a row each. The bench rows name cases that the bench cannot force from the ports. The mutant score is 25 of 30 over all modules (83.3%, bar 85%), and none of the five survivors changes a port in any configuration, as a sweep of the bench and of every term set showed (runs/function_checks.rst). The Liberty models overstate hold at two outputs, so the top must take hold at those ports from the boundary SDC (runs/views.rst). `make view-check`'s timing comparison fails on run 5's views (see Release 1.0).
+`signoff/pending` lists what is not met, a row each. The bench rows name cases that the bench cannot force from the ports. The mutant score is 25 of 30 over all modules (83.3%, bar 85%), and none of the five survivors changes a port in any configuration, as a sweep of the bench and of every term set showed (runs/function_checks.rst). Its row is marked as a fault of the command: each mutant proof runs under a fixed 20 s CPU limit that `patience` does not scale, and given 241 s sign-off's own proof script shows mutant 20 equivalent. Mutants 4, 19 and 22 stay undecided after 306 to 1,348 s, and mutant 11's counterexample needs gated clocks that tick without their enables. `patience` is therefore left at 1, and adds nothing to CI or to `make signoff`. The proofs were run by hand, outside sign-off, and no check of ours stands in for them. The Liberty models overstate hold at two outputs, so the top must take hold at those ports from the boundary SDC (runs/views.rst). `make view-check`'s timing comparison fails on run 5's views (see Release 1.0).
