@@ -127,5 +127,16 @@ Every figure is from the flow's own timing (``make timing``) over the SS and FF 
      - 0
      - 9,115.9
      - 53.5%
+   * - make signoff, run 6, release 1.1
+     - 9e27388 (flow 845ca18)
+     - sign-off, whole, OPEN
+     - 59,455
+     - +13.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 9,115.9
+     - 53.5%
 
-The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``. Power by mode gives each test's power at SS and TT on run 3's database, and the release record that of run 5.
+The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.

@@ -4,7 +4,7 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 
 ![routed layout](runs/route.png)
 
-**Status: not signed off.** The RTL is frozen (doc/plan.rst, RTL freeze), and the design is built to GDS and judged whole by `make signoff`. Every sign-off check of run 5 passes except the mutant score (25 of 30 over all modules, bar 26), which stands open in `signoff/pending` with the other open items, so the block is SIGNOFF OPEN and not signed off. `runs/signoff.csv` holds run 5's recorded figures, which later runs are compared with. Figures come from the RTL at TAPS = 3 and from the runs named. Run 5 is the `make signoff` of commit `ddd5724` from a fresh clone into an empty build folder, followed by `signoff run --record` on that build (runs/closure.rst). Run 3 is the first whole sign-off, of commit `f778034` (runs/first_signoff.rst).
+**Status: not signed off.** The RTL is frozen (doc/plan.rst, RTL freeze), and the design is built to GDS and judged whole by `make signoff`. Every sign-off check of runs 5 and 6 passes except the mutant score (25 of 30 over all modules, bar 26), which stands open in `signoff/pending` with the other open items, so the block is SIGNOFF OPEN and not signed off. `runs/signoff.csv` holds run 5's recorded figures, which later runs are compared with; run 6 (release 1.1) matches every one of them. Figures come from the RTL at TAPS = 3 and from the runs named. Run 5 is the `make signoff` of commit `ddd5724` from a fresh clone into an empty build folder, followed by `signoff run --record` on that build (runs/closure.rst). Run 3 is the first whole sign-off, of commit `f778034` (runs/first_signoff.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -20,6 +20,17 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 | static IR drop at SS | 3% per rail | 1.93% (12.1 mV) on VDD, 2.05% (12.9 mV) on VSS, at 71.5 mW | run 5 |
 | DRC and LVS | clean | 0 router and 0 DRC deck violations; LVS by tracing the GDS to the cells' pins, with no open or short (ASAP7 has no LVS deck) | run 5 |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN after `--record`: every check passes except the mutant score, 6 have nothing to judge | run 5 with `--record` |
+
+## Release 1.1
+
+Release 1.1 is commit `845ca18`, the commit that run 6 built: `make signoff` from a fresh clone into an empty build folder (143.5 minutes, 117 to the GDS), then `make views` and `make view-check` on that build (runs/release_1_1.rst). It is **not signed off**: sign-off gives SIGNOFF OPEN, 28 passed, with the mutant score as the one open check, and `make signoff` exits with 0. `signoff run --record` was not needed, since the record check passed. The layout is release 1.0's: no stage of the flow changed, and run 6 repeats run 5's figures. What 1.1 adds:
+
+- The mutant survivors through sign-off's own proof with more time than the command gives: mutant 20 equivalent in 241 s, mutants 4, 19 and 22 undecided after 306 to 1,348 s, mutant 11 a counterexample only in the proof's model. `patience` does not reach the proofs' fixed CPU limit, so it stays at 1 and adds nothing to CI or to `make signoff`, and the row in `signoff/pending` is marked as a fault of the command (runs/function_checks.rst, Proofs with more time).
+- SRAM power by access rate: at SS an estimated 41.3, 30.5 and 21.7 mW at full, partial and idle load, against 71.2, 60.5 and 51.7 mW with 5 mW on every SRAM (runs/power.rst).
+- The order and polarity of every scan chain, written by `make scan-order` from the final netlist (doc/scan_chains.rst and .tsv).
+- The `core_clk` insertion target derived in the plan (355 ps at SS, run 6 342.3 ps) and checked by `make clock-report`.
+
+`make view-check` on run 6's views gives the same result as on release 1.0's: LEF and netlist pass, and the Liberty models' timing fails at the two configuration outputs (hold) and at the sample outputs at TT and FF (setup), which ECO 1 addresses. Still open are the items of release 1.0 below.
 
 ## Release 1.0
 
