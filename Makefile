@@ -3,12 +3,13 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(CURDIR)/build
 NLC_RTL ?= $(CURDIR)/rtl
+CHECK_ROOT ?= $(CURDIR)
 NUM_CORES = 8
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DEFAULT_GOAL = place
-.PHONY: synth scan floorplan gpl place cts route eco final placed-db early timing picture check check-flow check-floorplan ci-flow units clean ci signoff
+.PHONY: synth scan floorplan gpl place cts route eco final placed-db early timing picture check check-flow check-floorplan ci-flow units clean ci signoff signoff-eco1
 
 # ORFS call
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
@@ -163,10 +164,13 @@ clean:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(REPORTS)
 
 # CI: model checks, signoff's function checks on the RTL (coverage from RTL
-# freeze on), the flow through global placement
+# freeze on) and on ECO 1's patched RTL and bench, the flow through global
+# placement
 ci:
 	python3 model/check_model.py
 	signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+	$(MAKE) eco1_source
+	signoff run signoff/nlc_eco1.toml --only design,bench --out $(BUILD)/signoff/ci-eco1-function
 	$(MAKE) ci-flow
 
 # Sign-off: the flow to GDS, then the whole signoff run and the project's own
@@ -175,6 +179,14 @@ signoff: final
 	status=0; \
 	signoff run signoff/nlc.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# ECO 1's sign-off, once make eco1 has built its database: its own signoff
+# configuration and the project's own checks on it
+signoff-eco1: eco1
+	status=0; \
+	signoff run signoff/nlc_eco1.toml || status=1; \
+	$(MAKE) own-checks $(ECO1_CHECKS) || status=1; \
 	exit $$status
 
 # Own checks
@@ -190,6 +202,7 @@ SPEF ?= $(basename $(FINAL_DB)).spef
 DB_NETLIST = $(OWN)/netlist/$(notdir $(basename $(FINAL_DB))).v
 NETLIST ?= $(DB_NETLIST)
 RTL ?= $(CURDIR)/rtl
+CHECK_ROOT ?= $(CURDIR)
 ASAP7_LIB = $(PLATFORM_DIR)/lib/NLDM
 SS_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 POWER_TESTS = workload idle partial
@@ -227,7 +240,7 @@ power-ratio: netlist
 	rm -f $(OWN)/power/power*.tsv
 	python3 scripts/cell_models.py --netlist $(NETLIST) --skip fakeram_256x64 \
 		--liberty $(SS_LIBS) --output $(OWN)/power/cells.v
-	python3 scripts/power_sim.py --netlist $(NETLIST) --cells $(OWN)/power/cells.v \
+	python3 scripts/power_sim.py --netlist $(NETLIST) --cells $(OWN)/power/cells.v --root $(CHECK_ROOT) \
 		--work $(OWN)/power --tests $(POWER_TESTS) --jobs $(CHECK_THREADS)
 	$(foreach corner,$(POWER_CORNERS),$(call power_corner,$(corner)))
 	awk 'FNR > 1 || NR == 1' $(foreach corner,$(POWER_CORNERS),$(OWN)/power/power_$(corner).tsv) \
@@ -288,9 +301,11 @@ clock-report:
 
 # Hand-off views of the hard macro
 # Built from the final database into VIEWS, one openroad session for each
-# corner and mode. Give another input with FINAL_DB, FINAL_GDS or VIEW_FLOORPLAN_DB.
+# corner and mode. Give another input with VIEW_DB (ECO 1's is
+# $(ECO1_RESULTS)/6_final.odb), FINAL_GDS or VIEW_FLOORPLAN_DB.
 VIEWS ?= $(BUILD)/views
-FINAL_GDS ?= $(basename $(FINAL_DB)).gds
+VIEW_DB ?= $(FINAL_DB)
+FINAL_GDS ?= $(basename $(VIEW_DB)).gds
 VIEW_FLOORPLAN_DB ?= $(FLOORPLAN_DB)
 VIEW_THREADS = 4
 VIEW_OPENROAD = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
@@ -301,15 +316,15 @@ VIEW_MODES = func shift
 views:
 	@mkdir -p $(VIEWS)/gds $(VIEWS)/logs
 	test -f $(FINAL_GDS) && cp $(FINAL_GDS) $(VIEWS)/gds/nlc.gds
-	NLC_DB=$(FINAL_DB) NLC_VIEWS=$(VIEWS) $(VIEW_OPENROAD) scripts/views_layout.tcl | tee $(VIEWS)/logs/layout.log
+	NLC_DB=$(VIEW_DB) NLC_VIEWS=$(VIEWS) $(VIEW_OPENROAD) scripts/views_layout.tcl | tee $(VIEWS)/logs/layout.log
 	python3 scripts/views_lef.py --abstract $(VIEWS)/lef/nlc_abstract.lef \
 		--outline $(VIEWS)/lef/nlc_outline.txt --output $(VIEWS)/lef/nlc.lef
 	@$(foreach corner,$(VIEW_CORNERS),\
-		NLC_DB=$(FINAL_DB) NLC_VIEWS=$(VIEWS) NLC_CORNER=$(corner) NLC_LIBS="$(call CORNER_LIBS,$(corner))" \
+		NLC_DB=$(VIEW_DB) NLC_VIEWS=$(VIEWS) NLC_CORNER=$(corner) NLC_LIBS="$(call CORNER_LIBS,$(corner))" \
 		NLC_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules NLC_SDC=constraints/func.sdc \
 		$(VIEW_OPENROAD) scripts/views_corner.tcl | tee $(VIEWS)/logs/corner_$(corner).log | grep '^views_corner' &&) true
 	@$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
-		NLC_DB=$(FINAL_DB) NLC_CORNER=$(corner) NLC_LIBS="$(call CORNER_LIBS,$(corner))" \
+		NLC_DB=$(VIEW_DB) NLC_CORNER=$(corner) NLC_LIBS="$(call CORNER_LIBS,$(corner))" \
 		NLC_SPEF=$(VIEWS)/spef/nlc_$(corner).spef NLC_SDC=constraints/$(mode).sdc \
 		NLC_OUTPUT=$(VIEWS)/sdc/nlc_$(mode)_$(corner).sdc \
 		$(VIEW_OPENROAD) scripts/views_sdc.tcl | tee $(VIEWS)/logs/sdc_$(mode)_$(corner).log | grep '^views_sdc' &&)) true
@@ -330,11 +345,11 @@ view-check:
 	status=0; \
 	NLC_FLOORPLAN_DB=$(VIEW_FLOORPLAN_DB) NLC_LEF=$(VIEW_LEF) \
 		$(OWN_OPENROAD) scripts/view_check_lef.tcl | tee $(VIEW_CHECK)/lef.log | grep -E '^(view_check|Error)' || status=1; \
-	NLC_DB=$(FINAL_DB) NLC_NETLIST=$(VIEW_NETLIST) NLC_PHYSICAL_NETLIST=$(VIEW_PHYSICAL_NETLIST) \
+	NLC_DB=$(VIEW_DB) NLC_NETLIST=$(VIEW_NETLIST) NLC_PHYSICAL_NETLIST=$(VIEW_PHYSICAL_NETLIST) \
 		$(OWN_OPENROAD) scripts/view_check_netlist.tcl | tee $(VIEW_CHECK)/netlist.log | grep -E '^(view_check|Error)' || status=1; \
 	python3 scripts/view_wrapper.py --netlist $(VIEW_NETLIST) --output $(VIEW_CHECK)/wrapper.v || status=1; \
 	$(foreach corner,$(VIEW_CORNERS),\
-		NLC_SIDE=flat NLC_DB=$(FINAL_DB) NLC_SPEF=$(VIEWS)/spef/nlc_$(corner).spef \
+		NLC_SIDE=flat NLC_DB=$(VIEW_DB) NLC_SPEF=$(VIEWS)/spef/nlc_$(corner).spef \
 			NLC_LIBS="$(call CORNER_LIBS,$(corner))" NLC_SDC=$(VIEWS)/sdc/nlc_func_$(corner).sdc \
 			NLC_OUTPUT=$(VIEW_CHECK)/flat_$(corner).tsv \
 			$(OWN_OPENROAD) scripts/view_timing.tcl > $(VIEW_CHECK)/flat_$(corner).log 2>&1 || status=1; \
@@ -347,3 +362,54 @@ view-check:
 			--model $(VIEW_CHECK)/model_$(corner).tsv --skip core_rst_n fabric_rst_n \
 			--setup-tolerance $(VIEW_SETUP_TOLERANCE) --hold-tolerance $(VIEW_HOLD_TOLERANCE) || status=1;) \
 	exit $$status
+
+# ECO 1: registered configuration handshake outputs
+# The frozen RTL, bench and scripts rebuild release 1.0's database. The ECO
+# patches copies of the RTL and bench, synthesizes the copy with the flow's
+# own settings, and brings the changed cones into the routed database.
+ECO1 = $(BUILD)/eco1
+ECO1_SOURCE = $(ECO1)/source
+ECO1_PATCHES ?= eco/eco1/rtl.patch eco/eco1/tb.patch
+ECO1_RESULTS = $(BUILD)/orfs/results/asap7/nlc/eco1
+ECO1_LOGS = $(BUILD)/orfs/logs/asap7/nlc/eco1
+# Each round of the ECO's detailed routing stops after this many iterations,
+# since violations against held wires do not clear in later ones.
+ECO1_ROUTE_ITERATIONS = 8
+ECO1_SOURCE_HASH := $(call hash,eco1,$(ECO1_PATCHES) $(SOURCES) tb/nlc_tb.sv tb/nlc_ref.sv design.json,)
+ECO1_SYNTH_HASH := $(call hash,$(ECO1_SOURCE_HASH) $(TOOLS),,synthesis)
+ECO1_HASH := $(call hash,$(ECO1_SYNTH_HASH) $(FINAL_HASH),flow/nlc/eco1.tcl flow/lib/eco_netlist.tcl \
+	flow/lib/eco_patch.py flow/lib/eco_frozen.py,finishing)
+
+.PHONY: eco1_source eco1_synth eco1
+$(eval $(call stage,eco1_source,$(ECO1_SOURCE_HASH),,\
+	rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE) && \
+	cp -r rtl tb design.json $(ECO1_SOURCE)/ && ln -s $(CURDIR)/scripts $(CURDIR)/tests $(ECO1_SOURCE)/ && \
+	$(foreach patch,$(ECO1_PATCHES),patch -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch < $(patch) &&) \
+	python3 scripts/eco_design.py --design $(ECO1_SOURCE)/design.json --prefix $(patsubst $(CURDIR)/%,%,$(ECO1_SOURCE)) \
+		--output $(ECO1)/design.json))
+$(eval $(call stage,eco1_synth,$(ECO1_SYNTH_HASH),$(STAMPS)/eco1_source-$(ECO1_SOURCE_HASH),\
+	$(ORFS) FLOW_VARIANT=eco1 NLC_RTL=$(ECO1_SOURCE)/rtl do-yosys-canonicalize do-yosys))
+$(eval $(call stage,eco1,$(ECO1_HASH),$(STAMPS)/eco1_synth-$(ECO1_SYNTH_HASH) $(STAMPS)/final-$(FINAL_HASH),\
+	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) && \
+	NLC_LEFS="$(LEFS)" NLC_NETLIST=$(RESULTS)/1_2_yosys.v NLC_OUT=$(ECO1)/before.tsv \
+		$(OPENROAD) flow/lib/eco_netlist.tcl && \
+	NLC_LEFS="$(LEFS)" NLC_NETLIST=$(ECO1_RESULTS)/1_2_yosys.v NLC_OUT=$(ECO1)/after.tsv \
+		$(OPENROAD) flow/lib/eco_netlist.tcl && \
+	python3 flow/lib/eco_patch.py --old $(ECO1)/before.tsv --new $(ECO1)/after.tsv --liberty $(SS_LIBS) \
+		--output $(ECO1)/patch.tsv | tee $(ECO1)/patch.log && \
+	cp $(RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route_start.odb && \
+	cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route_start.sdc && \
+	cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc && \
+	$(ORFS) FLOW_VARIANT=eco1 run NLC_ECO1_PATCH=$(ECO1)/patch.tsv NLC_ECO1_CHANGES=$(ECO1)/changes.tsv \
+		NLC_ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
+		RUN_SCRIPT=$(CURDIR)/flow/nlc/eco1.tcl RUN_LOG_NAME_STEM=5_6_eco1 && \
+	python3 flow/lib/eco_frozen.py --changes $(ECO1)/changes.tsv --name eco1 \
+		--start $(patsubst $(CURDIR)/%,%,$(RESULTS))/6_final.odb --output $(ECO1)/frozen.toml && \
+	{ cmp -s $(ECO1)/frozen.toml signoff/nlc_eco1_frozen.toml || \
+		echo "eco1: the changed cells differ from those in signoff/nlc_eco1_frozen.toml: see $(ECO1)/frozen.toml"; } && \
+	$(ORFS) FLOW_VARIANT=eco1 do-finish do-gds))
+
+# The project's own checks on the ECO's database, with the patched RTL and bench
+ECO1_CHECKS = FINAL_DB=$(ECO1_RESULTS)/6_final.odb OWN=$(BUILD)/own/eco1 RTL=$(ECO1_SOURCE)/rtl \
+	CHECK_ROOT=$(ECO1_SOURCE) SIGNOFF_PARASITICS=$(BUILD)/signoff/nlc_eco1/parasitics \
+	SCAN_ORDER_SOURCE="the final netlist of ECO 1"

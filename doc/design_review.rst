@@ -77,3 +77,35 @@ The plan was worked through case by case against the requirements, looking for f
      - high
      - The core logic enters reset only after the fabric side has acknowledged that ``cfg_in_tready`` is low; the wait is part of the minimum reset length.
      - bench run ``test=reset_core`` (tready low whenever the core logic is in reset)
+
+Registered configuration handshake (ECO 1)
+------------------------------------------
+
+ECO 1 drives ``cfg_in_tready`` and ``cfg_out_tvalid`` from one flop each, loading the ready flop one cycle ahead from the second synchronizer stages and a look-ahead full flag of the request FIFO, and gives the fabric side of the reset handshake one more flop behind each synchronizer. We worked the patched RTL through cycle by cycle and ran it in the bench's reset, configuration and review tests, in the four-state reset check, and in a randomized simulation of the port, both FIFOs and the reset control whose synchronizers resolve a changing input either way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO1-1
+     - The plan (Clocks and resets) derives the minimum reset length with two fabric flops on each leg of the handshake, and the ECO makes it three. A fabric reset now reaches ``fabric_hold`` after 8 fabric and 3 core cycles (3 to ``rst``, 1 to ``fabric_request``, 3 core cycles to ``core_ack``, 3 to ``core_ack_late``, 1 to ``fabric_hold``), which is 34.7 ns, and a core reset enters after 7 core and 4 fabric cycles, which is 22.2 ns. 64 ns still covers both, but covers the fabric path 1.8 times and not twice, and the plan's 18.2 ns and 30.7 ns no longer describe the RTL.
+     - low
+     - The plan's derivation is restated with three fabric flops per leg and the figures above. The 64 ns minimum and the 64 ns release gap stand, because the release handshake of either reset ends within 31 ns of the pin's release. The bench's allowance of 28 ns for the core to enter reset still covers 22.2 ns.
+     - bench runs ``test=reset_fabric`` and ``test=reset_both`` (resets held for exactly 64 ns) and the four-state reset check, which pass on the patched RTL
+
+We found no other fault. On the request side we offered a beat in every cycle from a few cycles before each reset (core, fabric and both) to a few cycles after its release, and ``cfg_in_tready`` was high only in cycles in which the FIFO halves were open and had room, so every accepted beat was pushed, the beat accepted in the first cycle that sees the core's request was flushed with the other unprocessed requests, and the rest of a cut packet was dropped up to its ``tlast``.
+
+The look-ahead full flag was worked with the FIFO one entry from full while the core freed an entry in the same cycle, with back-to-back packets, and with a core that reads more slowly than the host, and it never let through a beat that the FIFO could not take, because the read pointer seen on the fabric side moves back only while the fabric half is halted.
+
+On the response side, a response cut by a core reset with ``cfg_out_tready`` held low and held high, and a fabric reset arriving while a beat is presented or while a request packet is half in, behaved as the interface specification's tables give, and ``cfg_out_tvalid`` fell at the edge at which the synchronized fabric reset rose.
+
+Both resets held for 64 ns together, with either release first and up to 20 ns apart, and resets asserted again 64 ns after release, completed both handshakes with nothing lost or repeated beyond what the specification allows, and ``cfg_in_tready`` rose in the fifth fabric cycle after a fabric reset and within 40 cycles in every case.
+
+No first synchronizer stage feeds logic, and the ready flop and the handshake take each crossing from the same second-stage flop, so two flops cannot resolve one crossing differently.
+
+The ECO adds no clock crossing. It adds a path of a few gates from ``cfg_in_tvalid`` through the push and the full compare to the ready flop, which has the 2.0 ns left by the input budget, like the existing path from that pin to the FIFO's clock gates. Sign-off's crossing, structure and equivalence checks pass on the placed ECO database (ECO 1's run record).

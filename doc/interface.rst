@@ -118,6 +118,26 @@ Configuration stream
 
 Both directions follow AXI4-Stream. A beat transfers on a rising ``fabric_clk`` edge with ``tvalid`` and ``tready`` both high. Once ``cfg_out_tvalid`` is high, the beat and ``tlast`` stay until they are taken, except during a fabric reset. A packet is a header beat followed by its payload beats, with ``tlast`` on the last beat of the packet.
 
+Each output of the pair is driven by exactly one ``fabric_clk`` flop, with no logic between the flop and the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - driven by
+     - loaded with
+   * - ``cfg_in_tready``
+     - ready flop
+     - 1 if, in the next cycle, the fabric logic is out of reset, no reset handshake runs and the request FIFO has room
+   * - ``cfg_out_tvalid``
+     - response valid flop
+     - 1 when a response beat or a closing word is loaded, 0 when it is taken, and 0 at the edge where a fabric reset takes effect
+   * - ``cfg_out_tdata``, ``cfg_out_tlast``
+     - response beat register
+     - the beat that ``cfg_out_tvalid`` announces
+
+Because ``cfg_in_tready`` is registered, the block decides one cycle ahead whether the request FIFO will have room. It adds the beat accepted in the current cycle to the FIFO's fill level as seen through the read pointer that has last crossed to ``fabric_clk``. The core can only free entries in the meantime, so the estimate is never too low and no beat is lost. It can be one entry too high for one cycle. When the core takes requests more slowly than they arrive, ``cfg_in_tready`` therefore rises one fabric cycle after a freed entry has crossed, and a full FIFO costs at most one fabric cycle of throughput each time it fills. While the FIFO has room, a beat can be accepted in every fabric cycle.
+
 Header word (request and response):
 
 .. list-table::
@@ -347,6 +367,55 @@ Both resets are asynchronous inputs, active low, and are synchronized inside the
 A core reset clears the sample pipeline, the history, the capture banks, the estimator, the coefficient sets, every configuration register and every counter. Before the core logic enters reset, the fabric side lowers ``cfg_in_tready``, so no beat is accepted while the logic behind it is in reset. Requests that the core had not yet processed are lost. After the reset ends, ``cfg_in_tready`` rises within 40 fabric cycles.
 
 A fabric reset clears the fabric half of both configuration FIFOs and the AXI4-Stream port. ``cfg_in_tready`` and ``cfg_out_tvalid`` are low while it lasts. The core side abandons the request and the response in progress, and empties its halves of both FIFOs, but keeps every register, coefficient, counter and the sample stream. ``cfg_in_tready`` rises within 40 fabric cycles after the reset ends.
+
+Port timing around a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core's request and acknowledge reach the fabric side through a two-flop synchronizer followed by one more flop. The handshake and the FIFO halt work from the third flop, and the ready flop works from the second, so it sees every change of the handshake one cycle before the halt does, and ``cfg_in_tready`` falls and rises in the same cycles as the halt. The fabric reset is anticipated in the same way from the second stage of its three-flop synchronizer, which both the ready flop and the response valid flop use. The first stage of a synchronizer feeds nothing but the next stage.
+
+This is the port of ECO 1. Releases 1.0 and 1.1 are built without it and decode both outputs after their flops. Compared with release 1.0, each fabric leg of the handshake takes one more fabric cycle. The port closes one fabric cycle later after a core reset is asserted, the core logic enters reset one fabric cycle later, and ``cfg_in_tready`` rises one fabric cycle later after either reset ends. The minimum reset length of 64 ns is unchanged.
+
+The tables below give what the port does in each fabric cycle. Around a core reset, cycle *n* is the first in which the core's request is high at the output of the two-flop synchronizer, and cycle *m* is the first in which its fall is seen there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fabric cycle
+     - request direction
+     - response direction
+   * - up to *n*
+     - ``cfg_in_tready`` follows the request FIFO as usual. A beat accepted in cycle *n* enters the FIFO, whose core half is already halted, and is lost with the other requests that the core has not processed.
+     - A beat can still be loaded from the response FIFO at the end of cycle *n*.
+   * - *n* + 1
+     - ``cfg_in_tready`` is low. The fabric halves of both FIFOs are halted and cleared.
+     - No beat is loaded. The beat presented stays until it is taken.
+   * - *n* + 2
+     - The acknowledge to the core rises. A packet that is still open is marked, so that its remaining beats will be dropped.
+     - A response that is still open is marked. Once the beat presented has been taken, 0xFFFFFFFF with ``tlast`` is presented.
+   * - *n* + 2 to *m* + 1
+     - ``cfg_in_tready`` stays low, and the core logic is in reset for part of this time.
+     - The closing word, if any, is presented until it is taken. No other beat is loaded.
+   * - *m* + 2
+     - ``cfg_in_tready`` rises and the acknowledge falls. The remaining beats of a marked packet are accepted and dropped up to its ``tlast``.
+     - Responses to new requests leave as usual.
+
+Around a fabric reset, cycle *r* is the first in which the synchronized fabric reset is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fabric cycle
+     - request direction
+     - response direction
+   * - *r* − 1
+     - ``cfg_in_tready`` is as in normal operation. A beat accepted here is treated like every other beat accepted before the reset.
+     - ``cfg_out_tvalid`` is as in normal operation. A beat taken at the end of this cycle is transferred once, and no beat follows it. A beat that is not taken is lost with the rest of the response.
+   * - *r* to the end of the reset
+     - ``cfg_in_tready`` is low.
+     - ``cfg_out_tvalid`` is low.
+   * - after the reset
+     - ``cfg_in_tready`` rises once the core has dropped its acknowledge. At the nominal clock periods this is the fifth fabric cycle after the synchronized reset ends.
+     - ``cfg_out_tvalid`` stays low until a response to a new request is loaded.
 
 Reset values
 ------------

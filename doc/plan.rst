@@ -264,7 +264,7 @@ ASAP7 has no scan flop with an asynchronous reset, so every flop uses a synchron
 
 The two halves of each FIFO are reset together by a request and acknowledge handshake, each leg through an ``nlc_sync``. A core reset raises the core's request. The fabric side lowers ``cfg_in_tready``, stops presenting new response beats, clears its halves and acknowledges. Only then does the core logic enter reset, so no beat is accepted while the logic behind the port is in reset. When the core reset ends, the core logic leaves reset as its request falls, while the core halves of the FIFOs stay halted until the acknowledge falls. The fabric side drops its acknowledge and only then accepts beats again, so ``cfg_in_tready`` is low whenever the logic on either side is in reset. A fabric reset works the other way round: the fabric side is in reset at once, with ``cfg_in_tready`` and ``cfg_out_tvalid`` low, and the core side abandons its request and response, clears its halves and acknowledges.
 
-Minimum reset length. The core request passes the three-flop reset synchronizer (3 core cycles), its own flop (1) and two fabric flops (2 fabric cycles), the fabric registers its response (1), and the acknowledge passes two core flops and one more (3). That is 7 core cycles and 3 fabric cycles, 18.2 ns, before the core enters reset. The core logic then needs one cycle with every clock gate open to clear, and the release handshake mirrors the assertion. 64 ns (16 fabric cycles) covers the core assertion path 3.3 times and the fabric one (7 fabric and 3 core cycles, 30.7 ns) twice, and the bench tests both resets at exactly that length. The handshake flops carry no reset of their own, because each side's flops settle from its own held reset and the other side's acknowledge. Both resets must therefore be asserted at power-up, and a reset must stay released for at least 64 ns before it is asserted again, since a reset that returns inside the release handshake can take the old acknowledge.
+Minimum reset length. The core request passes the three-flop reset synchronizer (3 core cycles), its own flop (1) and three fabric flops (the synchronizer's two and the flop that the registered ``cfg_in_tready`` of ECO 1 adds behind it), the fabric registers its response (1), and the acknowledge passes two core flops and one more (3). That is 7 core cycles and 4 fabric cycles, 22.2 ns, before the core enters reset. The core logic then needs one cycle with every clock gate open to clear, and the release handshake mirrors the assertion. A fabric reset reaches the fabric's hold flop after 8 fabric and 3 core cycles, 34.7 ns. 64 ns (16 fabric cycles) covers the core assertion path 2.9 times and the fabric one 1.8 times, and the bench tests both resets at exactly that length. Before ECO 1 the two paths were 18.2 and 30.7 ns. The handshake flops carry no reset of their own, because each side's flops settle from its own held reset and the other side's acknowledge. Both resets must therefore be asserted at power-up, and a reset must stay released for at least 64 ns before it is asserted again, since a reset that returns inside the release handshake can take the old acknowledge.
 
 Constraints
 -----------

@@ -1,0 +1,89 @@
+ECO 1: registered configuration handshake
+=========================================
+
+Release 1.0's Liberty models overstate hold at ``cfg_in_tready`` and ``cfg_out_tvalid`` by up to 201 ps at SS, because both outputs had logic after their flops and a model keeps one clock-to-output table per output. ECO 1 drives each of them from one flop. The released RTL, bench and flow scripts stay as they are, so ``make`` still rebuilds release 1.0's database, and the change is made on that routed database by ``make eco1``.
+
+The patch
+---------
+
+The RTL change is ``eco/eco1/rtl.patch``. The ready flop is loaded one cycle ahead from the next value of the FIFO halt and a look-ahead full flag of the request FIFO, and the fabric side of the reset handshake reads each synchronized request and acknowledge one flop later than the ready flop does, so no first synchronizer stage feeds logic. ``cfg_out_tvalid`` is the response valid flop itself, which now clears one cycle before the synchronized fabric reset rises. The interface specification (Configuration stream, Resets) gives the new cycle behaviour, and the design review (Registered configuration handshake) the cases worked through it. The bench change is ``eco/eco1/tb.patch``: it keeps every case and adds the reset cases at the new port timing, with exact-cycle checks on ``cfg_in_tready`` around each reset.
+
+How the ECO is made
+-------------------
+
+``make eco1`` applies both patches to a copy of the sources and synthesizes the copy with the flow's own settings. Flat synthesis maps the whole design afresh, so gate and net names differ everywhere even where nothing changed. ``flow/lib/eco_patch.py`` therefore compares the two synthesized netlists by value: every register output, input port and tie gets the same 512 random bits in both, and a register input, clock gate enable or output port whose bits differ has changed. Registers are matched by name, unnamed ones and renamed ones by the values at their inputs. The cones of the changed endpoints are copied from the new netlist down to register outputs and ports, which exist by name in the database.
+
+``flow/nlc/eco1.tcl`` works on release 1.0's routed database. It creates the copied gates and the new registers as scan flops (each placed beside, clocked like and stitched into the chain after a kept register on its clock), reconnects the changed endpoints, and sweeps the gates of the old cones that are left without a load. Every other cell is held firm while the detailed placer legalizes the new cells into the space that the fill gave up. The global router routes the changed nets incrementally. For detailed routing every net that keeps its wires is held as special wiring, so that the router routes only the changed nets and treats the rest as fixed; the held nets get their own wires back afterwards. The flow's finishing stage then writes the final database and the GDS.
+
+``signoff/nlc_eco1.toml`` judges the result with the same locked limits, the patched RTL and bench, and the patched synthesis as ``files.synth``. Its ``[frozen]`` table (``signoff/nlc_eco1_frozen.toml``, written by ``flow/lib/eco_frozen.py`` from the cells that the ECO changed) starts from release 1.0's final database and keeps the ports, pins, pin order, outline, placement and clock tree, except the swept gates and the new registers. Goals bound the frozen figures from the size of the patch.
+
+Function
+--------
+
+``signoff run signoff/nlc_eco1.toml --only lock,design,bench,coverage,mutants`` on the patched RTL and bench: lock, design, bench (15 of 15 items, the eleven runs together 13.8 s of simulation) and coverage pass. The patched bench fails two runs on the released RTL, ``reset_core`` (``cfg_in_tready`` high in cycle m + 1) and ``reset_fabric`` (high in the fourth cycle after the synchronized reset ends), because the released port opens one fabric cycle earlier than the new timing allows. Each new check was first seen to fail on a faulty copy of the port (tready high in the first cycle of the fabric reset, tvalid a cycle late, the close beat missing or stale, the port not closed during a core reset, the port reopening late, the rest of a cut request not dropped).
+
+The mutant draw on the patched RTL catches 24 of 30 over all modules (80%, bar 85%) and 17 of 20 in control logic (bar 70%). Release 1.0's five survivors are drawn again, and two new ones sit in the patched port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - when an output differs
+   * - 5 (all modules)
+     - ``~fabric_hold`` stuck at 1 in the ready flop's halt look-ahead
+     - only with a fabric reset that returns within the release handshake and lasts about 12 ns
+   * - 93 (control)
+     - ``core_ack_late`` stuck at 1 in the fabric hold flop's release branch
+     - only with a fabric reset of 4 fabric cycles or less, which ends before the core's acknowledge arrives
+
+With a reset of at least 16 fabric cycles, ``fabric_request`` and ``fabric_hold`` are both high only in the first cycle after the reset ends, and the core's acknowledge has been seen by then, so neither mutant can change a register. We checked this with a miter of the patched port against each mutant under the reset rules (low from power-up, every low and high stretch at least 15 fabric edges, the core's acknowledge modelled one to two fabric cycles behind the request), which k-induction proved equivalent from zeros and from unequal starts, and by 9 seeds of 300 us with random resets, beats and ``tready``, whose outputs matched the design's line for line. With free resets of 2 to 22 ns both mutants show within 56 fabric cycles. The miter and that bench are scratch work and are not kept. Sign-off's own proof starts from zeros with every input free, so it cannot use the reset rules and keeps both as survivors. ``nlc_eco1:mutants:all`` stands in ``signoff/pending`` for that reason.
+
+Views: setup at the sample outputs
+----------------------------------
+
+Release 1.0's models read setup at the 26 sample outputs 10.6 to 11.4 ps worse than the flat block at TT and FF, against the check's 10 ps. We traced ``out_data[0]`` at TT on run 5's database. The model's clock-to-output arc at the wrapper's 5.12 fF is 298.66 ps, and the flat path from the clock pin to the port, with the clock ideal and no load set, is 289.5 ps. ``scripts/views_corner.tcl`` sources the SDC before ``write_timing_model`` and leaves its ``set_load 5`` on the outputs, so every clock-to-output arc is characterized with the 5 fF already on the port and gets it again from the integrator's SDC: the arcs of a model written without the load are 14.7 ps shorter at SS and 9 ps at TT, and ``out_data[0]`` then reads 2.0 ps from the flat block at TT.
+
+Writing the models without the load is not enough on its own. On run 5's database it brings TT and FF within the tolerance at every output, but at SS the configuration outputs then read 11.3 to 14.2 ps better in the model than flat (37 of 276 checks fail). The arcs depend on the output load only, so the slow edge that the clock port's driving cell gives at SS, which slows the first clock buffer in the flat block, is then in no arc. The release keeps the models as they were. A fix needs the clock ports' transition in the characterization while the driver's delay stays out of the arcs, and is left open in ``view_liberty_hold``.
+
+The database before routing
+---------------------------
+
+The patch has 40 changed endpoints: the two outputs, the ready flop and the two new handshake flops, the fabric port's state and response flops, the request FIFO's write pointer and entry gates, and the response FIFO's read pointer. Three registers are added and none removed. Synthesis named the merged top bit of each FIFO's read pointer after its Gray count this time and after its binary count in release 1.0, and named the response valid flop after the output port; those keep their released names. The ECO copies 141 gates, sweeps 84, and touches 206 nets. The legalizer moved no kept cell, and the new cells moved 1.6 um at most from where they were put.
+
+``signoff run`` of ECO 1's configuration on the placed database (``5_5_eco1_placed.odb``, with ``files.odb`` pointed at it in a scratch copy of the configuration):
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 35 s
+   PASS  crossings    7 of 7 items passed, 63 s
+   PASS  equiv        6 of 6 items passed, 90 s
+   PASS  rtl          6 of 6 items passed, 443 s
+   PASS  frozen       7 of 7 items passed, 73 s
+           note: placement: frozen.except allows 84 changes
+           note: clock_tree: frozen.except allows 3 changes
+
+So the database with the copied cones is equivalent to the patched synthesis and to the patched RTL, register by register, and nothing outside the patch moved. The frozen figures are 144 cells added, 84 removed, none resized or moved. The goals allow 216, 126 and 0, half as much again as the patch for the hold buffers and resizing that timing may add, and 412 rerouted nets, twice the 206 that the patch touches. Timing estimated from the placement reads the new fabric paths with at least 1,570 ps of setup at SS and 18.5 ps of hold at FF (the scan inputs of the new flops), and hold at the two outputs of 65 and 69 ps.
+
+Routing: not finished
+---------------------
+
+The ECO database is not routed yet, so ECO 1 has no final database, no sign-off verdict and no views, and ``make signoff`` still builds and judges release 1.0's database only. ``make eco1`` stops with ``eco1: FAIL`` rather than write a database with nets left open. Each attempt ran on release 1.0's routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - outcome
+   * - the flow's ``detailed_route`` on the patched database (a trial patch of 13 cells)
+     - it works over every net again: 793 violations after the first iteration (14.5 minutes, 22 GB), 750 after 27 minutes, stopped
+   * - every untouched net held as special wiring, 59,059 nets
+     - only the changed nets are routed (1,355 um and 2,755 vias, 6.5 GB), from 119 violations down to 2 shorts on M2 between new wires and held ones, which later iterations cannot clear; the router then stops with signal 11 in ``dbITerm::setAccessPoint`` while it writes access points back
+   * - pin access run before the nets are held, then ``-no_pin_access``
+     - the router keeps the nets as they were at pin access and works over every net again (366 violations at 30% of the first iteration, 20 GB), stopped
+   * - the held nets with ``-no_pin_access`` alone
+     - the router aborts reading pin access
+   * - the same with the released access points cleared first
+     - the router finishes with the 2 shorts, but the held nets come back without their own wires: 202 nets still had wires afterwards
+
+The router rewrites the wiring of the special nets that it holds, so the held nets' wires must be kept outside the routing session: the changed nets are to be routed in a scratch session and their wiring copied back into the placed database, and the two nets that the shorts name (``_004419_`` and ``_004411_``) are to be released into a second round with the new nets that they meet.

@@ -60,6 +60,7 @@ Still open, each with its figure and cause:
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
 | `doc/` | plan (specification), interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |
+| `eco/` | RTL and bench patches of each ECO, applied by `make` to a copy |
 
 ## Building and testing
 
@@ -69,7 +70,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan targets), and `signoff run --early` on the placed database. A CI run on a clean clone took 15 minutes (commit `09354f0`).
+It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants`, the design and bench checks of ECO 1's patched RTL and bench (`signoff/nlc_eco1.toml`), the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan targets), and `signoff run --early` on the placed database. A CI run on a clean clone took 15 minutes (commit `09354f0`).
 
 The whole build and sign-off:
 
@@ -78,6 +79,14 @@ The whole build and sign-off:
 It runs the flow stages (`make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, each redone only when the content of its inputs changes), then `signoff run signoff/nlc.toml` and `make own-checks`, and fails if either does. From a fresh clone with eight threads it took 134 minutes in all (run 5), of which about 112 build the GDS and 90 are detailed routing. `make eco` works on the routed database and needs no new wiring: it swaps logic cells on paths within 5 ps of a setup miss to SLVT, and gives paths within 10 ps of a hold miss one cell one flavor slower, where that cell keeps 40 ps of setup. `make timing STAGE=place` writes a timing report of any stage, and `make picture STAGE=final` a picture of the layout.
 
 The model's convergence run is `python3 model/converge.py`. On 20 windows of 2,048 samples with a planted distortion it lowers the error of the corrected output from −37.4 dBFS to −70.8 dBFS (TAPS = 3).
+
+## ECO 1 (in progress)
+
+ECO 1 drives `cfg_in_tready` and `cfg_out_tvalid` from one flop each, so that a chip's Liberty-based timing sees one clock-to-output path at each (runs/eco1.rst). The released RTL, bench and scripts stay as they are, and `make` still builds release 1.0's database. The RTL and bench changes are `eco/eco1/rtl.patch` and `eco/eco1/tb.patch`, which `make eco1_source` applies to a copy in `build/eco1`. `make eco1` synthesizes the copy, finds the changed endpoints by comparing the two synthesized netlists by value, copies their cones into release 1.0's routed database, sweeps the dead gates and places the new cells with every other cell held. The interface specification gives the port's new cycle behaviour, and the design review the cases worked through it (one fault, in the plan's reset length, fixed).
+
+Where it stands: the patched bench passes every run and coverage passes on the patched RTL, and on the placed ECO database sign-off's equivalence, RTL, crossing, structure and frozen checks pass (144 cells added, 84 removed, none moved). The mutant score on the patched RTL is 24 of 30 (bar 26); the one new survivor, in the ready flop's look-ahead, shows only with fabric resets far shorter than the 64 ns minimum (`nlc_eco1:mutants:all`). The database is not routed yet: routing only the changed nets, with the rest held as special wiring, leaves 2 shorts and costs the held nets their own wires, so `make eco1` stops with a failure instead of writing a database. ECO 1 therefore has no final database, no sign-off verdict and no views yet, `make signoff` still builds and judges release 1.0's database only, and `make signoff-eco1` is the target that will judge the ECO's.
+
+The cause of the views' setup miss at the sample outputs is found: `write_timing_model` characterizes each clock-to-output arc with the SDC's 5 fF already on the port, which the integrator's SDC adds again. Writing the models without it brings TT and FF within the tolerance but leaves the configuration outputs 11 to 14 ps optimistic at SS, so the views are unchanged (runs/eco1.rst, Views).
 
 ## Own checks
 
