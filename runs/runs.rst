@@ -138,5 +138,16 @@ Every figure is from the flow's own timing (``make timing``) over the SS and FF 
      - 0
      - 9,115.9
      - 53.5%
+   * - make eco1 and signoff-eco1, ECO 1 on run 6's database (development build)
+     - 9e27388 and eco/eco1/rtl.patch
+     - sign-off, whole, FAIL on corner spacing
+     - 59,515
+     - +13.6
+     - 0
+     - +4.1
+     - 0
+     - 24
+     - 9,121.4
+     - 53.5%
 
-The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.
+The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``, and that of ECO 1 in ``eco1.rst``. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.

@@ -413,8 +413,9 @@ puts "eco1: $unrouted nets without wires before detailed routing"
 # Every net that keeps its wires is held as special wiring, without its
 # guides, while the router runs: the router then routes only the nets without
 # wires and treats the held shapes as fixed, where on its own it would work
-# over every net again. The held nets keep their own wires underneath and get
-# them and their guides back afterwards. The router writes access points back
+# over every net again. The held nets' own wires are detached, since the
+# router rewrites the wiring of the nets that it holds, and are attached again
+# afterwards with their guides. The router writes access points back
 # for every pin and stops on those that the database already holds, so they
 # are cleared first and the router makes them anew.
 proc clear_access_points {} {
@@ -440,7 +441,69 @@ proc clear_access_points {} {
     }
 }
 
-proc hold_nets {} {
+# Nets whose M1 or M2 wiring passes over a new cell, or within two tracks of
+# it, are routed again rather than held, since a new cell's pins can only be
+# reached through them.
+set margin [expr {[$block getDbUnitsPerMicron] / 5}]
+set grid_step [expr {2 * [$block getDbUnitsPerMicron]}]
+set new_boxes [dict create]
+foreach inst $new_insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set gx [expr {$x0 / $grid_step}]} {$gx <= $x1 / $grid_step} {incr gx} {
+        for {set gy [expr {$y0 / $grid_step}]} {$gy <= $y1 / $grid_step} {incr gy} {
+            dict lappend new_boxes $gx,$gy [list $x0 $y0 $x1 $y1]
+        }
+    }
+}
+
+proc near_new_cells {net} {
+    global new_boxes grid_step
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ni {M1 M2}} {
+                continue
+            }
+            set x0 [$shape xMin]
+            set y0 [$shape yMin]
+            set x1 [$shape xMax]
+            set y1 [$shape yMax]
+            for {set gx [expr {$x0 / $grid_step}]} {$gx <= $x1 / $grid_step} {incr gx} {
+                for {set gy [expr {$y0 / $grid_step}]} {$gy <= $y1 / $grid_step} {incr gy} {
+                    if {![dict exists $new_boxes $gx,$gy]} {
+                        continue
+                    }
+                    foreach box [dict get $new_boxes $gx,$gy] {
+                        lassign $box bx0 by0 bx1 by1
+                        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+                            return 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc hold_nets {first} {
     global block
     set itr [odb::dbWirePathItr]
     set path [odb::dbWirePath]
@@ -450,9 +513,14 @@ proc hold_nets {} {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} {
             continue
         }
+        if {$first && [near_new_cells $net]} {
+            odb::dbWire_destroy [$net getWire]
+            continue
+        }
         set guides {}
         foreach guide [$net getGuides] {
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+                [$guide isConnectedToTerm] [$guide isJumper]]
         }
         set swire [odb::dbSWire_create $net ROUTED]
         $itr begin [$net getWire]
@@ -471,21 +539,26 @@ proc hold_nets {} {
                 }
             }
         }
+        set wire [$net getWire]
+        $wire detach
         $net setSpecial
         $net clearGuides
-        lappend held [list $net $swire $guides]
+        lappend held [list $net $swire $guides $wire]
     }
     return $held
 }
 
 proc release_nets {held} {
     foreach item $held {
-        lassign $item net swire guides
+        lassign $item net swire guides wire
         odb::dbSWire_destroy $swire
         $net clearSpecial
+        $wire attach $net
         foreach guide $guides {
-            lassign $guide layer via_layer box congested
-            odb::dbGuide_create $net $layer $via_layer $box $congested
+            lassign $guide layer via_layer box congested connected jumper
+            set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $copy setIsConnectedToTerm $connected
+            $copy setIsJumper $jumper
         }
     }
 }
@@ -498,13 +571,25 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 
+proc routing_left {} {
+    global block
+    set left {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend left $net
+        }
+    }
+    return $left
+}
+
 # Where a new wire cannot pass a held one, both nets lose their wires and are
 # routed again in the next round, with the rest held.
 set report $::env(REPORTS_DIR)/eco1_route_drc.rpt
 for {set round 1} {$round <= 3} {incr round} {
     clear_access_points
-    set held [hold_nets]
-    puts "eco1: round $round, [llength $held] nets held with their wires"
+    set held [hold_nets [expr {$round == 1}]]
+    puts "eco1: round $round, [llength $held] nets held with their wires, [llength [routing_left]] to route"
     detailed_route -droute_end_iter $::env(NLC_ECO1_ROUTE_ITERATIONS) -output_drc $report -verbose 1 {*}$arguments
     release_nets $held
 

@@ -84,7 +84,7 @@ The model's convergence run is `python3 model/converge.py`. On 20 windows of 2,0
 
 ECO 1 drives `cfg_in_tready` and `cfg_out_tvalid` from one flop each, so that a chip's Liberty-based timing sees one clock-to-output path at each (runs/eco1.rst). The released RTL, bench and scripts stay as they are, and `make` still builds release 1.0's database. The RTL and bench changes are `eco/eco1/rtl.patch` and `eco/eco1/tb.patch`, which `make eco1_source` applies to a copy in `build/eco1`. `make eco1` synthesizes the copy, finds the changed endpoints by comparing the two synthesized netlists by value, copies their cones into release 1.0's routed database, sweeps the dead gates and places the new cells with every other cell held. The interface specification gives the port's new cycle behaviour, and the design review the cases worked through it (one fault, in the plan's reset length, fixed).
 
-Where it stands: the patched bench passes every run and coverage passes on the patched RTL, and on the placed ECO database sign-off's equivalence, RTL, crossing, structure and frozen checks pass (144 cells added, 84 removed, none moved). The mutant score on the patched RTL is 24 of 30 (bar 26); the one new survivor, in the ready flop's look-ahead, shows only with fabric resets far shorter than the 64 ns minimum (`nlc_eco1:mutants:all`). The database is not routed yet: routing only the changed nets, with the rest held as special wiring, leaves 2 shorts and costs the held nets their own wires, so `make eco1` stops with a failure instead of writing a database. ECO 1 therefore has no final database, no sign-off verdict and no views yet, `make signoff` still builds and judges release 1.0's database only, and `make signoff-eco1` is the target that will judge the ECO's.
+Where it stands (runs/eco1.rst): `make eco1` builds the ECO's final database and GDS in 15 minutes on four threads. It routes only the changed nets and those that pass over a new cell (493 in all), holding the rest as fixed wiring. On that database sign-off's equivalence, RTL, bench on both netlists, crossings, frozen (144 cells added, 84 removed, none moved), timing (setup +13.6 ps at SS, hold +4.1 ps at FF), LVS, power and drop checks pass, and so do the project's own checks. It is not clean yet: the router kept no corner-to-corner spacing to the held wires (24 DRC markers, 46 router rule pairs), the goal on rerouted nets is missed (493, at most 412), and the ECO configuration has no record yet, so `signoff run signoff/nlc_eco1.toml` gives SIGNOFF FAIL. The mutant score on the patched RTL is 24 of 30 (bar 26); the one new survivor, in the ready flop's look-ahead, shows only with fabric resets far shorter than the 64 ns minimum (`nlc_eco1:mutants:all`). `make signoff` therefore still builds and judges release 1.0's database only, and `make signoff-eco1` judges the ECO's. The ECO's views already agree with the flat block at `cfg_in_tready` and `cfg_out_tvalid` at every corner (hold within 19 ps, was up to 201 ps), and their SS check passes whole.
 
 The cause of the views' setup miss at the sample outputs is found: `write_timing_model` characterizes each clock-to-output arc with the SDC's 5 fF already on the port, which the integrator's SDC adds again. Writing the models without it brings TT and FF within the tolerance but leaves the configuration outputs 11 to 14 ps optimistic at SS, so the views are unchanged (runs/eco1.rst, Views).
 
