@@ -90,7 +90,7 @@ Each attempt ran on release 1.0's routed database with the patch above:
    * - as above, and every net whose M1 or M2 wiring passes within 0.2 um of a new cell routed again with its own guides instead of held
      - 458 nets routed (5,496 um and 9,909 vias), 506, 90, 66 and then no violation in the first round; the database is written
 
-The last is what ``make eco1`` does now. The whole stage took 15 minutes on four threads: netlist comparison, cone copy and placement 4, pin access and routing 7, and the flow's finishing stage and GDS 4, without the 2.5 minutes of synthesis.
+The last is what ``make eco1`` does now. One more attempt also routed again every net whose M1 to M4 wiring passes within 0.2 um of a changed net's global route (2,155 nets, 25 minutes for the stage). It ended with no router violation too, but sign-off's deck then found 41 corner-to-corner markers instead of 24 (below), since the border between routed and held wires only grew, so it was not kept. The whole stage took 15 minutes on four threads: netlist comparison, cone copy and placement 4, pin access and routing 7, and the flow's finishing stage and GDS 4, without the 2.5 minutes of synthesis.
 
 Sign-off of the routed database
 -------------------------------
