@@ -173,12 +173,17 @@ ci:
 	signoff run signoff/nlc_eco1.toml --only design,bench --out $(BUILD)/signoff/ci-eco1-function
 	$(MAKE) ci-flow
 
-# Sign-off: the flow to GDS, then the whole signoff run and the project's own
-# checks. Both run whatever the other gives, and the target fails if either does.
-signoff: final
+# Sign-off: the flow to GDS and ECO 1 on its database, then the whole signoff
+# run and the project's own checks on both final databases: release 1.0's
+# (signoff/nlc.toml), which is ECO 1's frozen start, and ECO 1's
+# (signoff/nlc_eco1.toml). Each runs whatever the others give, and the target
+# fails if any does.
+signoff: final eco1
 	status=0; \
 	signoff run signoff/nlc.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
+	signoff run signoff/nlc_eco1.toml || status=1; \
+	$(MAKE) own-checks $(ECO1_CHECKS) || status=1; \
 	exit $$status
 
 # ECO 1's sign-off, once make eco1 has built its database: its own signoff
@@ -300,11 +305,11 @@ clock-report:
 	$(foreach corner,SS TT FF,$(call clock_corner,$(corner)))
 
 # Hand-off views of the hard macro
-# Built from the final database into VIEWS, one openroad session for each
-# corner and mode. Give another input with VIEW_DB (ECO 1's is
-# $(ECO1_RESULTS)/6_final.odb), FINAL_GDS or VIEW_FLOORPLAN_DB.
+# Built from ECO 1's final database into VIEWS, one openroad session for each
+# corner and mode. Give another input with VIEW_DB (release 1.0's is
+# $(RESULTS)/6_final.odb), FINAL_GDS or VIEW_FLOORPLAN_DB.
 VIEWS ?= $(BUILD)/views
-VIEW_DB ?= $(FINAL_DB)
+VIEW_DB ?= $(ECO1_RESULTS)/6_final.odb
 FINAL_GDS ?= $(basename $(VIEW_DB)).gds
 VIEW_FLOORPLAN_DB ?= $(FLOORPLAN_DB)
 VIEW_THREADS = 4
@@ -375,10 +380,18 @@ ECO1_LOGS = $(BUILD)/orfs/logs/asap7/nlc/eco1
 # Each round of the ECO's detailed routing stops after this many iterations,
 # since violations against held wires do not clear in later ones.
 ECO1_ROUTE_ITERATIONS = 8
+# The router's own checker then runs around the routed nets at most this many
+# times, and each pass but the last routes again the nets of its markers.
+ECO1_CHECK_PASSES = 10
+# 1: nets whose M1 or M2 wiring passes within 0.2 um of a new cell are routed
+# again with the changed nets in the first round; 0: only the changed nets, and
+# later those of the checker's markers.
+ECO1_NEAR = 0
 ECO1_SOURCE_HASH := $(call hash,eco1,$(ECO1_PATCHES) $(SOURCES) tb/nlc_tb.sv tb/nlc_ref.sv design.json,)
 ECO1_SYNTH_HASH := $(call hash,$(ECO1_SOURCE_HASH) $(TOOLS),,synthesis)
-ECO1_HASH := $(call hash,$(ECO1_SYNTH_HASH) $(FINAL_HASH),flow/nlc/eco1.tcl flow/lib/eco_netlist.tcl \
-	flow/lib/eco_patch.py flow/lib/eco_frozen.py,finishing)
+ECO1_HASH := $(call hash,$(ECO1_SYNTH_HASH) $(FINAL_HASH) $(ECO1_ROUTE_ITERATIONS) $(ECO1_CHECK_PASSES) $(ECO1_NEAR),\
+	flow/nlc/eco1.tcl flow/nlc/eco1_check.tcl flow/lib/eco_route.tcl flow/lib/eco_check_drc.tcl \
+	flow/lib/eco_netlist.tcl flow/lib/eco_patch.py flow/lib/eco_frozen.py,finishing)
 
 .PHONY: eco1_source eco1_synth eco1
 $(eval $(call stage,eco1_source,$(ECO1_SOURCE_HASH),,\
@@ -400,9 +413,15 @@ $(eval $(call stage,eco1,$(ECO1_HASH),$(STAMPS)/eco1_synth-$(ECO1_SYNTH_HASH) $(
 	cp $(RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route_start.odb && \
 	cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route_start.sdc && \
 	cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc && \
+	rm -f $(ECO1_RESULTS)/eco1_checked && \
 	$(ORFS) FLOW_VARIANT=eco1 run NLC_ECO1_PATCH=$(ECO1)/patch.tsv NLC_ECO1_CHANGES=$(ECO1)/changes.tsv \
-		NLC_ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
+		NLC_ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) NLC_ECO1_NEAR=$(ECO1_NEAR) \
 		RUN_SCRIPT=$(CURDIR)/flow/nlc/eco1.tcl RUN_LOG_NAME_STEM=5_6_eco1 && \
+	$(foreach pass,$(shell seq $(ECO1_CHECK_PASSES)),{ test -f $(ECO1_RESULTS)/eco1_checked || \
+		$(ORFS) FLOW_VARIANT=eco1 run NLC_ECO1_PASS=$(pass) NLC_ECO1_CHECK_PASSES=$(ECO1_CHECK_PASSES) \
+		NLC_ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
+		RUN_SCRIPT=$(CURDIR)/flow/nlc/eco1_check.tcl RUN_LOG_NAME_STEM=5_7_eco1_check_$(pass); } &&) \
+	test -f $(ECO1_RESULTS)/eco1_checked && \
 	python3 flow/lib/eco_frozen.py --changes $(ECO1)/changes.tsv --name eco1 \
 		--start $(patsubst $(CURDIR)/%,%,$(RESULTS))/6_final.odb --output $(ECO1)/frozen.toml && \
 	{ cmp -s $(ECO1)/frozen.toml signoff/nlc_eco1_frozen.toml || \

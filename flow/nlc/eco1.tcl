@@ -410,40 +410,12 @@ foreach net [$block getNets] {
 }
 puts "eco1: $unrouted nets without wires before detailed routing"
 
-# Every net that keeps its wires is held as special wiring, without its
-# guides, while the router runs: the router then routes only the nets without
-# wires and treats the held shapes as fixed, where on its own it would work
-# over every net again. The held nets' own wires are detached, since the
-# router rewrites the wiring of the nets that it holds, and are attached again
-# afterwards with their guides. The router writes access points back
-# for every pin and stops on those that the database already holds, so they
-# are cleared first and the router makes them anew.
-proc clear_access_points {} {
-    global block db
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            $iterm clearPrefAccessPoints
-        }
-    }
-    foreach point [$block getAccessPoints] {
-        odb::dbAccessPoint_destroy $point
-    }
-    foreach lib [$db getLibs] {
-        foreach master [$lib getMasters] {
-            foreach mterm [$master getMTerms] {
-                foreach mpin [$mterm getMPins] {
-                    for {set index 0} {$index < [llength [$mpin getPinAccess]]} {incr index} {
-                        $mpin clearPinAccess $index
-                    }
-                }
-            }
-        }
-    }
-}
+source $::env(NLC_ROOT)/flow/lib/eco_route.tcl
 
-# Nets whose M1 or M2 wiring passes over a new cell, or within two tracks of
-# it, are routed again rather than held, since a new cell's pins can only be
-# reached through them.
+# With NLC_ECO1_NEAR set, nets whose M1 or M2 wiring passes over a new cell,
+# or within two tracks of it, are routed again rather than held. Unset, only
+# the changed nets are routed, and the checker's passes move the few that
+# then conflict (flow/nlc/eco1_check.tcl).
 set margin [expr {[$block getDbUnitsPerMicron] / 5}]
 set grid_step [expr {2 * [$block getDbUnitsPerMicron]}]
 set new_boxes [dict create]
@@ -503,124 +475,18 @@ proc near_new_cells {net} {
     return 0
 }
 
-proc hold_nets {first} {
-    global block
-    set itr [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set held {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        if {$first && [near_new_cells $net]} {
-            odb::dbWire_destroy [$net getWire]
-            continue
-        }
-        set guides {}
-        foreach guide [$net getGuides] {
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-                [$guide isConnectedToTerm] [$guide isJumper]]
-        }
-        set swire [odb::dbSWire_create $net ROUTED]
-        $itr begin [$net getWire]
-        while {[$itr getNextPath $path]} {
-            while {[$itr getNextShape $path_shape]} {
-                set shape [odb::dbWirePathShape_shape_get $path_shape]
-                if {[$shape isVia]} {
-                    set point [odb::dbWirePathShape_point_get $path_shape]
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-                } else {
-                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-                }
-            }
-        }
-        set wire [$net getWire]
-        $wire detach
-        $net setSpecial
-        $net clearGuides
-        lappend held [list $net $swire $guides $wire]
-    }
-    return $held
-}
-
-proc release_nets {held} {
-    foreach item $held {
-        lassign $item net swire guides wire
-        odb::dbSWire_destroy $swire
-        $net clearSpecial
-        $wire attach $net
-        foreach guide $guides {
-            lassign $guide layer via_layer box congested connected jumper
-            set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
-            $copy setIsConnectedToTerm $connected
-            $copy setIsJumper $jumper
-        }
-    }
-}
-
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-
-proc routing_left {} {
-    global block
-    set left {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend left $net
-        }
-    }
-    return $left
-}
-
-# Where a new wire cannot pass a held one, both nets lose their wires and are
-# routed again in the next round, with the rest held.
-set report $::env(REPORTS_DIR)/eco1_route_drc.rpt
-for {set round 1} {$round <= 3} {incr round} {
-    clear_access_points
-    set held [hold_nets [expr {$round == 1}]]
-    puts "eco1: round $round, [llength $held] nets held with their wires, [llength [routing_left]] to route"
-    detailed_route -droute_end_iter $::env(NLC_ECO1_ROUTE_ITERATIONS) -output_drc $report -verbose 1 {*}$arguments
-    release_nets $held
-
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set crossing [lsort -unique [regexp -all -inline {net:[^\s]+} $text]]
-    puts "eco1: round $round leaves [regexp -all {violation type} $text] violations on [llength $crossing] nets"
-    if {![llength $crossing]} {
-        break
-    }
-    foreach name $crossing {
-        set net [$block findNet [string range $name 4 end]]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
-set unrouted {}
 foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-        && [$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
+    if {$::env(NLC_ECO1_NEAR) && ![$net isSpecial] && [$net getWire] ne "NULL" && [near_new_cells $net]} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-if {[llength $unrouted] || ![design_is_routed]} {
-    fail "[llength $unrouted] nets are left without wires: [lrange $unrouted 0 9]"
-}
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $::env(RESULTS_DIR)/5_route.odb
-puts "eco1: written [file tail $::env(RESULTS_DIR)]/5_route.odb"
+# The first round routes the changed nets and those released above. The
+# router's checker then runs on the result in a session of its own
+# (flow/nlc/eco1_check.tcl).
+set routed [route_round "round 1" $::env(REPORTS_DIR)/eco1_route_drc.rpt]
+set file [open $::env(RESULTS_DIR)/eco1_routed_nets.txt w]
+puts $file [join $routed \n]
+close $file
+write_db $::env(RESULTS_DIR)/5_5_eco1_routed.odb
+puts "eco1: round 1 written, [llength $routed] nets routed"
