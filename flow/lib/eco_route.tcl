@@ -262,8 +262,11 @@ proc routed_markers {pass names check} {
                 set offset [expr {round($value * $dbu - [lindex $grid_y 0]) % $tile_y}]
                 set edge_distance [expr {min($edge_distance, $offset, $tile_y - $offset)}]
             }
+            # A wire against a cell is the ECO's too: no held wire met a cell
+            # before it, so the cell is new or the wire was routed here.
             set nets {}
             set ours 0
+            set cell 0
             foreach source $sources {
                 if {[string match net:* $source]} {
                     set name [string range $source 4 end]
@@ -271,6 +274,9 @@ proc routed_markers {pass names check} {
                     if {[dict exists $routed $name]} {
                         set ours 1
                     }
+                } elseif {[string match inst:* $source]} {
+                    set ours 1
+                    set cell 1
                 }
             }
             set nets [lsort -unique $nets]
@@ -278,7 +284,7 @@ proc routed_markers {pass names check} {
             if {$ours && $at_edge} {
                 dict set edge_markers [list $type $layer $nets $x0 $y0] 1
             } elseif {$ours && ![dict exists $markers [list $type $layer $nets]]} {
-                dict set markers [list $type $layer $nets] [list $x0 $y0 $x1 $y1]
+                dict set markers [list $type $layer $nets] [list $x0 $y0 $x1 $y1 $cell]
             }
         }
     }

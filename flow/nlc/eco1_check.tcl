@@ -51,7 +51,8 @@ foreach name $routed {
 # on the marker's layer over the marker's box, grown by the corner spacing of
 # 20 nm: the router keeps ordinary spacing to it. The obstructions are removed
 # once the round is routed. Where every net of a marker is the ECO's, all of
-# them are routed again together.
+# them are routed again together, and so is every net of a marker against a
+# cell, which is a held wire over a new cell or a routed one against a cell.
 set names {}
 set obstructions {}
 set dbu [$block getDbUnitsPerMicron]
@@ -67,17 +68,21 @@ dict for {marker box} $markers {
             set held 1
         }
     }
-    lappend names {*}$ours
-    puts "eco1:   $marker at $box"
-    if {$held} {
-        lassign $box x0 y0 x1 y1
+    lassign $box x0 y0 x1 y1 cell
+    puts "eco1:   $marker at $x0 $y0 $x1 $y1[expr {$cell ? ", against a cell" : ""}]"
+    if {$cell} {
+        lappend names {*}$nets
+    } else {
+        lappend names {*}$ours
+    }
+    if {$held && !$cell} {
         lappend obstructions [list [[$block getTech] findLayer $layer] \
             [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
             [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
     }
 }
 set names [lsort -unique $names]
-puts "eco1: check $pass finds [dict size $markers] markers on the routed nets, [llength $names] of the ECO's nets, [llength $obstructions] beside held wires"
+puts "eco1: check $pass finds [dict size $markers] markers on the routed nets or new cells, [llength $names] nets to route again, [llength $obstructions] markers beside held wires"
 file delete $::env(RESULTS_DIR)/eco1_checked
 if {![dict size $markers] || $pass == $passes} {
     if {[dict size $markers]} {
