@@ -484,6 +484,7 @@ foreach net [$block getNets] {
 # The first round routes the changed nets and those released above. The
 # router's checker then runs on the result in a session of its own
 # (flow/nlc/eco1_check.tcl).
+file delete $::env(RESULTS_DIR)/eco1_obstructions.txt
 set routed [route_round "round 1" $::env(REPORTS_DIR)/eco1_route_drc.rpt]
 set file [open $::env(RESULTS_DIR)/eco1_routed_nets.txt w]
 puts $file [join $routed \n]

@@ -50,11 +50,25 @@ foreach name $routed {
 # an ECO net with a held one, the ECO net is routed again with an obstruction
 # on the marker's layer over the marker's box, grown by the corner spacing of
 # 20 nm: the router keeps ordinary spacing to it. The obstructions are removed
-# once the round is routed. Where every net of a marker is the ECO's, all of
-# them are routed again together, and so is every net of a marker against a
-# cell, which is a held wire over a new cell or a routed one against a cell.
+# once the round is routed, and kept in a list that every later pass places
+# again, so that a net cannot go back to a place that an earlier pass took it
+# from. Where every net of a marker is the ECO's, all of them are routed again
+# together, and so is every net of a short, which a held wire over a new
+# cell's pin gives, and of a marker against a cell.
 set names {}
+set obstruction_file $::env(RESULTS_DIR)/eco1_obstructions.txt
 set obstructions {}
+if {[file exists $obstruction_file]} {
+    set file [open $obstruction_file]
+    foreach line [split [string trim [read $file]] \n] {
+        if {[llength $line] != 5} {
+            fail "unreadable obstruction '$line' in $obstruction_file"
+        }
+        lappend obstructions $line
+    }
+    close $file
+}
+set earlier [llength $obstructions]
 set dbu [$block getDbUnitsPerMicron]
 set grow [expr {round(0.02 * $dbu)}]
 dict for {marker box} $markers {
@@ -70,19 +84,19 @@ dict for {marker box} $markers {
     }
     lassign $box x0 y0 x1 y1 cell
     puts "eco1:   $marker at $x0 $y0 $x1 $y1[expr {$cell ? ", against a cell" : ""}]"
-    if {$cell} {
+    if {$cell || $type eq "Short"} {
         lappend names {*}$nets
     } else {
         lappend names {*}$ours
     }
-    if {$held && !$cell} {
-        lappend obstructions [list [[$block getTech] findLayer $layer] \
+    if {$held && !$cell && $type ne "Short"} {
+        lappend obstructions [list $layer \
             [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
             [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
     }
 }
 set names [lsort -unique $names]
-puts "eco1: check $pass finds [dict size $markers] markers on the routed nets or new cells, [llength $names] nets to route again, [llength $obstructions] markers beside held wires"
+puts "eco1: check $pass finds [dict size $markers] markers on the routed nets or new cells, [llength $names] nets to route again, [expr {[llength $obstructions] - $earlier}] markers beside held wires"
 file delete $::env(RESULTS_DIR)/eco1_checked
 if {![dict size $markers] || $pass == $passes} {
     if {[dict size $markers]} {
@@ -97,10 +111,15 @@ if {![dict size $markers] || $pass == $passes} {
 
 set count [unroute $names]
 puts "eco1: check $pass, $count nets lose their wires"
+set file [open $obstruction_file w]
+puts $file [join $obstructions \n]
+close $file
 set placed {}
 foreach item $obstructions {
-    lappend placed [odb::dbObstruction_create $block {*}$item]
+    lassign $item layer x0 y0 x1 y1
+    lappend placed [odb::dbObstruction_create $block [[$block getTech] findLayer $layer] $x0 $y0 $x1 $y1]
 }
+puts "eco1: check $pass, [llength $placed] obstructions placed, [expr {[llength $placed] - $earlier}] of them new"
 set again [route_round "check $pass" $::env(REPORTS_DIR)/eco1_check_${pass}_route_drc.rpt]
 foreach obstruction $placed {
     odb::dbObstruction_destroy $obstruction
