@@ -126,10 +126,14 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
 PICTURE_SIZE ?= 1600
+# PICTURE_BOX = "x0 y0 x1 y1" in um draws a window of the layout
+PICTURE_BOX ?=
+PICTURE_NAME ?= $(STAGE)
 picture:
 	NLC_DB=$(STAGE_DB) NLC_DEF=$(REPORTS)/$(STAGE).def $(OPENROAD) flow/lib/picture.tcl
 	klayout -zz -r flow/lib/picture.py -rd design=$(REPORTS)/$(STAGE).def \
-		-rd lefs="$(LEFS)" -rd image=$(REPORTS)/$(STAGE).png -rd size=$(PICTURE_SIZE)
+		-rd lefs="$(LEFS)" -rd image=$(REPORTS)/$(PICTURE_NAME).png -rd size=$(PICTURE_SIZE) \
+		-rd box="$(PICTURE_BOX)"
 
 # CI checks through global placement
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb

@@ -13,7 +13,7 @@ How the ECO is made
 
 ``make eco1`` applies both patches to a copy of the sources and synthesizes the copy with the flow's own settings. Flat synthesis maps the whole design afresh, so gate and net names differ everywhere even where nothing changed. ``flow/lib/eco_patch.py`` therefore compares the two synthesized netlists by value: every register output, input port and tie gets the same 512 random bits in both, and a register input, clock gate enable or output port whose bits differ has changed. Registers are matched by name, unnamed ones and renamed ones by the values at their inputs. The cones of the changed endpoints are copied from the new netlist down to register outputs and ports, which exist by name in the database.
 
-``flow/nlc/eco1.tcl`` works on release 1.0's routed database. It creates the copied gates and the new registers as scan flops (each placed beside, clocked like and stitched into the chain after a kept register on its clock), reconnects the changed endpoints, and sweeps the gates of the old cones that are left without a load. Every other cell is held firm while the detailed placer legalizes the new cells into the space that the fill gave up. The global router routes the changed nets incrementally. For detailed routing every net that keeps its wires is held as special wiring, so that the router routes only the changed nets and treats the rest as fixed; the held nets' own wires are detached meanwhile and attached again afterwards. Nets whose M1 or M2 wiring passes over a new cell are routed again with the changed ones, since the new cells' pins can only be reached through them. The flow's finishing stage then writes the final database and the GDS.
+``flow/nlc/eco1.tcl`` works on release 1.0's routed database. It creates the copied gates and the new registers as scan flops (each placed beside, clocked like and stitched into the chain after a kept register on its clock), reconnects the changed endpoints, and sweeps the gates of the old cones that are left without a load. Every other cell is held firm while the detailed placer legalizes the new cells into the space that the fill gave up. The global router routes the changed nets incrementally. For detailed routing every net that keeps its wires is held as special wiring, so that the router routes only the changed nets and treats the rest as fixed; the held nets' own wires are detached meanwhile and attached again afterwards. The router keeps ordinary spacing to the held wires but not corner-to-corner spacing, and a held wire can run over a new cell. ``flow/nlc/eco1_check.tcl`` therefore runs the router's own checker on the written database, each pass in a session of its own, around the nets that the ECO routed last. A marker between an ECO net and a held wire sends the ECO net back to the router with an obstruction over the marker, which the router keeps ordinary spacing to and which every later pass places again. A short, a marker between ECO nets and a marker against a cell send every net in them back. No other net moves. The passes stop when no marker is left, or after ten (``ECO1_CHECK_PASSES``). The flow's finishing stage then writes the final database and the GDS. The procedures that route and check are in ``flow/lib/eco_route.tcl``.
 
 ``signoff/nlc_eco1.toml`` judges the result with the same locked limits, the patched RTL and bench, and the patched synthesis as ``files.synth``. Its ``[frozen]`` table (``signoff/nlc_eco1_frozen.toml``, written by ``flow/lib/eco_frozen.py`` from the cells that the ECO changed) starts from release 1.0's final database and keeps the ports, pins, pin order, outline, placement and clock tree, except the swept gates and the new registers. Goals bound the frozen figures from the size of the patch.
 
@@ -44,7 +44,9 @@ Views: setup at the sample outputs
 
 Release 1.0's models read setup at the 26 sample outputs 10.6 to 11.4 ps worse than the flat block at TT and FF, against the check's 10 ps. We traced ``out_data[0]`` at TT on run 5's database. The model's clock-to-output arc at the wrapper's 5.12 fF is 298.66 ps, and the flat path from the clock pin to the port, with the clock ideal and no load set, is 289.5 ps. ``scripts/views_corner.tcl`` sources the SDC before ``write_timing_model`` and leaves its ``set_load 5`` on the outputs, so every clock-to-output arc is characterized with the 5 fF already on the port and gets it again from the integrator's SDC: the arcs of a model written without the load are 14.7 ps shorter at SS and 9 ps at TT, and ``out_data[0]`` then reads 2.0 ps from the flat block at TT.
 
-Writing the models without the load is not enough on its own. On run 5's database it brings TT and FF within the tolerance at every output, but at SS the configuration outputs then read 11.3 to 14.2 ps better in the model than flat (37 of 276 checks fail). The arcs depend on the output load only, so the slow edge that the clock port's driving cell gives at SS, which slows the first clock buffer in the flat block, is then in no arc. The release keeps the models as they were. A fix needs the clock ports' transition in the characterization while the driver's delay stays out of the arcs, and is left open in ``view_liberty_hold``.
+Writing the models without the load is not enough on its own. On run 5's database it brings TT and FF within the tolerance at every output, but at SS the configuration outputs then read 11.3 to 14.2 ps better in the model than flat (37 of 276 checks fail). The arcs depend on the output load only, so the slow edge that the clock port's driving cell gives at SS, which slows the first clock buffer in the flat block, is then in no arc.
+
+A second trial, on a development database of ECO 1, wrote the models without the load and gave each clock port the slew that the SDC's driving cell gives it in the flat block (found in a session of its own under the full SDC: 170 to 179 ps at ``core_clk`` at SS, 109 to 114 at TT, 76 to 79 at FF). That made it worse: at SS the sample inputs read 15.4 to 16.0 ps better in the model than flat, the configuration inputs 8.7 to 11.9 ps better, and ``out_valid`` 12.4 ps worse (43 of 276 checks fail), and TT failed too. Tracing ``out_data[0]`` at TT showed why. The clock port sits on the west edge and the tree's root buffer 90 um in, so the port's net carries 17 fF of wire, and the model gives its clock pin 22.17 fF. The flat block's driving cell drives that wire as a resistive net: 61.96 ps to the port, and a 142.8 ps edge at the root buffer. In the wrapper the same driving cell drives a lumped 22.17 fF: 45.58 ps and a 100.2 ps edge. A Liberty model's clock pin can carry only a lumped capacitance, and ``write_timing_model`` writes arcs that depend on the output load only, so neither way of writing the models that was tried agrees with the flat block at all three corners. With the load in the arcs, as released, the errors offset each other at SS and leave the sample outputs 10.6 to 11.4 ps pessimistic at TT and FF, on the safe side. The layout's own fix is a clock input buffer beside the port, so that the port's net is short; ECO 1 keeps the clock tree as it is, so the views stay as released and the miss is listed in ``signoff/pending`` (``view_liberty_setup``) with this cause. The trial's script change was not kept.
 
 The database before routing
 ---------------------------
@@ -90,62 +92,121 @@ Each attempt ran on release 1.0's routed database with the patch above:
    * - as above, and every net whose M1 or M2 wiring passes within 0.2 um of a new cell routed again with its own guides instead of held
      - 458 nets routed (5,496 um and 9,909 vias), 506, 90, 66 and then no violation in the first round; the database is written
 
-The last is what ``make eco1`` does now. One more attempt also routed again every net whose M1 to M4 wiring passes within 0.2 um of a changed net's global route (2,155 nets, 25 minutes for the stage). It ended with no router violation too, but sign-off's deck then found 41 corner-to-corner markers instead of 24 (below), since the border between routed and held wires only grew, so it was not kept. The whole stage took 15 minutes on four threads: netlist comparison, cone copy and placement 4, pin access and routing 7, and the flow's finishing stage and GDS 4, without the 2.5 minutes of synthesis.
+That last attempt was release 1.1's script. One more attempt also routed again every net whose M1 to M4 wiring passes within 0.2 um of a changed net's global route (2,155 nets, 25 minutes for the stage). It ended with no router violation too, but sign-off's deck then found 41 corner-to-corner markers instead of 24 (below), since the border between routed and held wires only grew, so it was not kept. The whole stage took 15 minutes on four threads: netlist comparison, cone copy and placement 4, pin access and routing 7, and the flow's finishing stage and GDS 4, without the 2.5 minutes of synthesis.
+
+Routing against the router's own checker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The corner-to-corner markers are seen by the router's checker (``drt::check_drc``) on a database read afresh, where every net is wiring, and not by the router while the neighbours are held as fixed shapes. The router also keeps its copy of the design for the rest of a session and only updates it: a second ``detailed_route`` in the same session saw the held nets as they were at the first, which is what stopped the second round on copied guides (DRT-0218) above, and a check in the same session found 1 marker where a fresh session found 27. So ``make eco1`` now routes once in ``eco1.tcl`` and runs each checker pass in a session of its own (``eco1_check.tcl``), with the checker itself in a child session on the database just written. The checker works in tiles of seven routing cells (3.99 um) and reports false markers where a shape crosses a tile's edge: 3 to 12 nm from the edge for pairs of nets, up to 36 nm for one net, at the same place in every pass whatever was routed. Those are listed in the log and left to sign-off, shorts aside. Development runs on eight threads, each from release 1.0's routed database with the same patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routing
+     - outcome
+   * - release 1.1's script (the changed nets and every net within 0.2 um of a new cell, 458 in the first round), then both nets of each checker marker routed again
+     - 42 markers on the routed nets after the first round, 22 after one pass, stopped
+   * - only the 204 changed nets in the first round, then both nets of each marker routed again
+     - 27, 14, 10, 13, 8, 6, 5 and 5 markers in eight passes; on six threads, 28, 18, 9 and 11 after four, where sign-off's deck found 8 corner-to-corner markers and its router check 10, and two shorts and an end-of-line keep-out between held wires and two new flops, which no pass had acted on because neither net was the ECO's
+   * - as the last, with every net within 0.3 um of a marker on its layer or the ones next to it routed again too
+     - 318 more nets in the first pass; stopped
+   * - as the last, within 0.08 um and on the marker's layer
+     - 95 more nets in the first pass, and 33 markers after it against 27 before; stopped
+   * - only the changed nets in the first round; where a marker pairs an ECO net with a held wire, the ECO net alone routed again around an obstruction over the marker grown by 20 nm; markers between ECO nets route all of them again
+     - 27, 11 and 9 markers after two passes (the third pass stopped, because its script was edited while it ran)
+   * - as the last, and a marker between a wire and a cell routes every net in it again (commit ``0a21f28``, which release 1.2 built)
+     - 30, 12, 9, 8, 5, 4, 4, 5, 4 and 4 markers in ten passes: each pass takes the obstruction away again, so an ECO net goes back to the place that the pass before moved it from, and three ECO nets keep a short to one of two held wires beside a new cell's pin
+   * - as the last, with every obstruction kept for the later passes, and a short routing both its nets again (what ``make eco1`` does now)
+     - 30, 10, 4, 1, 1 and 0 markers: clean after five routing passes, with 30 obstructions, 210 nets routed in all (the 204 changed nets and 6 held nets of shorts), 31 minutes for the stage on eight threads beside another build
+
 
 Sign-off of the routed database
 -------------------------------
 
-``signoff run signoff/nlc_eco1.toml`` on the ECO's final database (development build, 16 minutes):
+Release 1.1's script, on its development database: ``signoff run signoff/nlc_eco1.toml`` gave SIGNOFF FAIL, 25 passed; failed: drc (4 M2.S.6 and 20 M3.S.6 corner-to-corner markers), routing (11 and 35 corner-spacing pairs), goals (493 nets rerouted, at most 412) and record. Hold WNS at FF was +4.1 ps against +10.2 in release 1.0, on a scan shift path in ``g_lane[1].g_tap[1]`` whose capture clock ran 58 ps through one leaf buffer of ``core_clk_regs``: that script also routed again the nets whose M1 or M2 wiring passed near a new cell, clock nets among them.
+
+The script that release 1.2 built (commit ``0a21f28``) left four markers after its ten passes, three M2 shorts and one corner-spacing pair, each between an ECO net and a held wire beside a new cell; sign-off of that database is in runs/release_1_2.rst. A picture of the ECO's region of the die, 14 to 58 um by 4 to 32 um, on that database: ``runs/eco1_region.png`` (``make picture`` with ``PICTURE_BOX``).
+
+The script of commit ``9623c96``, on its development database (eight threads, from release 1.0's routed database): ``signoff run signoff/nlc_eco1.toml``, 20 minutes beside another build:
 
 .. code-block:: text
 
-   FAIL  drc          3 of 5 items passed, 726 s
-           fail rule/M2.S.6: 4 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (27.28, 13.06) in nlc, ... ; stock blocks have none
-           fail rule/M3.S.6: 20 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (24.51, 15.87) in nlc, ... ; stock blocks have none
-   FAIL  routing      5 of 7 items passed, 802 s
-           fail rules/Corner_Spacing/M2: 11 ...: _004179_ and eco1_net_126 at 39.804 23.085 um, ...
-           fail rules/Corner_Spacing/M3: 35 ...: _000397_ and clknet_4_12_0_u_estimator.u_mac1.accumulator_clk at 27.243 40.980 um, ...
-   FAIL  goals        6 of 7 items passed, 0 s
-           fail nets_rerouted: 493 (at most 412)
+   PASS  frozen       7 of 7 items passed, 218 s
+   PASS  drc          3 of 3 items passed, 962 s
+   PASS  gatesim      22 of 22 items passed, 999 s
+   PASS  rtl          6 of 6 items passed, 1178 s
+   PASS  goals        7 of 7 items passed, 0 s
    ERROR record       0 of 1 items passed, 0 s
            error run: runs/signoff.csv has no row for nlc_eco1: run once with --record, and commit it
-   SIGNOFF FAIL nlc_eco1 (not signed off): 25 passed; failed: routing, drc, goals, record; open: mutants; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL nlc_eco1 (not signed off): 28 passed; failed: record; open: mutants; not applicable: antenna, rebuilt, levels, faults
 
-Everything else passes: equivalence with the patched synthesis, the RTL check against the patched RTL, the bench on both netlists from random starts, crossings, frozen (7 of 7), timing in both modes at SS, TT and FF, clocks, electrical, power, drop and LVS by tracing. Setup WNS is +13.6 ps at SS (+13.5 in release 1.0), and hold WNS +4.1 ps at FF (+10.2 in release 1.0); the path that lost the 6 ps was not read yet. The figures: 59,515 placed cells, 144 added, 84 removed, none resized or moved, 493 nets rerouted, static drop 2.05%, 71.5 mW.
+Every check passes but the record, which needs its first ``--record`` run, and the mutant score, which is open (``nlc_eco1:mutants:all``). The routing check finds no marker and the deck none in its windows. The frozen figures: 144 cells added, 84 removed, none moved or resized, 294 nets rerouted (goals 216, 126, 0 and 412). Setup WNS is +13.5 ps at SS and hold WNS +10.3 ps at FF (+16.4 at SS), as in release 1.0 within 0.3 ps; 59,515 placed cells, 343,131 um of wire, static drop 2.05% at 71.5 mW. ``make eco`` was not run again: timing passes.
 
-The router held the untouched nets as fixed shapes and kept ordinary spacing to them, but not corner-to-corner spacing, so 46 such pairs between new or rerouted wires and their neighbours reach sign-off. They need a last round of the router that sees the neighbours as wires, not fixed shapes. The 493 rerouted nets are the 206 that the patch touches and the nets that pass over a new cell, so the goal of 412, set from the patch alone, is missed. ``make eco`` was not run again: timing passes. The record needs its first ``--record`` run once the database is clean.
+The changed paths, worst slack at the two outputs in functional mode from sign-off's timing (``timing/func/CORNER/sta.tsv``), release 1.0 (run 6) against this database:
 
-The project's own checks pass on the ECO's database with the patched RTL and bench: SLVT 8.0%, utilization 53.5%, power ratios 12.6% and 51.9%, the scan flush through 16 chains of 345 to 492 flops (the three new flops are stitched into chain 15), scan order, the four-state reset check (``cfg_in_tready`` up 27.4 ns after reset), and the clock report (insertion 342.4 ps and skew 86.0 ps at SS, sample port registers −28.8, +24.9 and +23.7 ps from the mean).
+.. list-table::
+   :header-rows: 1
+
+   * - port, corner
+     - setup, release 1.0
+     - setup, ECO 1
+     - hold, release 1.0
+     - hold, ECO 1
+   * - ``cfg_in_tready``, SS
+     - 1,543.9 ps, from the fabric reset synchronizer
+     - 1,819.1 ps, from ``cfg_in_tready`` flop
+     - 177.6 ps, from ``in_drop``
+     - 125.8 ps, from ``cfg_in_tready`` flop
+   * - ``cfg_in_tready``, FF
+     - 1,754.4 ps
+     - 1,889.0 ps
+     - 86.5 ps
+     - 66.1 ps
+   * - ``cfg_out_tvalid``, SS
+     - 1,647.3 ps, from the fabric reset synchronizer
+     - 1,805.5 ps, from ``out_valid``
+     - 139.4 ps, from ``out_valid``
+     - 136.9 ps, from ``out_valid``
+   * - ``cfg_out_tvalid``, FF
+     - 1,797.6 ps
+     - 1,881.3 ps
+     - 71.9 ps
+     - 72.7 ps
+
+Both outputs now have a single path from their flop, so setup gains the logic that was after the flop and hold is that flop's clock-to-output.
 
 Views of the ECO's database
 ---------------------------
 
-``make views`` and ``make view-check`` with ``VIEW_DB`` set to the ECO's final database: the LEF and netlist checks pass, and the models now agree with the flat block at both handshake outputs at every corner. SS passes whole, and TT and FF fail only on the known setup at the 26 sample outputs.
+``make views`` and ``make view-check`` on run 7's build, whose views are made from ECO 1's database of release 1.2: the LEF and netlist checks pass, and the models agree with the flat block at both handshake outputs at every corner. SS passes whole, and TT and FF fail only on setup at the 26 sample outputs (above).
 
 .. list-table::
    :header-rows: 1
 
    * - port, hold, model minus flat
-     - release 1.0
-     - ECO 1
+     - release 1.0 (run 5)
+     - ECO 1 (run 7)
    * - ``cfg_in_tready`` at SS, TT, FF
      - +201.4, +145.6, +113.1 ps
-     - +18.6, +14.2, +11.4 ps
+     - +18.7, +14.3, +11.4 ps
    * - ``cfg_out_tvalid`` at SS, TT, FF
      - +161.4, +118.1, +90.0 ps
-     - +17.8, +12.9, +10.1 ps
+     - +17.9, +12.9, +10.1 ps
 
 .. code-block:: text
 
+   view_check_lef: PASS
+   view_check_netlist: PASS
    view_compare: SS PASS, 276 port checks within 10 ps (setup) and 45 ps (hold); not compared: core_rst_n fabric_rst_n
    view_compare: TT FAIL, 26 of 276 checks
    view_compare: FF FAIL, 26 of 276 checks
 
+The largest hold difference is +39.0 ps at ``scan_out[14]`` at SS, inside the 45 ps tolerance; the setup misses are 10.62 to 11.43 ps at TT and 10.64 to 11.34 ps at FF.
+
 Still open
 ----------
 
-* The corner-to-corner spacing between new and held wires (24 deck markers, 46 router rule pairs), so the ECO's database is not releasable yet, and ``make signoff`` still builds and judges release 1.0's database only; ``make signoff-eco1`` judges the ECO's.
-* The goal on rerouted nets (493 against 412) and the ECO configuration's first record run.
+* Release 1.2's database of ECO 1 fails sign-off's routing and drc checks on four markers that the script it built left behind. The script of commit ``9623c96`` removes them on a development build of the same inputs; the next release builds it.
+* The ECO configuration's first ``signoff run --record``, which waits for that release.
 * The mutant score on the patched RTL, 24 of 30 (``nlc_eco1:mutants:all``).
-* The views' setup at the sample outputs at TT and FF (10.6 to 11.4 ps, the output load counted twice), and the fix that keeps SS within tolerance.
-* Release 1.2, which needs the above and one ``make signoff`` from a fresh clone with the ECO in it.
+* The views' setup at the 26 sample outputs at TT and FF (``view_liberty_setup``), whose cause a Liberty model cannot carry.

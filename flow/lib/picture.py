@@ -10,7 +10,13 @@ options.lefdef_config.produce_special_routing = False
 view = pya.LayoutView()
 view.load_layout(design, options, True)
 view.max_hier()
-view.zoom_fit()
+# a window "x0 y0 x1 y1" in um, else the whole design
+box = globals().get("box", "")
+if box:
+    x0, y0, x1, y1 = (float(value) for value in box.split())
+    view.zoom_box(pya.DBox(x0, y0, x1, y1))
+else:
+    view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 # pixels on a side, 1600 unless given
