@@ -80,7 +80,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants`, the design and bench checks of ECO 1's patched RTL and bench (`signoff/nlc_eco1.toml`), the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan targets), and `signoff run --early` on the placed database. A CI run on a clean clone took 17 minutes (commit `881d92d`).
+It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants`, the design and bench checks of ECO 1's patched RTL and bench (`signoff/nlc_eco1.toml`), the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan targets), and `signoff run --early` on the placed database. A CI run on a clean clone took 19 minutes (commit `9623c96`, beside other runs).
 
 The whole build and sign-off:
 
