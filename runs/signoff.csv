@@ -16,3 +16,20 @@ nlc,setup_slack_ns,0.013488
 nlc,synth_cells,57278
 nlc,timed_endpoints,31824
 nlc,wire_length_um,342593
+nlc_eco1,bench_latency_cycles,8
+nlc_eco1,bench_samples_per_cycle,2
+nlc_eco1,bench_steady_end_ns,24027.9
+nlc_eco1,bench_steady_start_ns,4623.9
+nlc_eco1,cell_area_um2,9121.42
+nlc_eco1,core_area_um2,31371.5
+nlc_eco1,die_area_um2,32141.3
+nlc_eco1,excepted_endpoints,790
+nlc_eco1,exceptions,22
+nlc_eco1,hold_slack_ns,0.010259
+nlc_eco1,max_delays_ns,0.888
+nlc_eco1,period_ns,0.8888
+nlc_eco1,power_mw,71.4694
+nlc_eco1,setup_slack_ns,0.013488
+nlc_eco1,synth_cells,57305
+nlc_eco1,timed_endpoints,31836
+nlc_eco1,wire_length_um,343131

@@ -4,7 +4,7 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 
 ![routed layout](runs/route.png)
 
-**Status: not signed off.** The RTL is frozen (doc/plan.rst, RTL freeze), and ECO 1 (runs/eco1.rst) changes the configuration port on release 1.0's routed database. `make signoff` builds release 1.0's database, makes ECO 1 on it, and judges both whole. Release 1.2 (run 7, runs/release_1_2.rst) gives SIGNOFF OPEN for release 1.0's database, with the mutant score as the one open check, and SIGNOFF FAIL for ECO 1's, whose routing keeps four markers; the fix of the ECO's script is judged on a development build only. The table follows ECO 1's database, the one that the hand-off views are made from; its last line keeps release 1.0's database, ECO 1's frozen start. `runs/signoff.csv` holds run 5's recorded figures of release 1.0's configuration, which later runs are compared with; ECO 1's configuration has none yet. Figures come from the RTL at TAPS = 3 with ECO 1's patch, and from the runs named. Run 7 is the `make signoff` of commit `0a21f28` from a fresh clone into an empty build folder. Run 5 is that of commit `ddd5724` (release 1.0), and run 3 the first whole sign-off, of commit `f778034` (runs/first_signoff.rst).
+**Status: not signed off.** The RTL is frozen (doc/plan.rst, RTL freeze), and ECO 1 (runs/eco1.rst) changes the configuration port on release 1.0's routed database. `make signoff` builds release 1.0's database, makes ECO 1 on it, and judges both whole. Release 1.2 (run 7, runs/release_1_2.rst) gives SIGNOFF OPEN for release 1.0's database, with the mutant score as the one open check, and SIGNOFF FAIL for ECO 1's, whose routing keeps four markers; the fix of the ECO's script is judged on a development build only. The table follows ECO 1's database, the one that the hand-off views are made from; its last line keeps release 1.0's database, ECO 1's frozen start. `runs/signoff.csv` holds the recorded figures that later runs are compared with: run 5's for release 1.0's configuration, and for ECO 1's those of its first `signoff run --record`, on the development build of the script of commit `9623c96` (runs/eco1.rst). Figures come from the RTL at TAPS = 3 with ECO 1's patch, and from the runs named. Run 7 is the `make signoff` of commit `0a21f28` from a fresh clone into an empty build folder. Run 5 is that of commit `ddd5724` (release 1.0), and run 3 the first whole sign-off, of commit `f778034` (runs/first_signoff.rst).
 
 | target | required | measured (ECO 1's database) | run |
 |---|---|---|---|
