@@ -3,7 +3,7 @@ Palencia-NLC integration
 
 ``nlc`` is a hard macro on an L-shaped outline, built flat in ASAP7 with about 59,500 placed cells and six ``fakeram_256x64`` SRAMs. The receiver places four instances, one per fiber port. Each notch is left to that port's channelizer input buffer, which takes the corrected samples from the notch edge. Figures on this page come from run 5, the ``make signoff`` run of release 1.0 (commit ``ddd5724``) recorded in Release 1.0, unless a figure names another run. Pin positions and the power grid were read from run 3's final database, whose floorplan and grid run 5 shares.
 
-From release 1.2 the hand-off is ECO 1's database (run 7, runs/eco1.rst), made on release 1.0's routed database: ``cfg_in_tready`` and ``cfg_out_tvalid`` each come from one flop, with the cycle behaviour that the interface specification gives (Configuration stream, Resets), 144 cells are added and 84 removed, and no kept cell, pin or supply moves. The figures of release 1.0 below therefore hold for it unless this page says otherwise. Scan chain 15 holds three more flops (345), as its table says.
+From release 1.2 the hand-off is ECO 1's database (run 7, runs/eco1.rst; in release 1.3, run 8, whose ECO 1 database passes every sign-off check but the mutant score), made on release 1.0's routed database: ``cfg_in_tready`` and ``cfg_out_tvalid`` each come from one flop, with the cycle behaviour that the interface specification gives (Configuration stream, Resets), 144 cells are added and 84 removed, and no kept cell, pin or supply moves. The figures of release 1.0 below therefore hold for it unless this page says otherwise. Scan chain 15 holds three more flops (345), as its table says.
 
 Outline
 -------
@@ -373,7 +373,7 @@ Scan
 
 Scan is mux-D with the kit's ``SDFH`` flops, 7,714 of them in 16 chains (7,711 in release 1.0; ECO 1 adds three to chain 15). ``scan_en`` is 0 in functional operation, and the chip must hold it there. In test the tester switches ``scan_en`` only while both clocks are stopped or between bursts, and holds it constant through each capture. The block times only the buffer tree of ``scan_en``, with no budget outside. While ``scan_en`` is 1 all clock gates pass the clock. Shift runs at 10 ns on both clocks, and loading the longest chain takes 492 shift cycles (4.92 us).
 
-Chains 0 to 14 are clocked by ``core_clk`` and chain 15 by ``fabric_clk``. An ``SDFH`` has only the inverted output ``QN``, so the bit shifted in at ``scan_in`` is stored true and inverted in turn along a chain. In run 7 only buffers sit between the flops, and a chain gives its ``scan_in`` bit at ``scan_out`` inverted exactly when it holds an odd number of flops. The table below is written by ``make scan-order`` from the final netlist of ECO 1 in run 7, release 1.2's hand-off database.
+Chains 0 to 14 are clocked by ``core_clk`` and chain 15 by ``fabric_clk``. An ``SDFH`` has only the inverted output ``QN``, so the bit shifted in at ``scan_in`` is stored true and inverted in turn along a chain. In run 7 only buffers sit between the flops, and a chain gives its ``scan_in`` bit at ``scan_out`` inverted exactly when it holds an odd number of flops. The table below is written by ``make scan-order`` from the final netlist of ECO 1 in run 7, release 1.2's hand-off database; run 8 (release 1.3) wrote the same table.
 
 .. include:: scan_chains.rst
 
@@ -384,7 +384,7 @@ The scan ports keep their hold checks in functional mode. Each chain now starts 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into ``build/views``, and ``make view-check`` reads them back. Both targets are described in the README, and their method and results in Hand-off views. The views that the figures below come from were made from ECO 1's final database of run 7, release 1.2.
+``make views`` writes the hand-off views from the final database into ``build/views``, and ``make view-check`` reads them back. Both targets are described in the README, and their method and results in Hand-off views. The views that the figures below come from were made from ECO 1's final database of run 7, release 1.2, and again from that of run 8, release 1.3, with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +406,7 @@ Views
 
 The abstract blocks M1 to M7 over the L as a polygon, keeps the block's M8 straps as obstructions, carries only VDD and VSS on M9, and gives the L to placers as an ``OVERLAP`` polygon. With the kit's technology LEF, OpenROAD reports ``ODB-0176`` and skips that shape, and a chip flow in OpenROAD must not rely on it to open the notch. The Liberty models are made by ``write_timing_model`` from the functional SDC with the clock tree propagated and ``scan_en`` left free, which gives ``scan_en`` setup and hold checks in the models. The models carry no derates. The boundary SDC keeps only what names ports and clocks, and is what the chip applies at the macro. ASAP7 has one set of RC rules, and the three SPEF files are the same extraction.
 
-The view check of run 7 passed the LEF (159 signal pins against the floorplan) and both netlists (59,521 and 144,494 instances). Its timing comparison passed at SS, and at TT and FF failed only on setup at the 26 sample outputs, which the models read 10.6 to 11.4 ps worse than the flat block (on the safe side, over the check's 10 ps).
+The view checks of runs 7 and 8 passed the LEF (159 signal pins against the floorplan) and both netlists (59,521 and 144,494 instances). Its timing comparison passed at SS, and at TT and FF failed only on setup at the 26 sample outputs, which the models read 10.6 to 11.4 ps worse than the flat block (on the safe side, over the check's 10 ps).
 
 Not checked or estimated
 ------------------------
@@ -415,7 +415,7 @@ Not checked or estimated
 * Glitch power is not counted, because the activity comes from simulation without cell delays.
 * ASAP7 has no LVS deck. LVS in run 5 traced the GDS to the cells' pins and found no open or short, with the SRAMs as black boxes with their LEF pins.
 * DRC used the kit's deck on 65 of the die's 324 windows in run 5, with the SRAMs as black boxes. It found no violation there, and 60,942 markers in 15 rules that stock blocks also break were not judged.
-* The Liberty models of release 1.0 overstated hold slack at ``cfg_in_tready`` and ``cfg_out_tvalid`` by up to 201.4 ps at SS, because each output had a short and a long path from the clock and ``write_timing_model`` keeps one late clock-to-output table. ECO 1 drives both from one flop, and its models agree with the flat block on hold at every port within the check's 45 ps (model minus flat +18.7 and +17.9 ps at SS, +14.3 and +12.9 at TT, +11.4 and +10.1 at FF, run 7). The models still read hold up to 39.0 ps better than the flat block at some outputs, since they use the late table for hold too, and the chip should allow for that.
+* The Liberty models of release 1.0 overstated hold slack at ``cfg_in_tready`` and ``cfg_out_tvalid`` by up to 201.4 ps at SS, because each output had a short and a long path from the clock and ``write_timing_model`` keeps one late clock-to-output table. ECO 1 drives both from one flop, and its models agree with the flat block on hold at every port within the check's 45 ps (model minus flat +18.7 and +17.9 ps at SS, +14.3 and +12.9 at TT, +11.4 and +10.1 at FF, runs 7 and 8). The models still read hold up to 39.0 ps better than the flat block at some outputs, since they use the late table for hold too, and the chip should allow for that.
 * The models read setup at the 26 sample outputs at TT and FF 10.6 to 11.4 ps worse than the flat block, over the check's 10 ps and on the safe side. Part is the SDC's 5 fF output load, which the models' arcs carry and the chip's SDC adds again; the rest is the clock port's 17 fF of wire to the tree's root buffer, which a model can give only as a lumped pin capacitance, so the chip's driver into the model's clock pin sees a shorter delay and a faster edge than into the block's own resistive wire (runs/eco1.rst, Views: setup at the sample outputs).
 * A global derate applied at the top scales the model's clock-to-output arcs but not its setup and hold checks. Inputs then read 10 to 20 ps better in a derated wrapper than in the derated flat block at SS.
 * No flat timing of the chip with four instances was run, and the models were not loaded into a full-chip tool. Shift mode was not compared through the models, and the GDS copy among the views was not read back.

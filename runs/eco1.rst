@@ -125,7 +125,7 @@ Sign-off of the routed database
 
 Release 1.1's script, on its development database: ``signoff run signoff/nlc_eco1.toml`` gave SIGNOFF FAIL, 25 passed; failed: drc (4 M2.S.6 and 20 M3.S.6 corner-to-corner markers), routing (11 and 35 corner-spacing pairs), goals (493 nets rerouted, at most 412) and record. Hold WNS at FF was +4.1 ps against +10.2 in release 1.0, on a scan shift path in ``g_lane[1].g_tap[1]`` whose capture clock ran 58 ps through one leaf buffer of ``core_clk_regs``: that script also routed again the nets whose M1 or M2 wiring passed near a new cell, clock nets among them.
 
-The script that release 1.2 built (commit ``0a21f28``) left four markers after its ten passes, three M2 shorts and one corner-spacing pair, each between an ECO net and a held wire beside a new cell; sign-off of that database is in runs/release_1_2.rst. A picture of the ECO's region of the die, 14 to 58 um by 4 to 32 um, on that database: ``runs/eco1_region.png`` (``make picture`` with ``PICTURE_BOX``).
+The script that release 1.2 built (commit ``0a21f28``) left four markers after its ten passes, three M2 shorts and one corner-spacing pair, each between an ECO net and a held wire beside a new cell; sign-off of that database is in runs/release_1_2.rst.
 
 The script of commit ``9623c96``, on its development database (eight threads, from release 1.0's routed database): ``signoff run signoff/nlc_eco1.toml``, 20 minutes beside another build:
 
@@ -141,6 +141,10 @@ The script of commit ``9623c96``, on its development database (eight threads, fr
    SIGNOFF FAIL nlc_eco1 (not signed off): 28 passed; failed: record; open: mutants; not applicable: antenna, rebuilt, levels, faults
 
 Every check passes but the record, which needs its first ``--record`` run, and the mutant score, which is open (``nlc_eco1:mutants:all``). The routing check finds no marker and the deck none in its windows. The frozen figures: 144 cells added, 84 removed, none moved or resized, 294 nets rerouted (goals 216, 126, 0 and 412). Setup WNS is +13.5 ps at SS and hold WNS +10.3 ps at FF (+16.4 at SS), as in release 1.0 within 0.3 ps; 59,515 placed cells, 343,131 um of wire, static drop 2.05% at 71.5 mW. ``make eco`` was not run again: timing passes.
+
+``signoff run signoff/nlc_eco1.toml --record`` on the same development database (17 minutes, alone on the machine) then gave SIGNOFF OPEN, 28 passed, open: mutants, and wrote the configuration's 17 recorded figures to ``runs/signoff.csv`` (commit ``d82a56d``).
+
+Release 1.3 (run 8, runs/release_1_3.rst) built this script from a fresh clone of commit ``d82a56d``. Its checker passes found 30, 10, 4, 1, 1 and 0 markers, as on the development build, and its final DEF of ECO 1 is the development build's apart from the header. Sign-off of ECO 1's configuration gave SIGNOFF OPEN, 29 passed, with the mutant score the one open check; the record check passed against the rows above. A picture of the ECO's region of the die, 14 to 58 um by 4 to 32 um, on run 8's database: ``runs/eco1_region.png`` (``make picture STAGE=final`` with ``RESULTS`` at ECO 1's results and ``PICTURE_BOX``).
 
 The changed paths, worst slack at the two outputs in functional mode from sign-off's timing (``timing/func/CORNER/sta.tsv``), release 1.0 (run 6) against this database:
 
@@ -178,7 +182,7 @@ Both outputs now have a single path from their flop, so setup gains the logic th
 Views of the ECO's database
 ---------------------------
 
-``make views`` and ``make view-check`` on run 7's build, whose views are made from ECO 1's database of release 1.2: the LEF and netlist checks pass, and the models agree with the flat block at both handshake outputs at every corner. SS passes whole, and TT and FF fail only on setup at the 26 sample outputs (above).
+``make views`` and ``make view-check`` on run 7's build, whose views are made from ECO 1's database of release 1.2, and again on run 8's build (release 1.3), with the same figures: the LEF and netlist checks pass, and the models agree with the flat block at both handshake outputs at every corner. SS passes whole, and TT and FF fail only on setup at the 26 sample outputs (above).
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +210,5 @@ The largest hold difference is +39.0 ps at ``scan_out[14]`` at SS, inside the 45
 Still open
 ----------
 
-* Release 1.2's database of ECO 1 fails sign-off's routing and drc checks on four markers that the script it built left behind. The script of commit ``9623c96`` removes them on a development build of the same inputs; the next release builds it.
-* The ECO configuration's first ``signoff run --record``, which waits for that release.
 * The mutant score on the patched RTL, 24 of 30 (``nlc_eco1:mutants:all``).
 * The views' setup at the 26 sample outputs at TT and FF (``view_liberty_setup``), whose cause a Liberty model cannot carry.

@@ -182,6 +182,39 @@ Every figure is from the flow's own timing (``make timing``) over the SS and FF 
      - 4 router markers, deck 0
      - 9,121.4
      - 53.5%
+   * - signoff run --record, ECO 1's configuration, on the development build of 9623c96's script
+     - 9e27388 and eco/eco1/rtl.patch
+     - sign-off, whole, OPEN; first recorded figures of the configuration
+     - 59,515
+     - +13.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,121.4
+     - 53.5%
+   * - make signoff, run 8, release 1.3, release 1.0's database
+     - 9e27388 (flow d82a56d)
+     - sign-off, whole, OPEN
+     - 59,455
+     - +13.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 9,115.9
+     - 53.5%
+   * - make signoff, run 8, release 1.3, ECO 1's database
+     - 9e27388 and eco/eco1/rtl.patch (flow d82a56d)
+     - sign-off, whole, OPEN
+     - 59,515
+     - +13.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,121.4
+     - 53.5%
 
 
-The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``, that of ECO 1 in ``eco1.rst``, and that of run 7 in ``release_1_2.rst``. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.
+The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``, that of ECO 1 in ``eco1.rst``, that of run 7 in ``release_1_2.rst``, and that of run 8 in ``release_1_3.rst``. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.
