@@ -9,7 +9,7 @@ NUM_CORES = 8
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DEFAULT_GOAL = place
-.PHONY: synth scan floorplan gpl place cts route eco final placed-db early timing picture check check-flow check-floorplan ci-flow units clean ci signoff signoff-eco1
+.PHONY: synth scan floorplan gpl place cts route eco final placed-db early timing picture eco1-marks check check-flow check-floorplan ci-flow units clean ci signoff signoff-eco1
 
 # ORFS call
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
@@ -125,15 +125,20 @@ timing:
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+# PICTURE_SIZE is "width height" in pixels, or one number for a square
 PICTURE_SIZE ?= 1600
 # PICTURE_BOX = "x0 y0 x1 y1" in um draws a window of the layout
 PICTURE_BOX ?=
 PICTURE_NAME ?= $(STAGE)
+# PICTURE_MARK names a file of "cell NAME" and "net NAME" lines to draw in
+# colour over a pale layout. PICTURE_ROUTING=0 leaves the signal wires out.
+PICTURE_MARK ?=
+PICTURE_ROUTING ?= 1
 picture:
 	NLC_DB=$(STAGE_DB) NLC_DEF=$(REPORTS)/$(STAGE).def $(OPENROAD) flow/lib/picture.tcl
 	klayout -zz -r flow/lib/picture.py -rd design=$(REPORTS)/$(STAGE).def \
-		-rd lefs="$(LEFS)" -rd image=$(REPORTS)/$(PICTURE_NAME).png -rd size=$(PICTURE_SIZE) \
-		-rd box="$(PICTURE_BOX)"
+		-rd lefs="$(LEFS)" -rd image=$(REPORTS)/$(PICTURE_NAME).png -rd size="$(PICTURE_SIZE)" \
+		-rd box="$(PICTURE_BOX)" -rd mark="$(PICTURE_MARK)" -rd routing=$(PICTURE_ROUTING)
 
 # CI checks through global placement
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
@@ -331,7 +336,9 @@ views:
 	@$(foreach corner,$(VIEW_CORNERS),\
 		NLC_DB=$(VIEW_DB) NLC_VIEWS=$(VIEWS) NLC_CORNER=$(corner) NLC_LIBS="$(call CORNER_LIBS,$(corner))" \
 		NLC_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules NLC_SDC=constraints/func.sdc \
-		$(VIEW_OPENROAD) scripts/views_corner.tcl | tee $(VIEWS)/logs/corner_$(corner).log | grep '^views_corner' &&) true
+		$(VIEW_OPENROAD) scripts/views_corner.tcl | tee $(VIEWS)/logs/corner_$(corner).log | grep '^views_corner' && \
+		python3 scripts/views_hold_lib.py --corner $(corner) --model $(VIEWS)/lib/nlc_$(corner).lib \
+			--arrivals $(VIEWS)/logs/arrivals_$(corner).tsv --output $(VIEWS)/lib/nlc_$(corner)_hold.lib &&) true
 	@$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
 		NLC_DB=$(VIEW_DB) NLC_CORNER=$(corner) NLC_LIBS="$(call CORNER_LIBS,$(corner))" \
 		NLC_SPEF=$(VIEWS)/spef/nlc_$(corner).spef NLC_SDC=constraints/$(mode).sdc \
@@ -341,14 +348,19 @@ views:
 # Read-back of the views
 # Port slacks of the model in a wrapper are compared with the flat block's
 # in functional mode, both without derates. The resets are left out, because
-# their bound is a set_max_delay to the synchronizers inside.
+# their bound is a set_max_delay to the synchronizers inside. The model may
+# read hold at most VIEW_HOLD_OPTIMISM better than the flat block and at most
+# VIEW_HOLD_PESSIMISM worse. Release 1.3's views have no hold model, and
+# VIEW_HOLD_SUFFIX= reads their one model for both checks.
 VIEW_CHECK = $(VIEWS)/check
 VIEW_LEF ?= $(VIEWS)/lef/nlc.lef
 VIEW_NETLIST ?= $(VIEWS)/verilog/nlc.v
 VIEW_PHYSICAL_NETLIST ?= $(VIEWS)/verilog/nlc_physical.v
 VIEW_LIB_DIR ?= $(VIEWS)/lib
+VIEW_HOLD_SUFFIX ?= _hold
 VIEW_SETUP_TOLERANCE = 10
-VIEW_HOLD_TOLERANCE = 45
+VIEW_HOLD_OPTIMISM = 10
+VIEW_HOLD_PESSIMISM = 45
 view-check:
 	@mkdir -p $(VIEW_CHECK)
 	status=0; \
@@ -362,14 +374,16 @@ view-check:
 			NLC_LIBS="$(call CORNER_LIBS,$(corner))" NLC_SDC=$(VIEWS)/sdc/nlc_func_$(corner).sdc \
 			NLC_OUTPUT=$(VIEW_CHECK)/flat_$(corner).tsv \
 			$(OWN_OPENROAD) scripts/view_timing.tcl > $(VIEW_CHECK)/flat_$(corner).log 2>&1 || status=1; \
-		NLC_SIDE=model NLC_MODEL=$(VIEW_LIB_DIR)/nlc_$(corner).lib NLC_WRAPPER=$(VIEW_CHECK)/wrapper.v \
+		NLC_SIDE=model NLC_MODEL=$(VIEW_LIB_DIR)/nlc_$(corner).lib \
+			NLC_HOLD_MODEL=$(VIEW_LIB_DIR)/nlc_$(corner)$(VIEW_HOLD_SUFFIX).lib NLC_WRAPPER=$(VIEW_CHECK)/wrapper.v \
 			NLC_LIBS="$(call CORNER_LIBS,$(corner))" NLC_SDC=$(VIEWS)/sdc/nlc_func_$(corner)_boundary.sdc \
 			NLC_OUTPUT=$(VIEW_CHECK)/model_$(corner).tsv \
 			sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/view_timing.tcl \
 			> $(VIEW_CHECK)/model_$(corner).log 2>&1 || status=1; \
 		python3 scripts/view_compare.py --corner $(corner) --flat $(VIEW_CHECK)/flat_$(corner).tsv \
 			--model $(VIEW_CHECK)/model_$(corner).tsv --skip core_rst_n fabric_rst_n \
-			--setup-tolerance $(VIEW_SETUP_TOLERANCE) --hold-tolerance $(VIEW_HOLD_TOLERANCE) || status=1;) \
+			--setup-tolerance $(VIEW_SETUP_TOLERANCE) --hold-optimism $(VIEW_HOLD_OPTIMISM) \
+			--hold-pessimism $(VIEW_HOLD_PESSIMISM) || status=1;) \
 	exit $$status
 
 # ECO 1: registered configuration handshake outputs
@@ -431,6 +445,14 @@ $(eval $(call stage,eco1,$(ECO1_HASH),$(STAMPS)/eco1_synth-$(ECO1_SYNTH_HASH) $(
 	{ cmp -s $(ECO1)/frozen.toml signoff/nlc_eco1_frozen.toml || \
 		echo "eco1: the changed cells differ from those in signoff/nlc_eco1_frozen.toml: see $(ECO1)/frozen.toml"; } && \
 	$(ORFS) FLOW_VARIANT=eco1 do-finish do-gds))
+
+# Cells that ECO 1 added and nets that it routed, for PICTURE_MARK. The frozen
+# check's count of rerouted nets also takes in those removed with the swept
+# gates, which the final database no longer holds.
+ECO1_MARKS ?= $(ECO1)/marks.txt
+eco1-marks:
+	{ awk -F'\t' '$$1 == "added" { print "cell", $$2 }' $(ECO1)/changes.tsv && \
+		sort -u $(ECO1_RESULTS)/eco1_routed_nets.txt | awk 'NF { print "net", $$1 }'; } > $(ECO1_MARKS)
 
 # The project's own checks on the ECO's database, with the patched RTL and bench
 ECO1_CHECKS = FINAL_DB=$(ECO1_RESULTS)/6_final.odb OWN=$(BUILD)/own/eco1 RTL=$(ECO1_SOURCE)/rtl \

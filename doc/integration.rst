@@ -384,7 +384,7 @@ The scan ports keep their hold checks in functional mode. Each chain now starts 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into ``build/views``, and ``make view-check`` reads them back. Both targets are described in the README, and their method and results in Hand-off views. The views that the figures below come from were made from ECO 1's final database of run 7, release 1.2, and again from that of run 8, release 1.3, with the same figures.
+``make views`` writes the hand-off views from the final database into ``build/views``, and ``make view-check`` reads them back. Both targets are described in the README, and their method and results in Hand-off views. The views of releases 1.2 and 1.3 were made from ECO 1's final database of runs 7 and 8, with the same figures. They have no hold models. The hold figures below come from views made again from run 8's database with the hold models (Hand-off views, Hold models).
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +395,10 @@ Views
      - ``gds/nlc.gds``
    * - LEF abstract of the L
      - ``lef/nlc.lef``
-   * - Liberty models at SS, TT and FF
+   * - Liberty models at SS, TT and FF, for setup
      - ``lib/nlc_SS.lib``, ``nlc_TT.lib``, ``nlc_FF.lib``
+   * - Liberty models at SS, TT and FF, for hold
+     - ``lib/nlc_SS_hold.lib``, ``nlc_TT_hold.lib``, ``nlc_FF_hold.lib``
    * - netlists, without and with physical-only cells
      - ``verilog/nlc.v``, ``verilog/nlc_physical.v``
    * - SPEF per corner
@@ -406,7 +408,38 @@ Views
 
 The abstract blocks M1 to M7 over the L as a polygon, keeps the block's M8 straps as obstructions, carries only VDD and VSS on M9, and gives the L to placers as an ``OVERLAP`` polygon. With the kit's technology LEF, OpenROAD reports ``ODB-0176`` and skips that shape, and a chip flow in OpenROAD must not rely on it to open the notch. The Liberty models are made by ``write_timing_model`` from the functional SDC with the clock tree propagated and ``scan_en`` left free, which gives ``scan_en`` setup and hold checks in the models. The models carry no derates. The boundary SDC keeps only what names ports and clocks, and is what the chip applies at the macro. ASAP7 has one set of RC rules, and the three SPEF files are the same extraction.
 
-The view checks of runs 7 and 8 passed the LEF (159 signal pins against the floorplan) and both netlists (59,521 and 144,494 instances). Its timing comparison passed at SS, and at TT and FF failed only on setup at the 26 sample outputs, which the models read 10.6 to 11.4 ps worse than the flat block (on the safe side, over the check's 10 ps).
+Each corner has two models of the cell ``nlc``, and the chip must read both. ``write_timing_model`` builds every clock-to-output table on the late arrival, so ``nlc_SS.lib`` is right for setup and reads hold too well at the outputs. ``nlc_SS_hold.lib`` is the same library (named ``nlc_SS_hold``) with each clock-to-output table moved to the early arrival of its port and edge. The setup and hold checks at the inputs are the same in both files. In OpenSTA, for example, the SS models are read as follows:
+
+.. code-block:: tcl
+
+   read_liberty -max nlc_SS.lib
+   read_liberty -min nlc_SS_hold.lib
+
+A tool that takes one library per analysis should time hold on the hold model. Note that the hold model counts the chip's output load once, while the setup model counts 5 fF of it twice (see below).
+
+The view checks of runs 7 and 8 passed the LEF (159 signal pins against the floorplan) and both netlists (59,521 and 144,494 instances). The timing comparison now reads both models and compares each port with the flat block in functional mode. Setup must agree within 10 ps. The model may read hold at most 10 ps better than the flat block, because the chip closes hold on it, and at most 45 ps worse. On the views with hold models, hold stays inside that bound at every port and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold, model minus flat
+     - SS
+     - TT
+     - FF
+   * - largest, model better
+     - +8.24 ps (``scan_in[15]``)
+     - +4.40 ps (``scan_in[15]``)
+     - +6.05 ps (``out_valid``)
+   * - smallest, model worse
+     - −7.32 ps (``cfg_in_tready``)
+     - −4.45 ps (``in_data[16]``)
+     - −6.50 ps (``scan_in[11]``)
+   * - range over the 77 outputs
+     - −7.32 to −1.54 ps
+     - −4.20 to +4.16 ps
+     - −2.28 to +6.05 ps
+
+SS passes whole, and TT and FF fail only on setup at the 26 sample outputs, which the models read 10.6 to 11.4 ps worse than the flat block (on the safe side, over the check's 10 ps).
 
 Not checked or estimated
 ------------------------
@@ -415,8 +448,9 @@ Not checked or estimated
 * Glitch power is not counted, because the activity comes from simulation without cell delays.
 * ASAP7 has no LVS deck. LVS in run 5 traced the GDS to the cells' pins and found no open or short, with the SRAMs as black boxes with their LEF pins.
 * DRC used the kit's deck on 65 of the die's 324 windows in run 5, with the SRAMs as black boxes. It found no violation there, and 60,942 markers in 15 rules that stock blocks also break were not judged.
-* The Liberty models of release 1.0 overstated hold slack at ``cfg_in_tready`` and ``cfg_out_tvalid`` by up to 201.4 ps at SS, because each output had a short and a long path from the clock and ``write_timing_model`` keeps one late clock-to-output table. ECO 1 drives both from one flop, and its models agree with the flat block on hold at every port within the check's 45 ps (model minus flat +18.7 and +17.9 ps at SS, +14.3 and +12.9 at TT, +11.4 and +10.1 at FF, runs 7 and 8). The models still read hold up to 39.0 ps better than the flat block at some outputs, since they use the late table for hold too, and the chip should allow for that.
+* The Liberty models of release 1.0 overstated hold slack at ``cfg_in_tready`` and ``cfg_out_tvalid`` by up to 201.4 ps at SS, because each output had a short and a long path from the clock and ``write_timing_model`` keeps one late clock-to-output table. ECO 1 drives both from one flop, and its models agreed with the flat block on hold at every port within the check's former 45 ps (model minus flat +18.7 and +17.9 ps at SS, +14.3 and +12.9 at TT, +11.4 and +10.1 at FF, runs 7 and 8). Those views have only the setup models, which read hold 10.1 to 39.0 ps better than the flat block at every output (most at ``scan_out[14]`` at SS), so a chip must not close hold on them. The hold models above replace them for hold.
 * The models read setup at the 26 sample outputs at TT and FF 10.6 to 11.4 ps worse than the flat block, over the check's 10 ps and on the safe side. Part is the SDC's 5 fF output load, which the models' arcs carry and the chip's SDC adds again; the rest is the clock port's 17 fF of wire to the tree's root buffer, which a model can give only as a lumped pin capacitance, so the chip's driver into the model's clock pin sees a shorter delay and a faster edge than into the block's own resistive wire (runs/eco1.rst, Views: setup at the sample outputs).
+* The hold models keep the transition tables of the setup models, which come from the late analysis. The view check cannot compare them, because nothing follows the port in its wrapper.
 * A global derate applied at the top scales the model's clock-to-output arcs but not its setup and hold checks. Inputs then read 10 to 20 ps better in a derated wrapper than in the derated flat block at SS.
 * No flat timing of the chip with four instances was run, and the models were not loaded into a full-chip tool. Shift mode was not compared through the models, and the GDS copy among the views was not read back.
 * Shift power was not measured.

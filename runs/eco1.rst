@@ -11,11 +11,11 @@ The RTL change is ``eco/eco1/rtl.patch``. The ready flop is loaded one cycle ahe
 How the ECO is made
 -------------------
 
-``make eco1`` applies both patches to a copy of the sources and synthesizes the copy with the flow's own settings. Flat synthesis maps the whole design afresh, so gate and net names differ everywhere even where nothing changed. ``flow/lib/eco_patch.py`` therefore compares the two synthesized netlists by value: every register output, input port and tie gets the same 512 random bits in both, and a register input, clock gate enable or output port whose bits differ has changed. Registers are matched by name, unnamed ones and renamed ones by the values at their inputs. The cones of the changed endpoints are copied from the new netlist down to register outputs and ports, which exist by name in the database.
+``make eco1_source`` applies both patches to a copy of the sources in ``build/eco1``, and ``make eco1_synth`` synthesizes the copy with the flow's own settings. ``make eco1`` runs both stages first where their inputs have changed. Flat synthesis maps the whole design afresh, so gate and net names differ everywhere even where nothing changed. ``flow/lib/eco_patch.py`` therefore compares the two synthesized netlists by value: every register output, input port and tie gets the same 512 random bits in both, and a register input, clock gate enable or output port whose bits differ has changed. Registers are matched by name, unnamed ones and renamed ones by the values at their inputs. The cones of the changed endpoints are copied from the new netlist down to register outputs and ports, which exist by name in the database.
 
 ``flow/nlc/eco1.tcl`` works on release 1.0's routed database. It creates the copied gates and the new registers as scan flops (each placed beside, clocked like and stitched into the chain after a kept register on its clock), reconnects the changed endpoints, and sweeps the gates of the old cones that are left without a load. Every other cell is held firm while the detailed placer legalizes the new cells into the space that the fill gave up. The global router routes the changed nets incrementally. For detailed routing every net that keeps its wires is held as special wiring, so that the router routes only the changed nets and treats the rest as fixed; the held nets' own wires are detached meanwhile and attached again afterwards. The router keeps ordinary spacing to the held wires but not corner-to-corner spacing, and a held wire can run over a new cell. ``flow/nlc/eco1_check.tcl`` therefore runs the router's own checker on the written database, each pass in a session of its own, around the nets that the ECO routed last. A marker between an ECO net and a held wire sends the ECO net back to the router with an obstruction over the marker, which the router keeps ordinary spacing to and which every later pass places again. A short, a marker between ECO nets and a marker against a cell send every net in them back. No other net moves. The passes stop when no marker is left, or after ten (``ECO1_CHECK_PASSES``). The flow's finishing stage then writes the final database and the GDS. The procedures that route and check are in ``flow/lib/eco_route.tcl``.
 
-``signoff/nlc_eco1.toml`` judges the result with the same locked limits, the patched RTL and bench, and the patched synthesis as ``files.synth``. Its ``[frozen]`` table (``signoff/nlc_eco1_frozen.toml``, written by ``flow/lib/eco_frozen.py`` from the cells that the ECO changed) starts from release 1.0's final database and keeps the ports, pins, pin order, outline, placement and clock tree, except the swept gates and the new registers. Goals bound the frozen figures from the size of the patch.
+``signoff/nlc_eco1.toml`` judges the result with the same locked limits, the patched RTL and bench, and the patched synthesis as ``files.synth``. Its ``[frozen]`` table (``signoff/nlc_eco1_frozen.toml``, written by ``flow/lib/eco_frozen.py`` from the cells that the ECO changed) starts from release 1.0's final database and keeps the ports, pins, pin order, outline, placement and clock tree, except the swept gates and the new registers. Goals bound the frozen figures from the size of the patch. ``make signoff-eco1`` builds ECO 1 where needed and runs this configuration and the own checks on its database alone.
 
 Function
 --------
@@ -144,7 +144,7 @@ Every check passes but the record, which needs its first ``--record`` run, and t
 
 ``signoff run signoff/nlc_eco1.toml --record`` on the same development database (17 minutes, alone on the machine) then gave SIGNOFF OPEN, 28 passed, open: mutants, and wrote the configuration's 17 recorded figures to ``runs/signoff.csv`` (commit ``d82a56d``).
 
-Release 1.3 (run 8, runs/release_1_3.rst) built this script from a fresh clone of commit ``d82a56d``. Its checker passes found 30, 10, 4, 1, 1 and 0 markers, as on the development build, and its final DEF of ECO 1 is the development build's apart from the header. Sign-off of ECO 1's configuration gave SIGNOFF OPEN, 29 passed, with the mutant score the one open check; the record check passed against the rows above. A picture of the ECO's region of the die, 14 to 58 um by 4 to 32 um, on run 8's database: ``runs/eco1_region.png`` (``make picture STAGE=final`` with ``RESULTS`` at ECO 1's results and ``PICTURE_BOX``).
+Release 1.3 (run 8, runs/release_1_3.rst) built this script from a fresh clone of commit ``d82a56d``. Its checker passes found 30, 10, 4, 1, 1 and 0 markers, as on the development build, and its final DEF of ECO 1 is the development build's apart from the header. Sign-off of ECO 1's configuration gave SIGNOFF OPEN, 29 passed, with the mutant score the one open check; the record check passed against the rows above. A picture of the ECO's region of the die, 0 to 68 um by 0 to 34 um, on run 8's database, with the added cells framed in blue and the routed nets in red over a pale layout: ``runs/eco1_region.png`` (``make eco1-marks``, then ``make picture STAGE=final`` with ``RESULTS`` at ECO 1's results, ``PICTURE_BOX`` and ``PICTURE_MARK``).
 
 The changed paths, worst slack at the two outputs in functional mode from sign-off's timing (``timing/func/CORNER/sta.tsv``), release 1.0 (run 6) against this database:
 

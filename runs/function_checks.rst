@@ -176,3 +176,21 @@ Mutant 20 changes no output, as the argument above says, so with the time it nee
 The counterexample to mutant 11 is not a trace of the design. The model's inputs are unnamed, and we read them in the order of the ports, which puts the two clocks where the model has clock ticks. From the all-zero start the trace releases ``core_rst_n`` and raises ``in_valid`` in its first cycle, but it also ticks 9 of the model's gated clocks on their own, with no enable behind them, and it never passes through reset. In the design every gated clock follows its enable, and the reasoning above shows that the extra cube shifts then only reload zeros. It gives no bench case for that reason. We did not build a model with the clock gates kept, so this rests on the argument and the hand-run sweep above, not on a proof.
 
 None of this changes the verdict that sign-off gives, and ``nlc:mutants:all`` stays in ``signoff/pending`` with the figure and, as a fault of the command, with the fixed proof limit named as the reason that mutant 20 is not replaced.
+
+Model convergence
+-----------------
+
+``python3 model/converge.py`` runs the model's estimator on 20 pilot windows of 2,048 samples with a planted memory-polynomial distortion at TAPS = 3. Each window is corrected with the set that is active while it runs, so window 0 is still uncorrected. On commit ``a6cb27d`` (3 s) the error of the corrected output fell from −37.4 dBFS to −70.8 dBFS after the first window, which is also the error with the planted set itself:
+
+.. code-block:: text
+
+   convergence: TAPS 3, 20 windows of 2048 samples, lambda 3fbe76c9, delta_inv 08000000, floor 00000400
+   planted c2 [1311, -492, 246] c3 [2458, 819, -410]
+   window  0: error  -37.4 dBFS uncorrected,  -37.4 dBFS corrected, drop   0.0 dB
+   window  1: error  -37.4 dBFS uncorrected,  -70.8 dBFS corrected, drop  33.4 dB
+   window 20: error  -37.4 dBFS uncorrected,  -70.8 dBFS corrected, drop  33.4 dB
+   window 20: error  -70.8 dBFS with the planted set
+   learned c2 [1313, -496, 246] c3 [2453, 817, -408]
+   updates skipped 574, sets discarded 0
+
+From window 1 to window 20 the corrected error stays between −70.7 and −71.2 dBFS.

@@ -21,6 +21,8 @@ The record check failed in the ``make signoff`` run only because run 3's recorde
 
 The block is therefore not signed off, and the mutant score is the one check that stands open.
 
+The checks that pass are timing in both modes at SS, TT and FF with 5% OCV, the port budgets, slew, capacitance and fanout, placement, routing, DRC with the kit's deck, LVS by tracing, the power grid and static drop, equivalence, crossings, the bench on the RTL and both netlists, and coverage.
+
 Figures
 -------
 
@@ -49,6 +51,8 @@ Figures
      - +20.7
 
 TNS is 0 in both modes at every corner. The ECO swapped 10 cells to SLVT for setup and 23 one flavor slower for hold. Slew, capacitance and fanout pass, and clock slew at TT is 31.4 ps. The router left no violation and the kit's deck found none on the 65 windows that it ran on (60,942 markers in 15 rules that stock blocks also break were not judged), with the SRAMs as black boxes. LVS traced the GDS to the cells' pins with no open or short, since ASAP7 has no LVS deck. Static drop at SS is 1.93% (12.1 mV) on VDD and 2.05% (12.9 mV) on VSS, against the 3% limit. There are 59,455 placed cells (57,278 at synthesis), 8.0% of them SLVT, and the L is 53.5% utilized at the floorplan.
+
+The project's own checks (``make own-checks``) all pass on run 5's final database. Besides the SLVT share and the utilization above, the scan flush runs through all 7,711 flops on 16 chains (342 to 492 flops each), the four-state reset check finds no unknown control output after reset, and ``make clock-report`` finds the sample port registers within DR9's 30 ps of the mean ``core_clk`` arrival at every corner (table above).
 
 Power from the bench's activity, final netlist and extracted parasitics (``make power-ratio``). The SRAMs' figures are their typical Liberty model plus the 5 mW per SRAM that the limits assume, and every total is an estimate for that reason. Glitch power is not counted.
 

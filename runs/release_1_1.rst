@@ -23,7 +23,7 @@ Nothing that builds the layout changed: the flow's stage hashes are those of rel
 * The mutant survivors were run through sign-off's own proof with more time (runs/function_checks.rst, Proofs with more time). ``patience`` scales the tools' wall-clock time-outs but not the proofs' fixed 20 s CPU limit, so ``signoff/nlc.toml`` leaves it at 1, and it adds nothing to CI or to ``make signoff``. Given 241 s, the proof shows mutant 20 equivalent, so a command that honoured the setting would replace it. Mutants 4, 19 and 22 stay undecided after 306, 1,345 and 1,348 s. Mutant 11 has a five-cycle counterexample only in the proof's model, where gated clocks tick without their enables. The row is marked as a fault of the command and keeps its figure.
 * ``make power-ratio`` counts each SRAM's accesses per cycle in the three power runs, and gives the SRAMs' power as 5 mW times the access rate plus the kit model's figure, beside the fixed 5 mW per SRAM (runs/power.rst).
 * ``make scan-order`` writes the order, clock and polarity of every scan flop from the final netlist. The integration notes take their scan table from it (doc/scan_chains.rst and .tsv).
-* The plan derives the ``core_clk`` insertion target from the chip-level derate on the boundary paths, 355 ps at SS in place of 330 ps with no derivation (Clock tree), and ``make clock-report`` now checks it and the 90 ps skew target at SS.
+* The plan derives the ``core_clk`` insertion target from the chip-level derate on the boundary paths, 355 ps at SS in place of 330 ps with no derivation (Clock tree), and ``make clock-report`` now checks it and the 90 ps skew target at SS. The check was seen to fail on run 5's database with its insertion bound set to 330 ps.
 
 Figures
 -------

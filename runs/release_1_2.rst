@@ -124,7 +124,7 @@ The changed paths, worst slack at the two outputs in functional mode from sign-o
      - 71.9 ps
      - 73.2 ps
 
-Each output now has one path, from its flop, so setup gains the logic that followed the flop, and hold at ``cfg_in_tready`` is that flop's clock-to-output, 20 to 52 ps shorter than the old shortest path and still above 66 ps at FF.
+Each output now has one path, from its flop, so setup gains the logic that followed the flop, and hold at ``cfg_in_tready`` is that flop's clock-to-output, 20 to 52 ps shorter than the old shortest path and still above 66 ps at FF. The worst slacks of the whole block in functional mode move by 0.5 ps at most (figures above).
 
 Run time
 --------

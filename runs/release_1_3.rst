@@ -117,9 +117,9 @@ The changed paths, worst slack at the two outputs in functional mode from sign-o
      - 71.9 ps
      - 72.7 ps
 
-Each output has one path, from its flop, so setup gains the logic that followed the flop, and hold at ``cfg_in_tready`` is that flop's clock-to-output, 20 to 52 ps shorter than the old shortest path and still 66 ps or more at FF.
+Each output has one path, from its flop, so setup gains the logic that followed the flop, and hold at ``cfg_in_tready`` is that flop's clock-to-output, 20 to 52 ps shorter than the old shortest path and still 66 ps or more at FF. The worst slacks of the whole block in functional mode move by 0.5 ps at most (figures above).
 
-A picture of the ECO's region of the die, 14 to 58 um by 4 to 32 um, on run 8's ECO 1 database: ``runs/eco1_region.png`` (``make picture STAGE=final`` with ``RESULTS`` at ECO 1's results and ``PICTURE_BOX="14 4 58 32"``). The whole die is ``runs/route.png``, release 1.0's layout, which ECO 1 changes only in that region.
+A picture of the ECO's region of the die, 0 to 68 um by 0 to 34 um, on run 8's ECO 1 database: ``runs/eco1_region.png``. The 144 cells that ECO 1 added are framed in blue and the 210 nets that it routed are drawn in red over a pale layout (``make eco1-marks``, then ``make picture STAGE=final`` with ``RESULTS`` at ECO 1's results, ``PICTURE_BOX="0 0 68 34"``, ``PICTURE_SIZE="1360 680"`` and ``PICTURE_MARK`` at the list). The frozen check's 294 rerouted nets also count the 84 nets that went with the removed gates, which the final database no longer holds. The whole die is ``runs/layout.png``, ECO 1's final database of run 8 without the supply grid and signal wires (``PICTURE_ROUTING=0``, 800 pixels).
 
 Run time
 --------
@@ -146,7 +146,7 @@ Run time
    * - ``make views``, then ``make view-check``
      - 6.3 and 2.3, beside the sign-off runs
 
-Against the 118.7 minutes of the flow to the GDS, the ECO cost 27.9 minutes of build and 26.6 of sign-off and own checks.
+Against the 118.7 minutes of the flow to the GDS, the ECO cost 27.9 minutes of build and 26.6 of sign-off and own checks. Sign-off and the own checks of both databases took 51.7 minutes together.
 
 Views
 -----

@@ -9,7 +9,8 @@ parser.add_argument("--flat", required=True)
 parser.add_argument("--model", required=True)
 parser.add_argument("--corner", required=True)
 parser.add_argument("--setup-tolerance", type=float, required=True, help="ps")
-parser.add_argument("--hold-tolerance", type=float, required=True, help="ps")
+parser.add_argument("--hold-optimism", type=float, required=True, help="ps the model may read hold better")
+parser.add_argument("--hold-pessimism", type=float, required=True, help="ps the model may read hold worse")
 parser.add_argument("--skip", nargs="*", default=[])
 args = parser.parse_args()
 
@@ -41,32 +42,42 @@ failures = []
 if set(flat) != set(model):
     failures.append(f"ports differ: {sorted(set(flat) ^ set(model))}")
 
-worst = {"setup": (0.0, ""), "hold": (0.0, "")}
-compared = 0
+# Setup must agree both ways. Hold may read only a little better in the model,
+# because a chip closes hold on the model, and a model that reads worse costs
+# only buffers.
+bounds = {"setup": (-args.setup_tolerance, args.setup_tolerance), "hold": (-args.hold_pessimism, args.hold_optimism)}
+differences = {"setup": [], "hold": []}
 for port in sorted(set(flat) & set(model)):
     if port in args.skip:
         continue
-    for index, (check, tolerance) in enumerate([("setup", args.setup_tolerance), ("hold", args.hold_tolerance)]):
+    for index, check in enumerate(["setup", "hold"]):
         ours, theirs = flat[port][index], model[port][index]
         if ours is None and theirs is None:
             continue
         if ours is None or theirs is None:
             failures.append(f"{port} {check}: flat {ours}, model {theirs}")
             continue
-        compared += 1
         difference = theirs - ours
-        if abs(difference) > abs(worst[check][0]):
-            worst[check] = (difference, port)
-        if abs(difference) > tolerance:
+        differences[check].append((difference, port))
+        low, high = bounds[check]
+        if not low <= difference <= high:
             failures.append(f"{port} {check}: flat {ours:.2f} ps, model {theirs:.2f} ps, {difference:+.2f} ps "
-                            f"(tolerance {tolerance:g})")
+                            f"(bounds {low:+g} to {high:+g})")
 
-for check in worst:
-    difference, port = worst[check]
-    print(f"view_compare: {args.corner} {check}, largest model minus flat slack {difference:+.2f} ps at {port or '-'}")
+for check, found in differences.items():
+    if not found:
+        failures.append(f"no port has a {check} slack on both sides")
+    elif check == "setup":
+        difference, port = max(found, key=lambda pair: abs(pair[0]))
+        print(f"view_compare: {args.corner} setup, largest model minus flat slack {difference:+.2f} ps at {port}")
+    else:
+        for extreme, (difference, port) in [("largest", max(found)), ("smallest", min(found))]:
+            print(f"view_compare: {args.corner} hold, {extreme} model minus flat slack {difference:+.2f} ps at {port}")
+compared = sum(len(found) for found in differences.values())
 for failure in failures:
     print(f"view_compare: {args.corner} FAIL, {failure}")
-if failures or not compared:
+if failures:
     sys.exit(f"view_compare: {args.corner} FAIL, {len(failures)} of {compared} checks")
-print(f"view_compare: {args.corner} PASS, {compared} port checks within {args.setup_tolerance:g} ps (setup) "
-      f"and {args.hold_tolerance:g} ps (hold); not compared: {' '.join(args.skip) or 'none'}")
+print(f"view_compare: {args.corner} PASS, {compared} port checks, model minus flat within "
+      f"{args.setup_tolerance:g} ps for setup and {-args.hold_pessimism:+g} to {args.hold_optimism:+g} ps for hold; "
+      f"not compared: {' '.join(args.skip) or 'none'}")

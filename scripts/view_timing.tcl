@@ -11,7 +11,19 @@ if {$::env(NLC_SIDE) eq "flat"} {
     read_spef $::env(NLC_SPEF)
     unset -nocomplain ::env(NLC_SCAN_FREE)
 } else {
-    read_liberty $::env(NLC_MODEL)
+    # setup and hold models
+    foreach path [list $::env(NLC_MODEL) $::env(NLC_HOLD_MODEL)] {
+        if {![file exists $path]} {
+            puts "view_timing: FAIL, no model $path"
+            exit 1
+        }
+    }
+    if {$::env(NLC_HOLD_MODEL) eq $::env(NLC_MODEL)} {
+        read_liberty $::env(NLC_MODEL)
+    } else {
+        read_liberty -max $::env(NLC_MODEL)
+        read_liberty -min $::env(NLC_HOLD_MODEL)
+    }
     read_verilog $::env(NLC_WRAPPER)
     link_design nlc_wrapper
 }

@@ -1,0 +1,56 @@
+Releases
+========
+
+A release is one commit that a ``make signoff`` run built from a fresh clone into an empty build folder on eight threads, with ``make views`` and ``make view-check`` run on the same build. No release is signed off yet, because no run has given SIGNOFF PASS. Releases 1.0 and 1.1 judge one configuration, ``signoff/nlc.toml``. From release 1.2 on, ``make signoff`` also makes ECO 1 on release 1.0's routed database and judges it with ``signoff/nlc_eco1.toml``, and the hand-off views come from ECO 1's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - run
+     - ``make signoff``
+     - verdict
+     - record
+   * - 1.0
+     - ``ddd5724``
+     - 5
+     - 134 minutes
+     - SIGNOFF FAIL on the record check only, then SIGNOFF OPEN after ``signoff run --record`` on the same build (27 passed, mutants open)
+     - Release 1.0
+   * - 1.1
+     - ``845ca18``
+     - 6
+     - 143.5 minutes
+     - SIGNOFF OPEN, 28 passed, mutants open
+     - Release 1.1
+   * - 1.2
+     - ``0a21f28``
+     - 7
+     - 241.6 minutes
+     - release 1.0's database SIGNOFF OPEN (28 passed, mutants open), ECO 1's SIGNOFF FAIL (26 passed, routing, LVS and record failed, mutants open)
+     - Release 1.2
+   * - 1.3
+     - ``d82a56d``
+     - 8
+     - 198.3 minutes
+     - release 1.0's database SIGNOFF OPEN (28 passed), ECO 1's SIGNOFF OPEN (29 passed), mutants open in both
+     - Release 1.3
+
+Each record gives the run's verdict lines, its figures at SS, TT and FF, the view check and what stayed open. The runs that led to release 1.0 are recorded in First whole sign-off (run 3, commit ``f778034``) and in Closure after the first sign-off (runs 4 and 5).
+
+What each release adds
+----------------------
+
+Release 1.0 is the first complete hand-off. Every sign-off check passes in run 5 except the mutant score (25 of 30, bar 85%), the own checks pass on its final database, and the views and the integration notes come from it. Its Liberty models fail the view check on hold at ``cfg_in_tready`` and ``cfg_out_tvalid`` by up to 201 ps.
+
+Release 1.1 changes no stage of the flow, and run 6 repeats run 5's layout and figures. It adds the mutant survivors' proofs with more time, SRAM power by access rate, the scan order of every chain (``make scan-order``) and the ``core_clk`` insertion target of 355 ps at SS that ``make clock-report`` checks.
+
+Release 1.2 adds ECO 1, which drives ``cfg_in_tready`` and ``cfg_out_tvalid`` from one flop each (ECO 1: registered configuration handshake). Its ECO script left four router markers on M2, so routing and LVS failed on ECO 1's database. The views from that database agree with the flat block on hold at every port within 45 ps.
+
+Release 1.3 builds the ECO script of commit ``9623c96``, which keeps each checker pass's obstructions for the later passes and routes both nets of a short again. ECO 1's database is clean in routing, DRC and LVS, and its configuration passes every check but the mutant score (24 of 30).
+
+Recorded figures
+----------------
+
+``runs/signoff.csv`` holds the figures that sign-off's record check compares later runs with. Release 1.0's configuration keeps those of run 5's ``signoff run --record``. ECO 1's configuration has those of its first ``signoff run --record``, on the development build of the script of commit ``9623c96`` (ECO 1: registered configuration handshake, Sign-off of the routed database). Run 8's ECO 1 database has the same final DEF as that build apart from the header, and its record check passed against them.
