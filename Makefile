@@ -9,7 +9,7 @@ NUM_CORES = 8
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DEFAULT_GOAL = place
-.PHONY: synth scan floorplan gpl place cts route eco final placed-db early timing picture eco1-marks check check-flow check-floorplan ci-flow units clean ci signoff signoff-eco1
+.PHONY: synth scan floorplan gpl place cts route eco final placed-db early timing picture eco1-marks check check-flow check-floorplan ci-flow units clean ci signoff signoff-eco1 signoff-eco2
 
 # ORFS call
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
@@ -173,34 +173,61 @@ clean:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(REPORTS)
 
 # CI: model checks, signoff's function checks on the RTL (coverage from RTL
-# freeze on) and on ECO 1's patched RTL and bench, the flow through global
-# placement
+# freeze on), the bench on ECO 1's and on ECO 2's patched RTL, the flow through
+# global placement
 ci:
 	python3 model/check_model.py
 	signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) eco1_source
 	signoff run signoff/nlc_eco1.toml --only design,bench --out $(BUILD)/signoff/ci-eco1-function
+	$(MAKE) eco2_source
+	signoff run signoff/nlc_eco2.toml --only design,bench --out $(BUILD)/signoff/ci-eco2-function
 	$(MAKE) ci-flow
 
-# Sign-off: the flow to GDS and ECO 1 on its database, then the whole signoff
-# run and the project's own checks on both final databases: release 1.0's
-# (signoff/nlc.toml), which is ECO 1's frozen start, and ECO 1's
-# (signoff/nlc_eco1.toml). Each runs whatever the others give, and the target
-# fails if any does.
-signoff: final eco1
-	status=0; \
-	signoff run signoff/nlc.toml || status=1; \
-	$(MAKE) own-checks || status=1; \
-	signoff run signoff/nlc_eco1.toml || status=1; \
-	$(MAKE) own-checks $(ECO1_CHECKS) || status=1; \
-	exit $$status
+# Sign-off: the flow to GDS, ECO 1 on its database and ECO 2 on ECO 1's, then
+# the whole signoff run and the project's own checks on each final database:
+# release 1.0's (signoff/nlc.toml), ECO 1's (signoff/nlc_eco1.toml) and ECO 2's
+# (signoff/nlc_eco2.toml). Release 1.0's database is judged while the ECOs
+# are made, and each configuration's own checks run beside the next one's
+# signoff run. Two signoff runs side by side need more than the machine's
+# 47 GB, so they run one at a time. Each writes its own log, each runs
+# whatever the others give, and the target fails if any fails.
+SIGNOFF_LOGS = $(BUILD)/signoff-logs
+judge = { signoff run signoff/$(1).toml; echo "signoff-all: signoff $(1) exit $$?"; } > $(SIGNOFF_LOGS)/$(1).log 2>&1
+own = { $(MAKE) --no-print-directory own-checks $(2); echo "signoff-all: own-checks $(1) exit $$?"; } \
+	> $(SIGNOFF_LOGS)/$(1)_own.log 2>&1
+signoff: final
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	{ $(call judge,nlc); $(call own,nlc,) & wait; } & base=$$!; \
+	if $(MAKE) --no-print-directory eco1 eco2 > $(SIGNOFF_LOGS)/ecos.log 2>&1; then \
+		echo "signoff-all: ecos exit 0" >> $(SIGNOFF_LOGS)/ecos.log; \
+		while ! grep -q '^signoff-all: signoff nlc ' $(SIGNOFF_LOGS)/nlc.log && kill -0 $$base 2>/dev/null; do \
+			sleep 20; \
+		done; \
+		$(call judge,nlc_eco1); \
+		$(call own,nlc_eco1,$(ECO1_CHECKS)) & \
+		$(call judge,nlc_eco2); \
+		$(call own,nlc_eco2,$(ECO2_CHECKS)); \
+	else \
+		echo "signoff-all: ecos exit 1" >> $(SIGNOFF_LOGS)/ecos.log; \
+	fi; \
+	wait; \
+	grep -h -E '^SIGNOFF|^signoff-all:' $(SIGNOFF_LOGS)/*.log; \
+	test "$$(grep -h '^signoff-all:' $(SIGNOFF_LOGS)/*.log | grep -vc ' exit 0$$')" = 0 && \
+	test "$$(grep -h '^signoff-all:' $(SIGNOFF_LOGS)/*.log | grep -c ' exit 0$$')" = 7
 
-# ECO 1's sign-off, once make eco1 has built its database: its own signoff
+# One ECO's sign-off, once make has built its database: its own signoff
 # configuration and the project's own checks on it
 signoff-eco1: eco1
 	status=0; \
 	signoff run signoff/nlc_eco1.toml || status=1; \
 	$(MAKE) own-checks $(ECO1_CHECKS) || status=1; \
+	exit $$status
+
+signoff-eco2: eco2
+	status=0; \
+	signoff run signoff/nlc_eco2.toml || status=1; \
+	$(MAKE) own-checks $(ECO2_CHECKS) || status=1; \
 	exit $$status
 
 # Own checks
@@ -313,12 +340,28 @@ clock-report:
 	@mkdir -p $(OWN)/clock
 	$(foreach corner,SS TT FF,$(call clock_corner,$(corner)))
 
+# SRAM clock arrival and slew, and slack at the SRAM inputs and at their
+# clock gates, at each corner, on the same parasitics as the clock report
+# and the Liberty files that sign-off reads, which leave out the kit's second
+# RVT SIMPLE file at FF.
+SIGNOFF_LIBS = $(filter-out %_250407.lib.gz,$(call CORNER_LIBS,$(1)))
+.PHONY: sram-clocks
+sram-clocks:
+	@mkdir -p $(OWN)/sram
+	$(foreach corner,SS TT FF,\
+		NLC_DB=$(FINAL_DB) NLC_SDC=constraints/func.sdc NLC_CORNER=$(corner) NLC_LIBS="$(call SIGNOFF_LIBS,$(corner))" \
+		NLC_SPEF=$(call corner_spef,$(corner)) NLC_OUT=$(OWN)/sram/sram_$(corner).tsv \
+		$(OWN_OPENROAD) scripts/sram_clocks.tcl > $(OWN)/sram/sram_$(corner).log 2>&1 &&) true
+	awk 'FNR > 1 || NR == 1' $(OWN)/sram/sram_SS.tsv $(OWN)/sram/sram_TT.tsv $(OWN)/sram/sram_FF.tsv \
+		| tee $(OWN)/sram/sram.tsv | column -t
+
 # Hand-off views of the hard macro
-# Built from ECO 1's final database into VIEWS, one openroad session for each
+# Built from ECO 2's final database into VIEWS, one openroad session for each
 # corner and mode. Give another input with VIEW_DB (release 1.0's is
-# $(RESULTS)/6_final.odb), FINAL_GDS or VIEW_FLOORPLAN_DB.
+# $(RESULTS)/6_final.odb, ECO 1's $(ECO1_RESULTS)/6_final.odb), FINAL_GDS or
+# VIEW_FLOORPLAN_DB.
 VIEWS ?= $(BUILD)/views
-VIEW_DB ?= $(ECO1_RESULTS)/6_final.odb
+VIEW_DB ?= $(ECO2_RESULTS)/6_final.odb
 FINAL_GDS ?= $(basename $(VIEW_DB)).gds
 VIEW_FLOORPLAN_DB ?= $(FLOORPLAN_DB)
 VIEW_THREADS = 4
@@ -458,3 +501,87 @@ eco1-marks:
 ECO1_CHECKS = FINAL_DB=$(ECO1_RESULTS)/6_final.odb OWN=$(BUILD)/own/eco1 RTL=$(ECO1_SOURCE)/rtl \
 	CHECK_ROOT=$(ECO1_SOURCE) SIGNOFF_PARASITICS=$(BUILD)/signoff/nlc_eco1/parasitics \
 	SCAN_ORDER_SOURCE="the final netlist of ECO 1"
+
+# ECO 2: SRAM clock gates and leakage recovery on ECO 1's database
+# The patch puts a clock gate inside each SRAM wrapper. make eco2 places the
+# six gates ahead of the SRAMs' own clock buffers in ECO 1's final database,
+# routes the changed nets with the rest held, and then swaps data-path cells
+# one threshold flavour slower where the slack allows.
+ECO2 = $(BUILD)/eco2
+ECO2_SOURCE = $(ECO2)/source
+ECO2_PATCHES ?= $(ECO1_PATCHES) eco/eco2/rtl.patch
+ECO2_RESULTS = $(BUILD)/orfs/results/asap7/nlc/eco2
+ECO2_LOGS = $(BUILD)/orfs/logs/asap7/nlc/eco2
+ECO2_ROUTE_ITERATIONS = 8
+ECO2_CHECK_PASSES = 10
+# Each gate may move the mean register clock arrival by this many ps
+# (flow/nlc/eco2_taps.tcl).
+ECO2_MEAN_SHIFT = 0.2
+ECO2_SOURCE_HASH := $(call hash,eco2,$(ECO2_PATCHES) $(SOURCES) tb/nlc_tb.sv tb/nlc_ref.sv design.json,)
+ECO2_SYNTH_HASH := $(call hash,$(ECO2_SOURCE_HASH) $(TOOLS),,synthesis)
+ECO2_ROUTE_HASH := $(call hash,$(ECO2_SYNTH_HASH) $(ECO1_HASH) $(ECO2_ROUTE_ITERATIONS) $(ECO2_CHECK_PASSES) $(ECO2_MEAN_SHIFT),\
+	flow/nlc/eco2_taps.tcl flow/nlc/eco2.tcl flow/nlc/eco2_check.tcl flow/lib/eco_stage_route.tcl \
+	flow/lib/eco_check_drc.tcl,finishing)
+ECO2_SETUP_FLOOR = 20
+ECO2_HOLD_FLOOR = 10
+ECO2_SWAP_THREADS = 4
+ECO2_HASH := $(call hash,$(ECO2_ROUTE_HASH) $(ECO2_SETUP_FLOOR) $(ECO2_HOLD_FLOOR) $(ECO2_SWAP_THREADS),\
+	flow/lib/vt_swap.tcl flow/lib/vt_procs.tcl flow/lib/vt_check.tcl,finishing)
+SS_CORNER_LIBS = $(call CORNER_LIBS,SS)
+
+.PHONY: eco2_source eco2_synth eco2_route eco2
+$(eval $(call stage,eco2_source,$(ECO2_SOURCE_HASH),,\
+	rm -rf $(ECO2_SOURCE) && mkdir -p $(ECO2_SOURCE) && \
+	cp -r rtl tb design.json $(ECO2_SOURCE)/ && ln -s $(CURDIR)/scripts $(CURDIR)/tests $(ECO2_SOURCE)/ && \
+	$(foreach patch,$(ECO2_PATCHES),patch -d $(ECO2_SOURCE) -p1 --no-backup-if-mismatch < $(patch) &&) \
+	python3 scripts/eco_design.py --design $(ECO2_SOURCE)/design.json --prefix $(patsubst $(CURDIR)/%,%,$(ECO2_SOURCE)) \
+		--output $(ECO2)/design.json))
+$(eval $(call stage,eco2_synth,$(ECO2_SYNTH_HASH),$(STAMPS)/eco2_source-$(ECO2_SOURCE_HASH),\
+	$(ORFS) FLOW_VARIANT=eco2 NLC_RTL=$(ECO2_SOURCE)/rtl do-yosys-canonicalize do-yosys))
+
+# Gates, placement and routing, written as 5_route_gated.odb
+$(eval $(call stage,eco2_route,$(ECO2_ROUTE_HASH),$(STAMPS)/eco2_synth-$(ECO2_SYNTH_HASH) $(STAMPS)/eco1-$(ECO1_HASH),\
+	mkdir -p $(ECO2_RESULTS) $(ECO2_LOGS) && \
+	cp $(ECO1_RESULTS)/6_final.odb $(ECO2_RESULTS)/5_route_start.odb && \
+	cp $(ECO1_RESULTS)/6_final.sdc $(ECO2_RESULTS)/5_route_start.sdc && \
+	cp $(ECO1_RESULTS)/6_final.sdc $(ECO2_RESULTS)/5_route.sdc && \
+	rm -f $(ECO2_RESULTS)/eco2_checked $(ECO2_RESULTS)/5_route_gated.odb && \
+	NLC_DB=$(ECO1_RESULTS)/6_final.odb NLC_LIBS="$(SS_CORNER_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		NLC_SDC=constraints/func.sdc NLC_MEAN_SHIFT=$(ECO2_MEAN_SHIFT) NLC_OUT=$(ECO2)/taps.tsv \
+		$(OPENROAD) flow/nlc/eco2_taps.tcl | tee $(ECO2_LOGS)/5_6_eco2_taps.log && \
+	$(ORFS) FLOW_VARIANT=eco2 run NLC_ECO2_TAPS=$(ECO2)/taps.tsv NLC_ECO2_CHANGES=$(ECO2)/changes.tsv \
+		NLC_ECO_ROUTE_ITERATIONS=$(ECO2_ROUTE_ITERATIONS) \
+		RUN_SCRIPT=$(CURDIR)/flow/nlc/eco2.tcl RUN_LOG_NAME_STEM=5_6_eco2 && \
+	$(foreach pass,$(shell seq $(ECO2_CHECK_PASSES)),{ test -f $(ECO2_RESULTS)/eco2_checked || \
+		$(ORFS) FLOW_VARIANT=eco2 run NLC_ECO2_PASS=$(pass) NLC_ECO2_CHECK_PASSES=$(ECO2_CHECK_PASSES) \
+		NLC_ECO_ROUTE_ITERATIONS=$(ECO2_ROUTE_ITERATIONS) \
+		RUN_SCRIPT=$(CURDIR)/flow/nlc/eco2_check.tcl RUN_LOG_NAME_STEM=5_7_eco2_check_$(pass); } &&) \
+	test -f $(ECO2_RESULTS)/eco2_checked && \
+	mv $(ECO2_RESULTS)/5_route.odb $(ECO2_RESULTS)/5_route_gated.odb))
+
+# Threshold swap on the routed database, then the flow's finishing stage
+# A swap stands where every endpoint keeps ECO2_SETUP_FLOOR of setup at SS in
+# both modes, or its start slack if that was less, and no hold slack at SS or
+# FF falls below ECO2_HOLD_FLOOR, or below the start WNS where an endpoint
+# started under the floor.
+$(eval $(call stage,eco2,$(ECO2_HASH),$(STAMPS)/eco2_route-$(ECO2_ROUTE_HASH),\
+	rm -rf $(ECO2)/swaps $(ECO2)/swaps.tsv $(ECO2_RESULTS)/5_route.odb && \
+	NLC_DB=$(ECO2_RESULTS)/5_route_gated.odb NLC_DB_OUT=$(ECO2_RESULTS)/5_route.odb NLC_SWAPS=$(ECO2)/swaps.tsv \
+		NLC_LIBS="$(call SIGNOFF_LIBS,SS)" NLC_HOLD_LIBS="$(call SIGNOFF_LIBS,FF)" \
+		NLC_SDC="constraints/func.sdc constraints/shift.sdc" NLC_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		NLC_RTL=$(ECO2_SOURCE)/rtl NLC_VT_SETUP_FLOOR=$(ECO2_SETUP_FLOOR) NLC_VT_HOLD_FLOOR=$(ECO2_HOLD_FLOOR) \
+		openroad -no_init -no_splash -threads $(ECO2_SWAP_THREADS) -exit flow/lib/vt_swap.tcl \
+		| tee $(ECO2_LOGS)/5_8_eco2_swap.log && \
+	$(ORFS) FLOW_VARIANT=eco2 do-finish do-gds))
+
+# Gates that ECO 2 added and nets that it routed, for PICTURE_MARK
+ECO2_MARKS ?= $(ECO2)/marks.txt
+.PHONY: eco2-marks
+eco2-marks:
+	{ awk -F'\t' '$$1 == "added" { print "cell", $$2 }' $(ECO2)/changes.tsv && \
+		sort -u $(ECO2_RESULTS)/eco2_routed_nets.txt | awk 'NF { print "net", $$1 }'; } > $(ECO2_MARKS)
+
+# The project's own checks on ECO 2's database, with the patched RTL and bench
+ECO2_CHECKS = FINAL_DB=$(ECO2_RESULTS)/6_final.odb OWN=$(BUILD)/own/eco2 RTL=$(ECO2_SOURCE)/rtl \
+	CHECK_ROOT=$(ECO2_SOURCE) SIGNOFF_PARASITICS=$(BUILD)/signoff/nlc_eco2/parasitics \
+	SCAN_ORDER_SOURCE="the final netlist of ECO 2"

@@ -109,3 +109,57 @@ Both resets held for 64 ns together, with either release first and up to 20 ns a
 No first synchronizer stage feeds logic, and the ready flop and the handshake take each crossing from the same second-stage flop, so two flops cannot resolve one crossing differently.
 
 The ECO adds no clock crossing. It adds a path of a few gates from ``cfg_in_tvalid`` through the push and the full compare to the ready flop, which has the 2.0 ns left by the input budget, like the existing path from that pin to the FIFO's clock gates. Sign-off's crossing, structure and equivalence checks pass on the placed ECO database (ECO 1's run record).
+
+SRAM clock gates (ECO 2)
+------------------------
+
+ECO 2 puts an ``nlc_clock_gate`` inside each ``nlc_sram``, enabled by the SRAM's ``ce`` and opened for shift by ``scan_en``, with no reset in the enable. We worked the RTL with ECO 1's and ECO 2's patches applied through the cases below, cycle by cycle, and compared it with ECO 1 alone. We ran the bench's eleven tests on both in Verilator 5.046 with a monitor bound into every SRAM wrapper, the four-state reset check in Icarus with a watch on the six SRAMs (with the project's SRAM model and the platform's), a short Icarus test of capture with a core reset arriving on a write, timing of the SRAM paths at SS and FF on ECO 1's final database of release 1.3 run 8 and on the first ECO 2 final database of the development build (the flow's own parasitics in both), and the power-ratio check on that ECO 2 database. That first build took each gate's clock one buffer above the SRAM's buffer, a rule that was changed afterwards (ECO 2 run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO2-1
+     - The power-ratio check counts an SRAM's cycles from the toggles of the net on its ``clk`` pin and its accesses as the share of time that ``ce_in`` is high times those cycles. Behind the gate that net toggles only on accesses, so ``cap1_a`` and ``cap1_b``, which see no access in the workload, stop the check, and in the idle run none of the six clock nets toggles. The rates that are printed are wrong as well: ``cap0_a`` has 120 accesses in the workload and is given 1 access in 120 cycles (0.00833 a cycle instead of 0.00583), and ``ref_a`` with 96 accesses would be given 0.
+     - medium
+     - ``scripts/power_ratio.tcl`` takes the cycle count from the ``core_clk`` port, which the SAIF records (41,161 toggles in the workload), and no longer asks the SRAM's own clock net to toggle. The idle and partial-load ratios are judged on standard-cell power and are not affected.
+     - ``make power-ratio`` on the ECO 2 database, which now stops with ``power_ratio: FAIL, workload: clknet_sram_2 (u_capture.cap1_a.u_ram) does not toggle`` after ``1 accesses in 120 cycles`` for ``cap0_a``, and must pass after the fix
+   * - ECO2-2
+     - The interface text and the wrapper's comment say that ``ce`` is low through a core reset. Every ``ce`` is decoded from a request flop (``write_valid``, ``fetch_valid``, ``ref_write_valid``) that is cleared only by the first edge of the reset, so an access issued in the cycle before the reset takes effect still has ``ce`` high in the first reset cycle and gets its edge. In our capture test a write to ``cap0_a`` word 0 happened in that cycle, with and without the gate. Nothing is lost, because a reset clears the reference valid bit and frees both banks.
+     - low
+     - The interface table gives the first reset cycle and the later ones as separate rows, and the comment in the patch gives only the reason that holds (the macro keeps nothing that a reset clears).
+     - the capture test with and without ECO 2 (write in the first reset cycle, one clock edge at the macro, no edge in the second and third)
+   * - ECO2-3
+     - The interface row for the first cycle after a reset describes an access that cannot happen. Capture opens a window only with a valid reference, the estimator starts only from idle with a valid reference after its restart and the divider's 1/λ, and a reference write needs a new packet after ``cfg_in_tready`` rises. In the bench the first SRAM access after a reset came 194 cycles after it. The bench's three reset tests make no SRAM access at all, so no test resets the block with an SRAM access in flight.
+     - low
+     - The interface states that no SRAM is accessed in the first cycle after a core reset and why. No bench case resets the block on a capture write or an estimator read, and none is added, because the bench is locked for ECO 2. The gap is listed in the ECO 2 run record.
+     - the monitor in the bench runs (first access after a reset, accesses during the reset tests)
+   * - ECO2-4
+     - The interface text says that an SRAM's read data holds between accesses. That is true of the project's model only. The platform's model drives ``rd_out`` unknown at an edge with ``ce`` low, so before ECO 2 the word became unknown one edge after a read. No reader depends on either, because each registers the word in the cycle after the access (``est_rd_data`` behind ``read_valid``, the reference sample behind ``fetch_valid_1``).
+     - low
+     - The interface text gives the registering in the next cycle as the reason why no reader sees a difference and drops the promise that the word holds.
+     - the four-state watch with both SRAM models; the monitor (read data never changed without an access)
+   * - ECO2-5
+     - The plan no longer describes the clock tree. Clock gating says that every gate's enable is ORed with its domain's reset. Clock tree counts 170 gates (159 on ``core_clk``), feeds each SRAM's ``BUFx12f`` from a leaf driver's net, and argues that an SRAM's hold check differs from its launching register by one buffer and a leaf net. The ECO 2 database has 176 gates, and each SRAM's buffer hangs below its own gate. On the first build, the hold slack at FF at ``ref_b``'s write data (``u_estimator.ref_write_data[55]``) went from 11.1 ps to 3.1 ps, because the SRAM's clock now passes the new gate (28.6 ps at FF).
+     - low
+     - The plan's Clock gating states the exception for the six SRAM gates and its reason, and Clock tree gives 176 gates (165 on ``core_clk``) and the path gate, buffer and pin for each SRAM. Each gate's tap is tried in place and chosen by the SRAM's arrival and the mean register arrival. On the final development build, sign-off's parasitics give 10.4 ps of hold at ``ref_b``'s inputs at FF and 23.6 ps or more at the other five SRAMs', so no hold buffer is needed.
+     - ``make sram-clocks`` and ECO 2's sign-off on the development build (ECO 2 run record)
+
+We found no other fault. In all eleven bench runs every SRAM got a clock edge in exactly the cycles with ``ce`` high and in no other, no read data changed without an access, no writer and reader met on one SRAM in one cycle, and every test passed as on ECO 1 alone. An access therefore happens at the same edge as before ECO 2, and the gate changes nothing that a port sees.
+
+Back-to-back accesses hold. Capture writes one word every second valid cycle into the bank it fills while the estimator reads the other bank, and each bank's two SRAMs have their own gates, so neither sees the other's edges. In the bench runs no SRAM was read in two consecutive cycles, since each fetch waits for the sample before it, and two accesses in consecutive cycles would each get their own edge.
+
+The estimator cannot read a bank before capture's last write to it. The window's end sets the bank full at the edge that closes cycle *t*, the last write (or the tail word) follows at the end of *t* + 1, and the earliest read, from an estimator idle in *t* + 1, comes at the end of *t* + 2. For a window of one or two pairs both are word 0 of the ``_a`` SRAM, which is a write and a read of one address at consecutive edges, and the read returns the new word. The windows test shows this three times on ``cap0_a``, with one cycle between the write and the read.
+
+A reference write and an estimator read never share a cycle. A write waits for the grant, which rises one cycle after ``in_window`` falls, and the estimator's last fetch of an abandoned window is long past by then, because an update takes many cycles after its fetch. With the estimator idle, only writes reach the reference SRAMs. The closest read after a reference write on one SRAM was 29 cycles in the review test.
+
+Shift works as before. ``scan_en`` drives the gate's test enable, so every edge reaches the SRAM in shift, and ``ce`` and ``we`` from the shifting flops can write the SRAM, as before ECO 2. The scan flush test does not look at the SRAMs. On entry and exit ``scan_en`` changes between bursts of clocks and is held by case analysis in both modes, as for the other 170 gates. We did not run the scan flush on the ECO 2 netlist.
+
+The four-state start is the same with and without the gate. ``ce`` is unknown for the first core edge at the reference SRAMs and the first three at the capture SRAMs, and the gate's latch then passes unknown edges, which both SRAM models take as no access because an unknown ``ce`` fails their test. ``ce`` is known to be 0 from 0.444 ns and 2.220 ns on, before the core logic's reset rises at 17.3 ns, so no write is made before the reset. The RTL reaches that through the optimism of an unknown ``if``, and on silicon a write with any address can happen before the first reset with or without the gate. It does no harm, because the reset clears the reference valid bit and frees both banks. The four-state reset check passed with both models on both RTLs.
+
+The gate's latch takes ``ce`` while the clock is low and closes at the rising edge, so a glitch on ``ce`` in the low phase cannot reach the SRAM's clock, and ``ce`` must settle before the edge at the gate, which is earlier than the SRAM's pin. On the final development build, with sign-off's parasitics, the gates' enables have at least 60.6 ps of setup slack at SS (``cap0_a``) and 145.0 ps of hold slack at FF (``cap1_b``) (``make sram-clocks``).

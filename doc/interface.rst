@@ -442,6 +442,40 @@ Reset values
    * - counters
      - 0
 
+SRAM clocks (ECO 2)
+-------------------
+
+From ECO 2 on, each SRAM's clock passes a clock gate of its own inside ``nlc_sram``, enabled by the SRAM's chip enable ``ce`` and opened for shift by ``scan_en``. Releases up to 1.3 clock every SRAM on every core edge. The gate is an ICG: its latch is transparent while the clock is low, so the chip enable that the logic settles during cycle *k* decides whether the SRAM gets the rising edge that ends cycle *k*, which is the edge at which it samples ``ce``, ``we``, the address and the write data. The gate changes nothing that a port can see, in any cycle or mode.
+
+Each ``ce`` is decoded from one request flop of its owner, with a synchronous reset: ``write_valid`` for capture writes, ``fetch_valid`` for estimator reads of a bank and of the reference, and ``ref_write_valid`` for reference writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - SRAM clock edge
+     - what the SRAM does
+   * - ``ce`` high in cycle *k* (a read or a write, in any cycle including back-to-back ones)
+     - at the end of cycle *k*, as before
+     - the access, as before; a read's word appears after that edge, and its reader registers it in cycle *k* + 1
+   * - ``ce`` low in cycle *k*
+     - none
+     - nothing; before ECO 2 the edge came and the SRAM made no access
+   * - first cycle of a core reset
+     - at its end if an access was issued in the cycle before, because the request flops are cleared only by that edge
+     - that access, as before ECO 2
+   * - later cycles of a core reset
+     - none, because every request flop is 0
+     - nothing
+   * - cycles after a core reset
+     - none until the first access, which cannot come in the first cycle: a reference write needs a new configuration packet, and capture and the estimator need a valid reference
+     - the first access gets its edge like any other
+   * - ``scan_en`` high (shift)
+     - every edge
+     - as before ECO 2; ``ce`` and ``we`` follow the shifting flops, so an SRAM can be written during shift, but the chains hold no SRAM state and no test reads the SRAM's contents
+
+Every reader registers an SRAM's word in the cycle after the access and never later, so the gate changes nothing that a reader sees. This holds with the project's SRAM model, whose word holds until the next access, and with the platform's, which drives the word unknown at an edge with ``ce`` low. The enable is not ORed with a reset, as the enables of the other gates are, because the SRAM holds no state that a reset must clear. A core reset clears the reference valid bit and frees both banks, so no word written before a reset is read after it.
+
 Scan
 ----
 

@@ -159,7 +159,7 @@ Enables and swaps travel with the stream. The swap is a token that rides the slo
 Clock gating
 ~~~~~~~~~~~~
 
-Each pipeline stage is clock-gated by the previous stage's valid flop, which sits beside its gate. Each product group is gated by its stage valid and its own enable, and its output is forced to zero while disabled; a disabled group also loads the Booth code of zero at the swap, so its array holds still while the basis changes. The cube path is gated by the order-3 enable that each pair is corrected with: the pair's Booth code of x is stored as zero when order 3 is off, so the cube array holds still and the pair's p3 is 0, and the cube registers of stages 3 and 4 and of the history are clocked only while they or the arriving pair hold a pair with order 3 on. The first final database drew 65.6% of full-load standard-cell power at partial load (order 3 off), over the 60% limit, because x³, the order-3 history and the arrays of the disabled order-3 groups kept toggling; these two gates are the RTL change that answered it. The estimator's state registers (P, w, π, k) are gated by the sequencer's write enables, and capture and configuration registers by their load enables. Every gate's enable is ORed with its domain's synchronized reset, so that a synchronous reset clocks every gated register for its whole length. Without that, registers behind a closed gate would keep their power-up state through a reset, and a stale history sample would leak into the first outputs after it.
+Each pipeline stage is clock-gated by the previous stage's valid flop, which sits beside its gate. Each product group is gated by its stage valid and its own enable, and its output is forced to zero while disabled; a disabled group also loads the Booth code of zero at the swap, so its array holds still while the basis changes. The cube path is gated by the order-3 enable that each pair is corrected with: the pair's Booth code of x is stored as zero when order 3 is off, so the cube array holds still and the pair's p3 is 0, and the cube registers of stages 3 and 4 and of the history are clocked only while they or the arriving pair hold a pair with order 3 on. The first final database drew 65.6% of full-load standard-cell power at partial load (order 3 off), over the 60% limit, because x³, the order-3 history and the arrays of the disabled order-3 groups kept toggling; these two gates are the RTL change that answered it. The estimator's state registers (P, w, π, k) are gated by the sequencer's write enables, and capture and configuration registers by their load enables. Every gate's enable is ORed with its domain's synchronized reset, so that a synchronous reset clocks every gated register for its whole length. Without that, registers behind a closed gate would keep their power-up state through a reset, and a stale history sample would leak into the first outputs after it. The six SRAM gates of ECO 2 are the exception. Each is enabled by its SRAM's chip enable alone, because the SRAM holds no state that a reset must clear, and a core reset clears the reference valid bit and frees both capture banks, so no word written before a reset is read after it (interface specification, SRAM clocks).
 
 Memories
 --------
@@ -276,11 +276,12 @@ The input register at the west edge has 888.8 − 355 − 27 = 506 ps for the pi
 Clock tree
 ----------
 
-``core_clk`` reaches 7,369 registers and the six SRAMs, and ``fabric_clk`` 342 registers. Most registers sit behind one of the 170 clock gates of the RTL (``nlc_clock_gate``, 159 on ``core_clk``). A gate drives between 1 and 203 registers of one pipeline stage, product group or register group, so the placer puts it beside its loads: on the run 3 database a gate stood 3.2 um from the centre of its registers on average and 23 um at most. We therefore do not clone gates. Only 216 ``core_clk`` registers are ungated: the valid flops of the pipeline, the synchronizers, the reset control and the estimator's sequencer.
+``core_clk`` reaches 7,369 registers and the six SRAMs, and ``fabric_clk`` 342 registers. Most registers sit behind one of the 170 clock gates of the RTL (``nlc_clock_gate``, 159 on ``core_clk``). ECO 2 adds one gate ahead of each SRAM, 176 in all (165 on ``core_clk``). A gate drives between 1 and 203 registers of one pipeline stage, product group or register group, so the placer puts it beside its loads: on the run 3 database a gate stood 3.2 um from the centre of its registers on average and 23 um at most. We therefore do not clone gates. Only 216 ``core_clk`` registers are ungated: the valid flops of the pipeline, the synchronizers, the reset control and the estimator's sequencer.
 
 The tree builder makes one tree over the gates' clock pins and one over the ungated registers, each below the ``core_clk`` root, and a local tree below each gate. It balances the two with delay buffers: a string of them at the root of the ungated tree, sized against the gates' branches, and a few in the gate tree for the gates with the largest local trees. After the tree, ``flow/nlc/clock.tcl`` does three things before timing repair:
 
 * Each SRAM gets a ``BUFx12f`` of its own beside its clock pin, fed from the net that drives the nearest leaf buffer, so the SRAM is clocked one buffer below the same branch as its neighbours and its pin loads no register's leaf net.
+* From ECO 2 on, a clock gate (``ICGx1``, enable ``ce``, test enable ``scan_en``) drives each SRAM's ``BUFx12f``, which still drives the 25 fF pin, because an ``ICGx1`` on the pin itself gives an edge slower than the SRAM's limit. The gate takes its clock from the buffer chain above the ``BUFx12f`` at the net where its own delay, about 35 ps at SS into a ``BUFx12f``, best replaces the buffers that it skips, so the SRAM's clock arrives close to where it did before (ECO 2 run record).
 * Delay buffers come off the ungated string while that brings the sample port registers closer to the mean arrival. The design review asks for these registers within 30 ps of the mean (DR9), since the port budgets count from the mean. The stock string put ``u_input.s1_valid`` 38.7 ps after the mean at SS in run 3. Before each buffer comes off, the step checks that the sample port register furthest from the mean would come closer. The placement estimate reads the ungated branch about 8 ps early against extraction (run 3), which this leaves uncorrected.
 * The scan chains are reordered leaf by leaf, latest leaf first (see Scan).
 

@@ -104,7 +104,11 @@ Sign-off's own power check reads 71.5 mW for full load at SS in run 5, and its d
 SRAM accesses
 -------------
 
-An access of ``fakeram_256x64`` is a rising edge of ``clk`` with ``ce_in`` high, a read or a write as ``we_in`` selects. The check finds the nets on each SRAM's ``ce_in`` and ``clk`` pins in the database and reads their records in the ``nlc_tb/dut`` scope of each run's SAIF. The simulation has no cell delays, so ``ce_in`` changes only at a clock edge, and its high time (T1) divided by the clock period is the number of edges at which it was high, each of them one access. The number of cycles is half the toggle count (TC) of the SRAM's clock net, and the period is the window over that number. The count is rounded to a whole access, since the SAIF gives time in whole picoseconds and the period is 888.8 ps. The session stops with ``power_ratio: FAIL`` if either net has no record in the SAIF, if its record has no T1 or TC, or if a count is not a whole number.
+An access of ``fakeram_256x64`` is a rising edge of ``clk`` with ``ce_in`` high, a read or a write as ``we_in`` selects. The check finds the nets on each SRAM's ``ce_in`` and ``clk`` pins in the database and reads their records, and that of ``core_clk``, in the ``nlc_tb/dut`` scope of each run's SAIF. The cycles of a window are the whole ``core_clk`` periods it holds, with the period taken from the SDC (888.8 ps). The windows begin and end at fabric clock edges, so the fraction of a period left over is dropped (run 8's windows are 20,580.56, 13,258.33 and 24,221.42 periods at full load, in idle and at partial load).
+
+The simulation has no cell delays, so ``ce_in`` changes only at a clock edge, and its high time (T1) over the period is the number of edges at which it was high. The count is rounded to a whole access, since the SAIF gives time in whole picoseconds. An SRAM clock that rises in every cycle, as in every release so far, gives one access for each of these edges. A clock gated by ``ce_in`` rises only in the cycles where the SRAM is enabled, so each of its rising edges (half its toggle count, TC) is an access. The two counts of a gated clock must then agree to within one, which is as far as a window ending inside an access can move them. On run 8's database and SAIFs this count gives the same accesses, cycles, rates and power rows as the count by high time and clock toggles that it replaces.
+
+The session stops with ``power_ratio: FAIL`` if a net has no record in the SAIF, if its record has no T1 or TC, or if a count is not a whole number. It also stops if ``core_clk`` toggles more than once away from twice the periods in the window, because the bench then ran at another period than the SDC's, if an SRAM clock rises more often than the window has cycles, or if a gated clock and its ``ce_in`` disagree.
 
 The rates are the same at both corners, since both read the same SAIFs.
 
@@ -147,6 +151,37 @@ The SRAM estimate
 
 ``fakeram_256x64`` has a typical view only (0.7 V, 25 °C), and both sessions read it. Its figure is 3.16 mW per SRAM in every run and at both corners, of which 3.03 mW is internal power and 0.13 mW leakage (``report_power -instances`` in a separate session on the same inputs). Nearly all the internal power is the clock pin's energy, charged on both edges of the core clock, which reaches every SRAM ungated. The view gives the enable, address and data pins very small energies, and in the idle run these pins do not toggle at all. The Liberty column therefore does not follow the mode, and only the 5 mW part of the figure by access rate does. A real SRAM with its enable low would draw less than its clock pin's energy suggests, so the idle rows are the least certain.
 
+OpenSTA charges every pin that ``core_clk`` reaches through buffers alone at two edges a period, whatever the SAIF gives for its net, and ``set_power_activity`` on the pin does not change that. A pin behind a clock gate takes its activity from the SAIF. With a gate ahead of each SRAM's clock pin, the Liberty figure therefore follows the SRAM's own clock edges. The check compares the toggle rate charged on each SRAM's ``clk`` pin with the one in the SAIF and stops if they differ by more than 0.1%, so SAIFs from a gated netlist cannot be read onto an ungated database unnoticed.
+
+Gated SRAM clocks
+-----------------
+
+We tried the count on copies of run 8's netlist and database with an ``ICGx1_ASAP7_75t_R`` ahead of each SRAM's clock pin, enabled by the SRAM's ``ce_in`` net with ``scan_en`` as test enable. The three runs passed the bench on the copied netlist, and their windows were the same as run 8's. Every gated clock rose exactly as often as its ``ce_in`` was high (120 times for ``cap0_a`` at full load), so the accesses and rates are those of the table above. The check as it was before this count stops on these SAIFs with ``power_ratio: FAIL, workload: clknet_sram_2 (u_capture.cap1_a.u_ram) does not toggle``, after it has given ``cap0_a`` 1 access in 120 cycles.
+
+With the gates, each SRAM's Liberty figure at SS is its 0.129 mW of leakage, 1.345 pJ for each edge of its clock and the small pin energies of its accesses (``sta::instance_power`` in a separate session on the same inputs, in mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - full load
+     - partial load
+     - idle
+   * - ``cap0_a``, ``cap0_b``
+     - 0.147
+     - 0.133
+     - 0.129
+   * - ``cap1_a``, ``cap1_b``
+     - 0.129
+     - 0.129
+     - 0.129
+   * - ``ref_a``, ``ref_b``
+     - 0.143
+     - 0.132
+     - 0.129
+
+Ungated, each SRAM draws 3.156 mW in every run. The six SRAMs' Liberty figure falls from 18.933 mW to 0.838 mW at full load, 0.787 mW at partial load and 0.773 mW in idle. The trial's standard-cell figures (22.221, 11.498 and 2.745 mW at SS, ratios 12.4% and 51.7%) are not a forecast for the ECO, because the new nets between each clock buffer and its gate had no extracted parasitics and the gates were not legally placed.
+
 Corners
 -------
 
@@ -155,7 +190,7 @@ Full-load standard-cell power is 20% higher at TT than at SS, since the supply i
 Checks on bad input
 -------------------
 
-Each check in ``scripts/power_ratio.tcl`` was seen to fail once, in a single SS session with one input made wrong. The first five rows were run on run 3's database, and the three on the access count on run 5's, each with one of run 5's SAIFs edited:
+Each check in ``scripts/power_ratio.tcl`` was seen to fail once, in a single SS session with one input made wrong. The first five rows were run on run 3's database, the three on the access count on run 5's, each with one of run 5's SAIFs edited, and the last five on run 8's, with the SAIFs of the gated trial:
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +213,16 @@ Each check in ``scripts/power_ratio.tcl`` was seen to fail once, in a single SS 
      - ``power_ratio: FAIL, idle: u_estimator.ref_b.ce (u_estimator.ref_b.u_ram) has no T1 in no_record.saif``
    * - partial-load SAIF with ``(T1 26663x)`` on ``u_capture.cap0_b.ce``
      - ``power_ratio: FAIL, partial: cannot read T1 '26663x' of u_capture.cap0_b.ce (u_capture.cap0_b.u_ram)``
+   * - full-load SAIF with ``(TC 41400)`` on the gated ``clknet_sram_0``
+     - ``power_ratio: FAIL, workload: clknet_sram_0 (u_capture.cap0_a.u_ram) rises 20700 times in 20580 core cycles``
+   * - full-load SAIF with ``(TC 200)`` on the gated ``clknet_sram_0``
+     - ``power_ratio: FAIL, workload: clknet_sram_0 (u_capture.cap0_a.u_ram) rises 100 times, but u_capture.cap0_a.ce is high in 120 cycles``
+   * - full-load SAIF without its ``TIMESCALE`` line
+     - ``power_ratio: FAIL, workload.saif gives no time scale``
+   * - SDC copy with a ``core_clk`` period of 1000 ps
+     - ``power_ratio: FAIL, workload: core_clk toggles 41161 times in the 18292.0 ns window, 18292.00 periods of 1000.0 ps``
+   * - the gated trial's SAIFs on run 8's ungated database
+     - ``power_ratio: FAIL, workload: u_capture.cap0_a.u_ram/clk is charged 2.25e+09 toggles a second (clock), the SAIF gives 1.312e+07``
 
 Each exited with status 1. The SS verdict was checked again with the full-load SAIF given as idle, and it failed as before with ``power_ratio: FAIL, idle 100.0% (limit 15%), partial 51.8% (limit 60%)``.
 

@@ -215,6 +215,39 @@ Every figure is from the flow's own timing (``make timing``) over the SS and FF 
      - 0
      - 9,121.4
      - 53.5%
+   * - make eco2, development build, taps one buffer up, gates only
+     - 9e27388 and eco/eco1, eco/eco2 patches (working tree)
+     - sign-off, whole, FAIL (frozen except list, record)
+     - 59,521
+     - +4.7
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 9,123
+     - 53.5%
+   * - make eco2, development build, nearest taps, gates only
+     - the same
+     - sign-off, timing only; clock report FAIL at SS (−30.1 ps)
+     - 59,521
+     - +4.7
+     - 0
+     - +6.0
+     - 0
+     -
+     -
+     - 53.5%
+   * - make eco2, development build, final tap rule, gates and swap
+     - the same
+     - sign-off, whole, OPEN (mutants)
+     - 59,521
+     - +5.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 9,123
+     - 53.5%
 
 
-The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``, that of ECO 1 in ``eco1.rst``, that of run 7 in ``release_1_2.rst``, and that of run 8 in ``release_1_3.rst``. ``releases.rst`` lists the releases with their commits, runs and verdicts. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.
+The ECO 2 builds are recorded in ``eco2.rst``. The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``, that of ECO 1 in ``eco1.rst``, that of run 7 in ``release_1_2.rst``, and that of run 8 in ``release_1_3.rst``. ``releases.rst`` lists the releases with their commits, runs and verdicts. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.

@@ -33,3 +33,20 @@ nlc_eco1,setup_slack_ns,0.013488
 nlc_eco1,synth_cells,57305
 nlc_eco1,timed_endpoints,31836
 nlc_eco1,wire_length_um,343131
+nlc_eco2,bench_latency_cycles,8
+nlc_eco2,bench_samples_per_cycle,2
+nlc_eco2,bench_steady_end_ns,24027.9
+nlc_eco2,bench_steady_start_ns,4623.9
+nlc_eco2,cell_area_um2,9123
+nlc_eco2,core_area_um2,31371.5
+nlc_eco2,die_area_um2,32141.3
+nlc_eco2,excepted_endpoints,790
+nlc_eco2,exceptions,22
+nlc_eco2,hold_slack_ns,0.007588
+nlc_eco2,max_delays_ns,0.888
+nlc_eco2,period_ns,0.8888
+nlc_eco2,power_mw,52.3208
+nlc_eco2,setup_slack_ns,0.005217
+nlc_eco2,synth_cells,57311
+nlc_eco2,timed_endpoints,31848
+nlc_eco2,wire_length_um,343299

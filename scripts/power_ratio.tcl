@@ -76,86 +76,6 @@ if {!$macros} {
     fail "no SRAM in [file tail $::env(NLC_DB)]"
 }
 
-# High time and toggles of the given nets of nlc_tb/dut. Records are taken
-# one a line, as power_sim.py writes them.
-proc saif_nets {path wanted} {
-    set handle [open $path]
-    set groups {}
-    set duration ""
-    set found [dict create]
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^\s*\)\s*$} $line]} {
-            set groups [lrange $groups 0 end-1]
-        } elseif {[regexp {^\s*\((\w+)(?:\s+([^\s()]+))?\s*$} $line -> keyword name]} {
-            lappend groups [expr {$keyword eq "INSTANCE" ? $name : $keyword}]
-        } elseif {[regexp {^\s*\(DURATION\s+(\S+)\)\s*$} $line -> value]} {
-            set duration $value
-        } elseif {$groups eq {SAIFILE nlc_tb dut NET} && [regexp {^\s*\(([^\s()]+)((?:\s+\(.*\))?)\)\s*$} $line -> name fields]} {
-            set name [string map {\\ {}} $name]
-            if {[lsearch -exact $wanted $name] < 0} {
-                continue
-            }
-            if {[dict exists $found $name]} {
-                close $handle
-                fail "[file tail $path] holds $name twice"
-            }
-            set record [dict create]
-            foreach {-> field value} [regexp -all -inline {\((\w+)\s+([^()\s]*)\)} $fields] {
-                dict set record $field $value
-            }
-            dict set found $name $record
-        }
-    }
-    close $handle
-    if {![string is entier -strict $duration] || $duration <= 0} {
-        fail "[file tail $path] gives no duration"
-    }
-    return [list $duration $found]
-}
-
-# SRAM accesses over each run's window, from the time ce_in is high and the
-# cycles of the SRAM's own clock net
-set wanted {}
-foreach sram $sram_insts {
-    lappend wanted {*}[lrange $sram 2 3]
-}
-set rates [dict create]
-set rate_added [dict create]
-foreach test $tests {
-    lassign [saif_nets [dict get $saifs $test] $wanted] duration found
-    set added_mw 0.0
-    foreach sram $sram_insts {
-        lassign $sram inst milliwatts enable clock
-        foreach {net field} [list $enable T1 $clock TC] {
-            if {![dict exists $found $net]} {
-                fail "$test: [file tail [dict get $saifs $test]] has no record of $net ($inst)"
-            }
-            if {![dict exists $found $net $field]} {
-                fail "$test: $net ($inst) has no $field in [file tail [dict get $saifs $test]]"
-            }
-            set value [dict get $found $net $field]
-            if {![string is entier -strict $value] || $value < 0} {
-                fail "$test: cannot read $field '$value' of $net ($inst)"
-            }
-        }
-        set high [dict get $found $enable T1]
-        set cycles [expr {[dict get $found $clock TC] / 2}]
-        if {$high > $duration} {
-            fail "$test: $enable ($inst) is high for $high of $duration"
-        }
-        if {!$cycles} {
-            fail "$test: $clock ($inst) does not toggle"
-        }
-        set accesses [expr {round(double($high) * $cycles / $duration)}]
-        set rate [expr {double($accesses) / $cycles}]
-        dict set rates $test $inst $rate
-        set added_mw [expr {$added_mw + $milliwatts * $rate}]
-        puts [format "power_ratio: %-8s %-24s %6d accesses in %d cycles, %.5f a cycle (%s)" \
-            $test $inst $accesses $cycles $rate $enable]
-    }
-    dict set rate_added $test $added_mw
-}
-
 # every cell with a Liberty view
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -177,6 +97,140 @@ dict for {name master} $masters {
 unset -nocomplain ::env(NLC_SCAN_FREE)
 set ::clock_tree_built [expr {[$block findNet clknet_0_core_clk] ne "NULL"}]
 read_sdc $::env(NLC_SDC)
+
+# The SRAM cycles are counted in periods of the SDC's core_clk.
+set core_clock [sta::find_clock core_clk]
+if {$core_clock eq "NULL"} {
+    fail "[file tail $::env(NLC_SDC)] defines no core_clk"
+}
+set period [expr {[$core_clock period] * 1e12}]
+if {$period <= 0} {
+    fail "core_clk has a period of $period ps"
+}
+
+# High time and toggles of the given nets of nlc_tb/dut, and the window in
+# time units of the given scale in ps. Records are taken one a line, as
+# power_sim.py writes them.
+proc saif_nets {path wanted} {
+    set handle [open $path]
+    set groups {}
+    set duration ""
+    set scale ""
+    set found [dict create]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*\)\s*$} $line]} {
+            set groups [lrange $groups 0 end-1]
+        } elseif {[regexp {^\s*\((\w+)(?:\s+([^\s()]+))?\s*$} $line -> keyword name]} {
+            lappend groups [expr {$keyword eq "INSTANCE" ? $name : $keyword}]
+        } elseif {[regexp {^\s*\(DURATION\s+(\S+)\)\s*$} $line -> value]} {
+            set duration $value
+        } elseif {[regexp {^\s*\(TIMESCALE\s+(\d+)\s*(fs|ps|ns|us)\)\s*$} $line -> count unit]} {
+            set scale [expr {$count * [dict get {fs 0.001 ps 1.0 ns 1000.0 us 1e6} $unit]}]
+        } elseif {$groups eq {SAIFILE nlc_tb dut NET} && [regexp {^\s*\(([^\s()]+)((?:\s+\(.*\))?)\)\s*$} $line -> name fields]} {
+            set name [string map {\\ {}} $name]
+            if {[lsearch -exact $wanted $name] < 0} {
+                continue
+            }
+            if {[dict exists $found $name]} {
+                close $handle
+                fail "[file tail $path] holds $name twice"
+            }
+            set record [dict create]
+            foreach {-> field value} [regexp -all -inline {\((\w+)\s+([^()\s]*)\)} $fields] {
+                dict set record $field $value
+            }
+            dict set found $name $record
+        }
+    }
+    close $handle
+    if {![string is entier -strict $duration] || $duration <= 0} {
+        fail "[file tail $path] gives no duration"
+    }
+    if {$scale eq ""} {
+        fail "[file tail $path] gives no time scale"
+    }
+    return [list $duration $scale $found]
+}
+
+# SRAM accesses over each run's window
+# A free SRAM clock rises in every core cycle, and its accesses are the
+# cycles with ce_in high. A clock gated by ce_in rises only in enabled
+# cycles, and each rising edge is an access. The windows begin and end at
+# fabric clock edges, so the cycles are the whole core periods they hold.
+set wanted [list core_clk]
+foreach sram $sram_insts {
+    lappend wanted {*}[lrange $sram 2 3]
+}
+set rates [dict create]
+set clock_density [dict create]
+set rate_added [dict create]
+foreach test $tests {
+    set saif [file tail [dict get $saifs $test]]
+    lassign [saif_nets [dict get $saifs $test] $wanted] duration scale found
+    if {![dict exists $found core_clk TC] || ![string is entier -strict [dict get $found core_clk TC]]} {
+        fail "$test: $saif has no toggle count of core_clk"
+    }
+
+    # The bench must run core_clk at the SDC's period for the count to hold.
+    set duration [expr {$duration * $scale}]
+    set periods [expr {$duration / $period}]
+    set cycles [expr {int($periods)}]
+    set core_toggles [dict get $found core_clk TC]
+    if {abs($core_toggles - 2.0 * $periods) > 1.0} {
+        fail [format "%s: core_clk toggles %d times in the %.1f ns window, %.2f periods of %.1f ps" \
+            $test $core_toggles [expr {$duration / 1000}] $periods $period]
+    }
+    if {!$cycles} {
+        fail [format "%s: the %.1f ns window holds no core cycle" $test [expr {$duration / 1000}]]
+    }
+    puts [format "power_ratio: %-8s %.1f ns window, %d cycles of %.1f ps" \
+        $test [expr {$duration / 1000}] $cycles $period]
+
+    set added_mw 0.0
+    foreach sram $sram_insts {
+        lassign $sram inst milliwatts enable clock
+        foreach {net field} [list $enable T1 $clock TC] {
+            if {![dict exists $found $net]} {
+                fail "$test: $saif has no record of $net ($inst)"
+            }
+            if {![dict exists $found $net $field]} {
+                fail "$test: $net ($inst) has no $field in $saif"
+            }
+            set value [dict get $found $net $field]
+            if {![string is entier -strict $value] || $value < 0} {
+                fail "$test: cannot read $field '$value' of $net ($inst)"
+            }
+        }
+        set high [expr {[dict get $found $enable T1] * $scale}]
+        set toggles [dict get $found $clock TC]
+        if {$high > $duration} {
+            fail "$test: $enable ($inst) is high for $high of $duration ps"
+        }
+        if {$toggles > 2.0 * $periods + 1.0} {
+            fail [format "%s: %s (%s) rises %d times in %d core cycles" $test $clock $inst [expr {$toggles / 2}] $cycles]
+        }
+        set edges [expr {$toggles / 2}]
+        set enabled [expr {round($high / $period)}]
+        if {$edges >= $cycles} {
+            set kind free
+            set accesses $enabled
+        } else {
+            # One edge either way is where a window ends inside an access.
+            set kind gated
+            set accesses $edges
+            if {abs($edges - $enabled) > 1} {
+                fail "$test: $clock ($inst) rises $edges times, but $enable is high in $enabled cycles"
+            }
+        }
+        set rate [expr {double($accesses) / $cycles}]
+        dict set rates $test $inst $rate
+        dict set clock_density $test $inst [expr {$toggles / ($duration * 1e-12)}]
+        set added_mw [expr {$added_mw + $milliwatts * $rate}]
+        puts [format "power_ratio: %-8s %-24s %6d accesses in %d cycles, %.5f a cycle (%s, %s %s)" \
+            $test $inst $accesses $cycles $rate $enable $clock $kind]
+    }
+    dict set rate_added $test $added_mw
+}
 
 # parasitics
 set spef [expr {[info exists ::env(NLC_SPEF)] ? $::env(NLC_SPEF) : ""}]
@@ -226,6 +280,20 @@ foreach test $tests {
         fail "$test annotates [dict get $counts saif] pins, the workload $annotated"
     }
     set annotated [dict get $counts saif]
+
+    # OpenSTA charges a pin that core_clk reaches through buffers alone at
+    # two edges a period and ignores its SAIF record. Only behind a clock
+    # gate does the SRAM's clock pin take the gated edges, so the SAIF must
+    # come from a netlist with the same gates as the database.
+    foreach sram $sram_insts {
+        set inst [lindex $sram 0]
+        lassign [get_property [get_pins $inst/clk] activity] density duty origin
+        set expected [dict get $clock_density $test $inst]
+        if {abs($density - $expected) > 0.001 * $expected + 1.0} {
+            fail [format "%s: %s/clk is charged %.4g toggles a second (%s), the SAIF gives %.4g" \
+                $test $inst $density $origin $expected]
+        }
+    }
 
     # design_power gives internal, switching, leakage and total for the
     # whole design, then sequential, combinational, clock, macro and pad.
