@@ -234,9 +234,20 @@ SRAM clocks and inputs (``make sram-clocks``, on each database's sign-off parasi
      - 35.4 → 34.6
      - 11.1 → 10.4
 
+The report fails where an SRAM has no timing, as on a copy of ECO 1's database with ``cap0_a``'s clock pin disconnected:
+
+.. code-block:: text
+
+   sram_clocks: FAIL, u_capture.cap0_a.u_ram has no timing at its clock or inputs: SS u_capture.cap0_a.u_ram 0.0 0.0 74 NA NA NA NA
+
 The slew at the SRAM clock pins is 14.4 to 15.0 ps at FF and 18.4 to 19.0 ps at TT in ECO 2, within 0.6 ps of ECO 1's. The gates' enables have at least 60.6 ps of setup at SS (``cap0_a``) and 145.0 ps of hold at FF (``cap1_b``).
 
 ``make clock-report`` on ECO 2: mean insertion 343.0 ps at SS (342.3 in ECO 1, bound 355), global skew 86.4 ps (86.4, bound 90), sample port registers −29.6 ps from the mean at SS, +24.3 at TT and +22.4 at FF (ECO 1: −28.8, +22.1, +20.8, bound 30). The other own checks pass: utilization 53.5% and 53.3%, the scan flush through 16 chains of 345 to 492 flops, the scan order, the four-state reset check, and the power ratios above.
+
+The whole sign-off
+------------------
+
+``make signoff`` first ran the three signoff runs side by side, and two of them were killed by the kernel when memory ran out (``signoff-all: signoff nlc exit 137``). Each signoff run holds about 7.5 GB in its own process and more in its tools, and the own checks' simulations take several GB each. The target now judges release 1.0's database while the ECOs are made, then ECO 1's and ECO 2's one signoff run at a time, with each configuration's own checks beside the next signoff run. On the development build, where no stage had to be made again, it judged release 1.0's database in 16.9 minutes, ECO 1's in 18.6 and ECO 2's in 18.9, and ECO 2's own checks followed, 67.6 minutes in all beside a CI run: SIGNOFF OPEN for all three (28, 29 and 29 passed, only the mutant scores open), and the target failed, as it must, on the one failed own check below. ECO 1's own checks failed there on a link to a checkout that no longer exists (``power_sim: FAIL, missing source .../eco1/source/scripts/power_window.sv``), left in the development build folder from run 8's; with the link made again they passed, with release 1.3's figures (idle 12.6%, partial 51.9%, sample port registers −28.8 ps at SS). From a fresh clone, with ECO 1 and ECO 2 taking about 51 minutes after release 1.0's 119, the whole target should take about 3.7 hours.
 
 Function
 --------

@@ -30,15 +30,15 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants`, the design and bench checks of ECO 1's and ECO 2's patched RTL and bench (`signoff/nlc_eco1.toml`, `signoff/nlc_eco2.toml`), the flow through global placement, and `signoff run --early` on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a miss of the floorplan and scan targets. A CI run on a clean clone took 19 minutes (commit `9623c96`, beside other runs).
+It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants`, the design and bench checks of ECO 1's and ECO 2's patched RTL and bench (`signoff/nlc_eco1.toml`, `signoff/nlc_eco2.toml`), the flow through global placement, and `signoff run --early` on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a miss of the floorplan and scan targets. A CI run on a clean clone took 26 minutes (commit `af38007`, beside a `make signoff`).
 
 The whole build and sign-off:
 
     make signoff
 
-It builds release 1.0's database through the flow stages (each redone only when the content of its inputs changes), makes ECO 1 on it and ECO 2 on ECO 1's, and runs `signoff run` and the project's own checks (`make own-checks`) on all three final databases, and it fails if any of them fails. Release 1.0's database is judged while the ECOs are made, and the two ECOs' side by side, each with its log in `build/signoff-logs`. In run 8, before ECO 2 was added, it took 198.3 minutes from a fresh clone with eight threads, 118.7 of them to release 1.0's GDS and 27.9 for ECO 1. On the development build, `make eco2` took 21.5 minutes (runs/eco2.rst). Only SIGNOFF PASS is signed off. SIGNOFF OPEN means that every failed check is listed in `signoff/pending`.
+It builds release 1.0's database through the flow stages (each redone only when the content of its inputs changes), makes ECO 1 on it and ECO 2 on ECO 1's, and runs `signoff run` and the project's own checks (`make own-checks`) on all three final databases, and it fails if any of them fails. Release 1.0's database is judged while the ECOs are made, then ECO 1's and ECO 2's, one signoff run at a time (three side by side ran out of memory), each with its log in `build/signoff-logs`. In run 8, before ECO 2 was added, it took 198.3 minutes from a fresh clone with eight threads, 118.7 of them to release 1.0's GDS and 27.9 for ECO 1. On the development build, `make eco2` took 22.7 minutes (runs/eco2.rst). Only SIGNOFF PASS is signed off. SIGNOFF OPEN means that every failed check is listed in `signoff/pending`.
 
-The own checks in `scripts/` measure what `signoff` does not, and each was seen to fail once on a bad copy of its input. `make signoff-eco1` and `make signoff-eco2` make and judge one ECO alone. `make views` writes the hand-off views from ECO 2's final database into `build/views`, with a setup model and a hold model for each corner (`read_liberty -max` and `-min`), and `make view-check` reads them back against the floorplan and final databases.
+The own checks in `scripts/` measure what `signoff` does not, and each was seen to fail once on a bad copy of its input. `make signoff-eco1` and `make signoff-eco2` make and judge one ECO alone. `make views` writes the hand-off views from ECO 2's final database into `build/views` (`VIEW_DB` names another; release 1.3's were made from ECO 1's), with a setup model and a hold model for each corner (`read_liberty -max` and `-min`), and `make view-check` reads them back against the floorplan and final databases.
 
 ## Open items
 
