@@ -152,7 +152,7 @@ Header word (request and response):
    * - 15:0
      - number of payload words that follow the header
 
-Requests are processed in arrival order, and responses leave in the same order. A request that is not a read gets no response unless it is refused, in which case it gets an error response. A write takes effect when its last beat has been processed by the core, which is a few core cycles after the beat crosses the clock boundary.
+Requests are processed in arrival order, and responses leave in the same order. A request that is not a read gets no response unless it is refused, in which case it gets an error response. When no earlier request is waiting, the core processes a request in the cycle that ends on the fourth ``core_clk`` edge after the ``fabric_clk`` edge that accepted its last beat, or on the fifth when the FIFO's write pointer reaches the core too late for the first edge. That is at most 5 core cycles (4.4 ns). A written register changes on that edge, and the pending set and its ready bit change one edge later.
 
 Request opcodes
 ~~~~~~~~~~~~~~~
@@ -282,7 +282,7 @@ State word (status word 5):
 Error response
 ~~~~~~~~~~~~~~
 
-A refused request is discarded whole, with no effect, and answered by the header {0xFF, tag, 1} and one payload word {request opcode in bits 31:24, error code in bits 7:0}. The tag is the request's, or 0 where the header itself was cut.
+A refused request has no effect, except that a ``WRITE_REF`` refused after its first payload word has cleared the reference valid bit, discarded both banks and abandoned the estimator's window. It is answered by the header {0xFF, tag, 1} and one payload word {request opcode in bits 31:24, error code in bits 7:0}. The tag is the request's.
 
 .. list-table::
    :header-rows: 1
@@ -300,25 +300,25 @@ A refused request is discarded whole, with no effect, and answered by the header
    * - 5
      - a value outside its accepted range, or a reserved bit set
 
-A refused ``WRITE_REF`` has cleared the reference valid bit with its first payload word, and leaves it clear.
-
-The error response is sent when the error is found, before the rest of the packet is discarded. Where the last stated word both lacks ``tlast`` and holds a bad value, code 4 is given. A header of a zero-length opcode without ``tlast`` is code 4, and a header with ``tlast`` whose length is not zero is code 3. The refused-request counter counts an error response once its last beat has been queued for ``cfg_out``.
+The error response is sent when the error is found, before the rest of the packet is discarded. Where the last stated word both lacks ``tlast`` and holds a bad value, code 4 is given. A header of a zero-length opcode without ``tlast`` is code 4, and a header with ``tlast`` whose length is the opcode's and not zero is code 3. The refused-request counter counts an error response once its last beat has been queued for ``cfg_out``.
 
 Reads are answered from a snapshot taken in one cycle, so a response never mixes two coefficient sets. A read waits 15 core cycles after the last write before taking its snapshot, so that it shows the effect of every earlier write, a deferred ``SWAP_NOW`` included.
+
+Capture changes a bank's state on the second core edge after the edge that registers the deciding pair at the input, and the counts of windows seen, captured, dropped and overlong on the fourth. When an estimation ends, the busy bit clears one edge before the bank is freed and the set is published (pending set and ready bit) and two edges before the published, discarded or abandoned count, so one snapshot can show a bank full before its window is counted, or the estimator not busy while its bank is still in use.
 
 Reference writes
 ~~~~~~~~~~~~~~~~
 
-The reference is held in two SRAMs and carries a valid bit, which is 0 after a core reset. The first payload word of ``WRITE_REF`` clears it, and only a well-formed end of the packet sets it again, so a cut or refused write leaves no valid reference. While it is clear, the estimator starts no window and publishes no set, and capture opens no window.
+The reference is held in two SRAMs and carries a valid bit, which is 0 after a core reset. The first payload word of ``WRITE_REF`` clears it, and only a well-formed end of the packet sets it again, so a write that is cut or refused after its first payload word leaves no valid reference. While it is clear, the estimator starts no window and publishes no set, and capture opens no window.
 
-The start of a reference write discards both capture banks, full or filling, since they hold samples of the old pilot. It also abandons the estimator's window at the end of the sample update in progress (counted as abandoned). The write waits for that, which holds ``cfg_in_tready`` low for at most 400 core cycles. Only windows whose boundary pair arrives after the valid bit is set again are captured.
+The start of a reference write discards both capture banks, full or filling, since they hold samples of the old pilot. It also abandons the estimator's window at the end of the sample update in progress (counted as abandoned). The write waits for that, which holds ``cfg_in_tready`` low for at most 400 core cycles. The write does not restart the estimator. P and the weights keep the updates made before the abandon. Only windows whose boundary pair arrives after the valid bit is set again are captured.
 
 Coefficient swaps
 ~~~~~~~~~~~~~~~~~
 
 The coefficient set is c2[0..TAPS−1], c3[0..TAPS−1], the order enables and the tap enables. The active set corrects the stream. The pending set is written by ``WRITE_PENDING``, ``WRITE_ENABLES`` and the estimator's publication, and each of them makes it ready. A publication writes all coefficients at once, in one cycle, and leaves the pending enables as they are. A disabled order or tap contributes exactly 0, and the estimator publishes 0 for it.
 
-A ready pending set becomes active at the boundary pair of a pilot window: that pair and every later one use it. A set that becomes ready in the cycle in which the boundary pair is registered at the input waits for the next boundary. ``SWAP_NOW`` makes the pending set active from the first pair registered after the request is processed, ready or not. A boundary swap also serves a ``SWAP_NOW`` that is still waiting, and a publication in the same cycle as a ``SWAP_NOW`` is taken by it. A swap clears the ready bit and is counted.
+A ready pending set becomes active at the boundary pair of a pilot window: that pair and every later one use it. A set that becomes ready in the cycle in which the boundary pair is registered at the input waits for the next boundary. It replaces a set that was ready before, and that boundary makes no swap. ``SWAP_NOW`` makes the pending set active from the first pair registered after the request is processed, ready or not. A boundary swap also serves a ``SWAP_NOW`` that is still waiting, and a publication in the same cycle as a ``SWAP_NOW`` is taken by it. A swap clears the ready bit and is counted.
 
 A swap takes 8 core cycles to reach every product group. A swap that would start within 8 cycles of the previous one is deferred: ``SWAP_NOW`` to the eighth cycle, a boundary swap to the next boundary.
 
@@ -337,7 +337,7 @@ Where requests meet
    * - ``WRITE_REF`` while a bank is full or filling
      - both banks are discarded; the filling window is not completed
    * - publication in the boundary cycle
-     - the set waits for the next boundary
+     - the set replaces one that was ready before and waits for the next boundary, and this boundary makes no swap
    * - ``WRITE_PENDING`` against a publication
      - the later of the two in core cycles wins whole; in the same cycle the configuration write wins
    * - ``WRITE_PENDING`` cut or refused
@@ -414,7 +414,7 @@ Around a fabric reset, cycle *r* is the first in which the synchronized fabric r
      - ``cfg_in_tready`` is low.
      - ``cfg_out_tvalid`` is low.
    * - after the reset
-     - ``cfg_in_tready`` rises once the core has dropped its acknowledge. At the nominal clock periods this is the fifth fabric cycle after the synchronized reset ends.
+     - ``cfg_in_tready`` rises once the core has dropped its acknowledge. At the nominal clock periods this is cycle *s* + 4, where *s* is the first cycle in which the synchronized fabric reset is low.
      - ``cfg_out_tvalid`` stays low until a response to a new request is loaded.
 
 Reset values

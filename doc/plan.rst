@@ -182,7 +182,7 @@ Memories
 
 Every SRAM is a ``fakeram_256x64``. Sample *i* of a window is stored in word *i* / 4, slot *i* mod 4, at bits 16·slot + 15 down to 16·slot, sign-extended to 16 bits. Word *w* lies in SRAM ``_a`` when *w* is even and ``_b`` when odd, at address *w* / 2. The reference uses the same layout, with Q0.15 samples. Capture writes one word every two valid cycles into the bank that it owns, and the estimator reads the other, so every access to a single-port SRAM has one owner at a time by construction. The simulation model of the SRAM is the project's own (``tb/fakeram_256x64.sv``) and writes the word as given, where the platform's model ORs it into the old contents.
 
-A bank is free, filling, full or in use. At a boundary pair, capture opens a window in a free bank (bank 0 first) if the reference is valid and the window is the one in EVERY that the estimator takes. A window counter, cleared by a core reset and by a write of EVERY, picks the windows 0, EVERY, 2·EVERY and so on. A picked window that finds no free bank is dropped and counted. A bank becomes full at the window's end with its length, and the estimator takes full banks in the order in which they filled.
+A bank is free, filling, full or in use. At a boundary pair, capture opens a window in a free bank (bank 0 first) if the reference is valid and the window is the one in EVERY that the estimator takes. A window counter, cleared by a core reset and by a write of EVERY, picks the windows 0, EVERY, 2·EVERY and so on. A picked window that finds no free bank is dropped and counted. A bank becomes full, with its length, at the window's end or at the window's 2,048th sample, whichever comes first, and the window is counted as captured then. The estimator takes full banks in the order in which they filled, so it can start on a cut window while the pilot run goes on.
 
 Estimator
 ---------
@@ -235,7 +235,29 @@ On a saturation event the estimator stops the window, discards its set, restarts
 
 A dark window shows why the floor is there. With x in {−1, 0, 1}, u is 256 for order 2 and rnd(±1, 3) = 0 for order 3, so at δ\ :sup:`-1` = 16 uᵀPu rounds to 0 and every update is skipped. Without the floor, each update would multiply the unexcited directions of P by 1/λ, and P would leave its 32-bit range within a few windows.
 
-The update takes about 170 multiplies: 64 for π, 8 each for a, k, e and w, and 72 for P. With two MACs and the divider's 34 cycles in the chain, an update takes at most 150 cycles at N = 8, and a window of 2,048 samples about 290,000 cycles (260 µs). A window that comes sooner at EVERY = 1 finds no free bank, and is dropped and counted.
+At N = 8 the update takes about 170 multiplies: 64 for π, 8 each for a, k, e and w, and 72 for P. With two MACs and the divider's 34 cycles in the chain, an update with every term enabled takes the cycles below at each accepted TAPS. A skipped update, or one with fewer terms, is shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - N
+     - cycles per update
+     - window of 2,048 samples
+   * - 3
+     - 6
+     - 102
+     - about 209,000 cycles (186 µs)
+   * - 4
+     - 8
+     - 135
+     - about 276,000 cycles (245 µs)
+   * - 5
+     - 10
+     - 176
+     - about 360,000 cycles (320 µs)
+
+A window that comes sooner at EVERY = 1 finds no free bank, and is dropped and counted.
 
 Reference model
 ~~~~~~~~~~~~~~~

@@ -42,7 +42,7 @@ The own checks in `scripts/` measure what `signoff` does not, and each was seen 
 
 ## Open items
 
-`signoff/pending` holds a row for each miss, with its figure and cause. The five `bench_*` rows are cases that the testbench cannot force from the ports. The mutant score is 25 of 30 on the frozen RTL and 24 of 30 on ECO 1's and on ECO 2's patched RTL, and no survivor changes a port in any configuration that the interface specification allows. The frozen RTL's row starts with `tool:`, because sign-off runs each mutant proof under a fixed 20 s CPU limit that `patience` does not scale, so `patience` is left at 1. Given more time, sign-off's own proof script shows one survivor equivalent, leaves three undecided, and finds a counterexample to the fifth only where gated clocks tick without their enables (Bench and mutants on the RTL, Proofs with more time). Those proofs were run outside sign-off, and no check of ours stands in for them. The Liberty models read setup at the 26 sample outputs at TT and FF 10.6 to 11.4 ps worse than the flat block, over the view check's 10 ps (`view_liberty_setup`). The SRAMs have a typical view only, so their timing, power and the drop are estimates.
+`signoff/pending` holds a row for each miss, with its figure and cause. The four `bench_*` rows are cases that the testbench cannot force from the ports. The mutant score is 25 of 30 on the frozen RTL and 24 of 30 on ECO 1's and on ECO 2's patched RTL, and no survivor changes a port in any configuration that the interface specification allows. The frozen RTL's row starts with `tool:`, because sign-off runs each mutant proof under a fixed 20 s CPU limit that `patience` does not scale, so `patience` is left at 1. Given more time, sign-off's own proof script shows one survivor equivalent, leaves three undecided, and finds a counterexample to the fifth only where gated clocks tick without their enables (Bench and mutants on the RTL, Proofs with more time). Those proofs were run outside sign-off, and no check of ours stands in for them. The Liberty models read setup at the 26 sample outputs at TT and FF 10.6 to 11.4 ps worse than the flat block, over the view check's 10 ps (`view_liberty_setup`). The SRAMs have a typical view only, so their timing, power and the drop are estimates.
 
 ## Layout of the repository
 
