@@ -9,7 +9,7 @@ NUM_CORES = 8
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DEFAULT_GOAL = place
-.PHONY: synth scan floorplan gpl place cts route eco final placed-db early timing picture eco1-marks check check-flow check-floorplan ci-flow units clean ci signoff signoff-eco1 signoff-eco2
+.PHONY: synth scan floorplan gpl place cts route eco final placed-db early timing picture eco1-marks check check-flow check-floorplan ci-flow units clean ci signoff signoff-eco1 signoff-eco2 signoff-eco3
 
 # ORFS call
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
@@ -173,21 +173,21 @@ clean:
 	rm -rf $(BUILD)/orfs $(STAMPS) $(REPORTS)
 
 # CI: model checks, signoff's function checks on the RTL (coverage from RTL
-# freeze on), the bench on ECO 1's and on ECO 2's patched RTL, the flow through
-# global placement
+# freeze on), the bench on ECO 3's patched RTL, which carries ECO 1's and
+# ECO 2's patches too, and the flow through global placement. The benches of
+# ECO 1's and ECO 2's copies run in make signoff.
 ci:
 	python3 model/check_model.py
 	signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
-	$(MAKE) eco1_source
-	signoff run signoff/nlc_eco1.toml --only design,bench --out $(BUILD)/signoff/ci-eco1-function
-	$(MAKE) eco2_source
-	signoff run signoff/nlc_eco2.toml --only design,bench --out $(BUILD)/signoff/ci-eco2-function
+	$(MAKE) eco3_source
+	signoff run signoff/nlc_eco3.toml --only design,bench --out $(BUILD)/signoff/ci-eco3-function
 	$(MAKE) ci-flow
 
-# Sign-off: the flow to GDS, ECO 1 on its database and ECO 2 on ECO 1's, then
-# the whole signoff run and the project's own checks on each final database:
-# release 1.0's (signoff/nlc.toml), ECO 1's (signoff/nlc_eco1.toml) and ECO 2's
-# (signoff/nlc_eco2.toml). Release 1.0's database is judged while the ECOs
+# Sign-off: the flow to GDS, ECO 1 on its database, ECO 2 on ECO 1's and
+# ECO 3 on ECO 2's, then the whole signoff run and the project's own checks on
+# each final database: release 1.0's (signoff/nlc.toml), ECO 1's
+# (signoff/nlc_eco1.toml), ECO 2's (signoff/nlc_eco2.toml) and ECO 3's
+# (signoff/nlc_eco3.toml). Release 1.0's database is judged while the ECOs
 # are made, and each configuration's own checks run beside the next one's
 # signoff run. Two signoff runs side by side need more than the machine's
 # 47 GB, so they run one at a time. Each writes its own log, each runs
@@ -199,7 +199,7 @@ own = { $(MAKE) --no-print-directory own-checks $(2); echo "signoff-all: own-che
 signoff: final
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	{ $(call judge,nlc); $(call own,nlc,) & wait; } & base=$$!; \
-	if $(MAKE) --no-print-directory eco1 eco2 > $(SIGNOFF_LOGS)/ecos.log 2>&1; then \
+	if $(MAKE) --no-print-directory eco1 eco2 eco3 > $(SIGNOFF_LOGS)/ecos.log 2>&1; then \
 		echo "signoff-all: ecos exit 0" >> $(SIGNOFF_LOGS)/ecos.log; \
 		while ! grep -q '^signoff-all: signoff nlc ' $(SIGNOFF_LOGS)/nlc.log && kill -0 $$base 2>/dev/null; do \
 			sleep 20; \
@@ -207,14 +207,16 @@ signoff: final
 		$(call judge,nlc_eco1); \
 		$(call own,nlc_eco1,$(ECO1_CHECKS)) & \
 		$(call judge,nlc_eco2); \
-		$(call own,nlc_eco2,$(ECO2_CHECKS)); \
+		$(call own,nlc_eco2,$(ECO2_CHECKS)) & \
+		$(call judge,nlc_eco3); \
+		$(call own,nlc_eco3,$(ECO3_CHECKS)); \
 	else \
 		echo "signoff-all: ecos exit 1" >> $(SIGNOFF_LOGS)/ecos.log; \
 	fi; \
 	wait; \
 	grep -h -E '^SIGNOFF|^signoff-all:' $(SIGNOFF_LOGS)/*.log; \
 	test "$$(grep -h '^signoff-all:' $(SIGNOFF_LOGS)/*.log | grep -vc ' exit 0$$')" = 0 && \
-	test "$$(grep -h '^signoff-all:' $(SIGNOFF_LOGS)/*.log | grep -c ' exit 0$$')" = 7
+	test "$$(grep -h '^signoff-all:' $(SIGNOFF_LOGS)/*.log | grep -c ' exit 0$$')" = 9
 
 # One ECO's sign-off, once make has built its database: its own signoff
 # configuration and the project's own checks on it
@@ -228,6 +230,12 @@ signoff-eco2: eco2
 	status=0; \
 	signoff run signoff/nlc_eco2.toml || status=1; \
 	$(MAKE) own-checks $(ECO2_CHECKS) || status=1; \
+	exit $$status
+
+signoff-eco3: eco3
+	status=0; \
+	signoff run signoff/nlc_eco3.toml || status=1; \
+	$(MAKE) own-checks $(ECO3_CHECKS) || status=1; \
 	exit $$status
 
 # Own checks
@@ -356,12 +364,12 @@ sram-clocks:
 		| tee $(OWN)/sram/sram.tsv | column -t
 
 # Hand-off views of the hard macro
-# Built from ECO 2's final database into VIEWS, one openroad session for each
+# Built from ECO 3's final database into VIEWS, one openroad session for each
 # corner and mode. Give another input with VIEW_DB (release 1.0's is
-# $(RESULTS)/6_final.odb, ECO 1's $(ECO1_RESULTS)/6_final.odb), FINAL_GDS or
-# VIEW_FLOORPLAN_DB.
+# $(RESULTS)/6_final.odb, ECO 1's $(ECO1_RESULTS)/6_final.odb, ECO 2's $(ECO2_RESULTS)/6_final.odb),
+# FINAL_GDS or VIEW_FLOORPLAN_DB.
 VIEWS ?= $(BUILD)/views
-VIEW_DB ?= $(ECO2_RESULTS)/6_final.odb
+VIEW_DB ?= $(ECO3_RESULTS)/6_final.odb
 FINAL_GDS ?= $(basename $(VIEW_DB)).gds
 VIEW_FLOORPLAN_DB ?= $(FLOORPLAN_DB)
 VIEW_THREADS = 4
@@ -585,3 +593,86 @@ eco2-marks:
 ECO2_CHECKS = FINAL_DB=$(ECO2_RESULTS)/6_final.odb OWN=$(BUILD)/own/eco2 RTL=$(ECO2_SOURCE)/rtl \
 	CHECK_ROOT=$(ECO2_SOURCE) SIGNOFF_PARASITICS=$(BUILD)/signoff/nlc_eco2/parasitics \
 	SCAN_ORDER_SOURCE="the final netlist of ECO 2"
+
+# ECO 3: SWAP_NOW order on ECO 2's database
+# The patch holds configuration's next header until a deferred SWAP_NOW has
+# made its swap. make eco3 copies the changed cones into ECO 2's final
+# database as ECO 1 did into release 1.0's.
+ECO3 = $(BUILD)/eco3
+ECO3_SOURCE = $(ECO3)/source
+ECO3_PATCHES ?= $(ECO2_PATCHES) eco/eco3/rtl.patch eco/eco3/tb.patch
+ECO3_RESULTS = $(BUILD)/orfs/results/asap7/nlc/eco3
+ECO3_LOGS = $(BUILD)/orfs/logs/asap7/nlc/eco3
+ECO3_SOURCE_HASH := $(call hash,eco3,$(ECO3_PATCHES) $(SOURCES) tb/nlc_tb.sv tb/nlc_ref.sv design.json,)
+ECO3_SYNTH_HASH := $(call hash,$(ECO3_SOURCE_HASH) $(TOOLS),,synthesis)
+
+.PHONY: eco3_source eco3_synth eco3
+$(eval $(call stage,eco3_source,$(ECO3_SOURCE_HASH),,\
+	rm -rf $(ECO3_SOURCE) && mkdir -p $(ECO3_SOURCE) && \
+	cp -r rtl tb design.json $(ECO3_SOURCE)/ && ln -s $(CURDIR)/scripts $(CURDIR)/tests $(ECO3_SOURCE)/ && \
+	$(foreach patch,$(ECO3_PATCHES),patch -d $(ECO3_SOURCE) -p1 --no-backup-if-mismatch < $(patch) &&) \
+	python3 scripts/eco_design.py --design $(ECO3_SOURCE)/design.json --prefix $(patsubst $(CURDIR)/%,%,$(ECO3_SOURCE)) \
+		--output $(ECO3)/design.json))
+$(eval $(call stage,eco3_synth,$(ECO3_SYNTH_HASH),$(STAMPS)/eco3_source-$(ECO3_SOURCE_HASH),\
+	$(ORFS) FLOW_VARIANT=eco3 NLC_RTL=$(ECO3_SOURCE)/rtl do-yosys-canonicalize do-yosys))
+
+ECO3_ROUTE_ITERATIONS = 8
+ECO3_CHECK_PASSES = 10
+# setup margin in ps for the resizer on the copied gates, as in the flow
+ECO3_SETUP_MARGIN = 15
+ECO3_HASH := $(call hash,$(ECO3_SYNTH_HASH) $(ECO2_HASH) $(ECO3_ROUTE_ITERATIONS) $(ECO3_CHECK_PASSES) $(ECO3_SETUP_MARGIN),\
+	flow/lib/eco_cones.tcl flow/lib/eco_stage_check.tcl flow/lib/eco_stage_route.tcl flow/lib/eco_check_drc.tcl \
+	flow/lib/eco_netlist.tcl flow/lib/eco_patch.py flow/lib/eco_names.py flow/lib/eco_stage_frozen.py,finishing)
+
+ECO3_FROZEN_REASON = eco3 changes the configuration parser's logic only; the rest of the placement, the clock tree, \
+	the ports and the outline stay as in ECO 2
+
+# The patch runs from ECO 2's synthesis to ECO 3's. The database keeps
+# release 1.0's register names, so a second comparison, from release 1.0's
+# synthesis to ECO 2's, matches the registers that ECO 2's synthesis names
+# otherwise, and flow/lib/eco_names.py renames them in the patch, with the
+# copied cells and nets, which ECO 1 already named eco1_*.
+$(eval $(call stage,eco3,$(ECO3_HASH),$(STAMPS)/eco3_synth-$(ECO3_SYNTH_HASH) $(STAMPS)/eco2-$(ECO2_HASH),\
+	mkdir -p $(ECO3_RESULTS) $(ECO3_LOGS) && \
+	NLC_LEFS="$(LEFS)" NLC_NETLIST=$(ECO2_RESULTS)/1_2_yosys.v NLC_OUT=$(ECO3)/before.tsv \
+		$(OPENROAD) flow/lib/eco_netlist.tcl && \
+	NLC_LEFS="$(LEFS)" NLC_NETLIST=$(ECO3_RESULTS)/1_2_yosys.v NLC_OUT=$(ECO3)/after.tsv \
+		$(OPENROAD) flow/lib/eco_netlist.tcl && \
+	python3 flow/lib/eco_patch.py --old $(ECO3)/before.tsv --new $(ECO3)/after.tsv --liberty $(SS_LIBS) \
+		--output $(ECO3)/patch_synth_names.tsv | tee $(ECO3)/patch.log && \
+	NLC_LEFS="$(LEFS)" NLC_NETLIST=$(RESULTS)/1_2_yosys.v NLC_OUT=$(ECO3)/release.tsv \
+		$(OPENROAD) flow/lib/eco_netlist.tcl && \
+	python3 flow/lib/eco_patch.py --old $(ECO3)/release.tsv --new $(ECO3)/before.tsv --liberty $(SS_LIBS) \
+		--output $(ECO3)/release_patch.tsv > $(ECO3)/names.log && \
+	python3 flow/lib/eco_names.py --patch $(ECO3)/patch_synth_names.tsv --matches $(ECO3)/names.log --prefix eco3 \
+		--output $(ECO3)/patch.tsv && \
+	cp $(ECO2_RESULTS)/6_final.odb $(ECO3_RESULTS)/5_route_start.odb && \
+	cp $(ECO2_RESULTS)/6_final.sdc $(ECO3_RESULTS)/5_route_start.sdc && \
+	cp $(ECO2_RESULTS)/6_final.sdc $(ECO3_RESULTS)/5_route.sdc && \
+	rm -f $(ECO3_RESULTS)/eco3_checked && \
+	$(ORFS) FLOW_VARIANT=eco3 run NLC_ECO_NAME=eco3 NLC_ECO_PATCH=$(ECO3)/patch.tsv NLC_ECO_CHANGES=$(ECO3)/changes.tsv \
+		NLC_ECO_ROUTE_ITERATIONS=$(ECO3_ROUTE_ITERATIONS) NLC_ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) \
+		RUN_SCRIPT=$(CURDIR)/flow/lib/eco_cones.tcl RUN_LOG_NAME_STEM=5_6_eco3 && \
+	$(foreach pass,$(shell seq $(ECO3_CHECK_PASSES)),{ test -f $(ECO3_RESULTS)/eco3_checked || \
+		$(ORFS) FLOW_VARIANT=eco3 run NLC_ECO_NAME=eco3 NLC_ECO_PASS=$(pass) NLC_ECO_CHECK_PASSES=$(ECO3_CHECK_PASSES) \
+		NLC_ECO_ROUTE_ITERATIONS=$(ECO3_ROUTE_ITERATIONS) \
+		RUN_SCRIPT=$(CURDIR)/flow/lib/eco_stage_check.tcl RUN_LOG_NAME_STEM=5_7_eco3_check_$(pass); } &&) \
+	test -f $(ECO3_RESULTS)/eco3_checked && \
+	python3 flow/lib/eco_stage_frozen.py --changes $(ECO3)/changes.tsv --name eco3 \
+		--start $(patsubst $(CURDIR)/%,%,$(ECO2_RESULTS))/6_final.odb --output $(ECO3)/frozen.toml \
+		--reason "$(ECO3_FROZEN_REASON)" && \
+	{ cmp -s $(ECO3)/frozen.toml signoff/nlc_eco3_frozen.toml || \
+		echo "eco3: the changed cells differ from those in signoff/nlc_eco3_frozen.toml: see $(ECO3)/frozen.toml"; } && \
+	$(ORFS) FLOW_VARIANT=eco3 do-finish do-gds))
+
+# Cells that ECO 3 added and nets that it routed, for PICTURE_MARK
+ECO3_MARKS ?= $(ECO3)/marks.txt
+.PHONY: eco3-marks
+eco3-marks:
+	{ awk -F'\t' '$$1 == "added" { print "cell", $$2 }' $(ECO3)/changes.tsv && \
+		sort -u $(ECO3_RESULTS)/eco3_routed_nets.txt | awk 'NF { print "net", $$1 }'; } > $(ECO3_MARKS)
+
+# The project's own checks on ECO 3's database, with the patched RTL and bench
+ECO3_CHECKS = FINAL_DB=$(ECO3_RESULTS)/6_final.odb OWN=$(BUILD)/own/eco3 RTL=$(ECO3_SOURCE)/rtl \
+	CHECK_ROOT=$(ECO3_SOURCE) SIGNOFF_PARASITICS=$(BUILD)/signoff/nlc_eco3/parasitics \
+	SCAN_ORDER_SOURCE="the final netlist of ECO 3"

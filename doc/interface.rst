@@ -320,7 +320,7 @@ The coefficient set is c2[0..TAPS−1], c3[0..TAPS−1], the order enables and t
 
 A ready pending set becomes active at the boundary pair of a pilot window: that pair and every later one use it. A set that becomes ready in the cycle in which the boundary pair is registered at the input waits for the next boundary. It replaces a set that was ready before, and that boundary makes no swap. ``SWAP_NOW`` makes the pending set active from the first pair registered after the request is processed, ready or not. A boundary swap also serves a ``SWAP_NOW`` that is still waiting, and a publication in the same cycle as a ``SWAP_NOW`` is taken by it. A swap clears the ready bit and is counted.
 
-A swap takes 8 core cycles to reach every product group. A swap that would start within 8 cycles of the previous one is deferred: ``SWAP_NOW`` to the eighth cycle, a boundary swap to the next boundary.
+A swap takes 8 core cycles to reach every product group. A swap that would start within 8 cycles of the previous one is deferred: ``SWAP_NOW`` to the eighth cycle, a boundary swap to the next boundary. The block takes no further request until a ``SWAP_NOW`` has made its swap, so every request behind it takes effect after that swap, and each ``SWAP_NOW`` makes a swap of its own.
 
 After a core reset both sets hold zero coefficients with every order and tap enabled, and the pending set is not ready. The corrected output then equals the input.
 
@@ -348,6 +348,10 @@ Where requests meet
      - the estimator restarts and abandons the window
    * - ``SWAP_NOW`` within 8 cycles of a swap
      - deferred to the eighth cycle
+   * - any request behind a deferred ``SWAP_NOW``
+     - takes effect after that swap; a pending set written there stays pending and ready
+   * - ``SWAP_NOW`` behind a deferred ``SWAP_NOW``
+     - makes a swap of its own 8 cycles after the first one's, and both are counted
    * - any request during a core reset
      - not accepted: ``cfg_in_tready`` is low
    * - any request during a fabric reset

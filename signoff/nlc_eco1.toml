@@ -42,14 +42,14 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_reset_control.u_reset_sync.stages"]
 modes = ["func"]
-reason = "the core reset enters through its own three-flop synchronizer, asserted asynchronously and released synchronously"
+reason = "the core reset enters through its own three-flop synchronizer on core_clk, which its assertion and its release both pass"
 
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
 to = ["u_fabric_port.u_reset_sync.stages"]
 modes = ["func"]
-reason = "the fabric reset enters through its own three-flop synchronizer, asserted asynchronously and released synchronously"
+reason = "the fabric reset enters through its own three-flop synchronizer on fabric_clk, which its assertion and its release both pass"
 
 [[crossing]]
 scheme = "synchroniser"

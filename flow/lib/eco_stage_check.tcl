@@ -1,0 +1,136 @@
+# One pass of the router's checker on an ECO's routed database, named by
+# NLC_ECO_NAME (flow/lib/eco_cones.tcl writes 5_5_<name>_routed.odb and the
+# nets that it routed).
+# Where a marker involves a net that the ECO routed, that net loses its wires,
+# gets a fresh global route and is routed again with the rest held, and the
+# database is written for the next pass. A pass that finds no such marker,
+# and the last pass, write 5_route.odb for the flow's finishing stage.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_$::env(NLC_ECO_NAME)_routed.odb 5_route_start.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $::env(FASTROUTE_TCL)
+set ::eco_name $::env(NLC_ECO_NAME)
+
+proc fail {message} {
+    puts "$::eco_name: FAIL, $message"
+    exit 1
+}
+
+source $::env(NLC_ROOT)/flow/lib/eco_stage_route.tcl
+
+set pass $::env(NLC_ECO_PASS)
+set passes $::env(NLC_ECO_CHECK_PASSES)
+set routed_file $::env(RESULTS_DIR)/${::eco_name}_routed_nets.txt
+set last_file $::env(RESULTS_DIR)/${::eco_name}_last_routed.txt
+if {![file exists $routed_file]} {
+    fail "no list of routed nets $routed_file"
+}
+set file [open $routed_file]
+set routed [lsort -unique [split [string trim [read $file]] \n]]
+close $file
+if {![llength $routed]} {
+    fail "the list of routed nets $routed_file is empty"
+}
+# The first pass checks around every routed net, later ones around those that
+# the pass before routed.
+set check $routed
+if {$pass > 1} {
+    set file [open $last_file]
+    set check [split [string trim [read $file]] \n]
+    close $file
+}
+
+set markers [routed_markers $pass $routed $check]
+set routed_set [dict create]
+foreach name $routed {
+    dict set routed_set $name 1
+}
+# Only the ECO's own nets move. The router sees a held wire's corners only
+# as fixed shapes and keeps no corner spacing to them, so where a marker pairs
+# an ECO net with a held one, the ECO net is routed again with an obstruction
+# on the marker's layer over the marker's box, grown by the corner spacing of
+# 20 nm: the router keeps ordinary spacing to it. The obstructions are removed
+# once the round is routed, and kept in a list that every later pass places
+# again, so that a net cannot go back to a place that an earlier pass took it
+# from. Where every net of a marker is the ECO's, all of them are routed again
+# together, and so is every net of a short, which a held wire over a new
+# cell's pin gives, and of a marker against a cell.
+set names {}
+set obstruction_file $::env(RESULTS_DIR)/${::eco_name}_obstructions.txt
+set obstructions {}
+if {[file exists $obstruction_file]} {
+    set file [open $obstruction_file]
+    foreach line [split [string trim [read $file]] \n] {
+        if {[llength $line] != 5} {
+            fail "unreadable obstruction '$line' in $obstruction_file"
+        }
+        lappend obstructions $line
+    }
+    close $file
+}
+set earlier [llength $obstructions]
+set dbu [$block getDbUnitsPerMicron]
+set grow [expr {round(0.02 * $dbu)}]
+dict for {marker box} $markers {
+    lassign $marker type layer nets
+    set ours {}
+    set held 0
+    foreach name $nets {
+        if {[dict exists $routed_set $name]} {
+            lappend ours $name
+        } else {
+            set held 1
+        }
+    }
+    lassign $box x0 y0 x1 y1 cell
+    puts "$::eco_name:   $marker at $x0 $y0 $x1 $y1[expr {$cell ? ", against a cell" : ""}]"
+    if {$cell || $type eq "Short"} {
+        lappend names {*}$nets
+    } else {
+        lappend names {*}$ours
+    }
+    if {$held && !$cell && $type ne "Short"} {
+        lappend obstructions [list $layer \
+            [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+            [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
+    }
+}
+set names [lsort -unique $names]
+puts "$::eco_name: check $pass finds [dict size $markers] markers on the routed nets or new cells, [llength $names] nets to route again, [expr {[llength $obstructions] - $earlier}] markers beside held wires"
+file delete $::env(RESULTS_DIR)/${::eco_name}_checked
+if {![dict size $markers] || $pass == $passes} {
+    if {[dict size $markers]} {
+        puts "$::eco_name: [dict size $markers] markers are left after $pass checks"
+    }
+    eco_finish
+    set file [open $::env(RESULTS_DIR)/${::eco_name}_checked w]
+    puts $file "pass $pass markers [dict size $markers]"
+    close $file
+    exit
+}
+
+set count [unroute $names]
+puts "$::eco_name: check $pass, $count nets lose their wires"
+set file [open $obstruction_file w]
+puts $file [join $obstructions \n]
+close $file
+set placed {}
+foreach item $obstructions {
+    lassign $item layer x0 y0 x1 y1
+    lappend placed [odb::dbObstruction_create $block [[$block getTech] findLayer $layer] $x0 $y0 $x1 $y1]
+}
+puts "$::eco_name: check $pass, [llength $placed] obstructions placed, [expr {[llength $placed] - $earlier}] of them new"
+set again [route_round "check $pass" $::env(REPORTS_DIR)/${::eco_name}_check_${pass}_route_drc.rpt]
+foreach obstruction $placed {
+    odb::dbObstruction_destroy $obstruction
+}
+set file [open $last_file w]
+puts $file [join $again \n]
+close $file
+set file [open $routed_file a]
+puts $file [join $again \n]
+close $file
+write_db $::env(RESULTS_DIR)/5_5_${::eco_name}_routed.odb
+puts "$::eco_name: check $pass written, [llength $again] nets routed"

@@ -4,7 +4,7 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 
 ![layout of ECO 1's final database, run 8](runs/layout.png)
 
-**Status: not signed off.** Release 1.3 is commit `d82a56d`, which run 8 built with `make signoff` from a fresh clone into an empty build folder. SIGNOFF PASS was not reached. Both configurations give SIGNOFF OPEN. Release 1.0's database passes 28 checks and ECO 1's passes 29, and in each the mutant score is the one open check (25 and 24 of 30 caught, bar 85%). ECO 1's database is the hand-off database, and the picture and the table are run 8's on it, at TAPS = 3 with ECO 1's patch. Releases (in runs/) lists every release with its commit, run and verdict. ECO 2 (SRAM clock gates and leakage recovery on ECO 1's database, `signoff/nlc_eco2.toml`) is built by `make` and has been judged on a development build only (runs/eco2.rst). It is not part of a release yet.
+**Status: not signed off.** Release 1.3 is commit `d82a56d`, which run 8 built with `make signoff` from a fresh clone into an empty build folder. SIGNOFF PASS was not reached. Both configurations give SIGNOFF OPEN. Release 1.0's database passes 28 checks and ECO 1's passes 29, and in each the mutant score is the one open check (25 and 24 of 30 caught, bar 85%). ECO 1's database is the hand-off database, and the picture and the table are run 8's on it, at TAPS = 3 with ECO 1's patch. Releases (in runs/) lists every release with its commit, run and verdict. ECO 2 (SRAM clock gates and leakage recovery on ECO 1's database, `signoff/nlc_eco2.toml`) and ECO 3 (a request behind a deferred `SWAP_NOW` waits for its swap, on ECO 2's database, `signoff/nlc_eco3.toml`) are built by `make` and have been judged on development builds only (runs/eco2.rst, runs/eco3.rst). Neither is part of a release yet, and release 1.3's database still has the `SWAP_NOW` fault that ECO 3 mends.
 
 | target | required | measured (ECO 1's database) | run |
 |---|---|---|---|
@@ -30,19 +30,19 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants`, the design and bench checks of ECO 1's and ECO 2's patched RTL and bench (`signoff/nlc_eco1.toml`, `signoff/nlc_eco2.toml`), the flow through global placement, and `signoff run --early` on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a miss of the floorplan and scan targets. A CI run on a clean clone took 26 minutes (commit `af38007`, beside a `make signoff`).
+It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants`, the design and bench checks of ECO 3's patched RTL and bench (`signoff/nlc_eco3.toml`, which carries ECO 1's and ECO 2's patches too), the flow through global placement, and `signoff run --early` on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a miss of the floorplan and scan targets. A CI run on a clean clone took 26 minutes (commit `af38007`, beside a `make signoff`).
 
 The whole build and sign-off:
 
     make signoff
 
-It builds release 1.0's database through the flow stages (each redone only when the content of its inputs changes), makes ECO 1 on it and ECO 2 on ECO 1's, and runs `signoff run` and the project's own checks (`make own-checks`) on all three final databases, and it fails if any of them fails. Release 1.0's database is judged while the ECOs are made, then ECO 1's and ECO 2's, one signoff run at a time (three side by side ran out of memory), each with its log in `build/signoff-logs`. In run 8, before ECO 2 was added, it took 198.3 minutes from a fresh clone with eight threads, 118.7 of them to release 1.0's GDS and 27.9 for ECO 1. On the development build, `make eco2` took 22.7 minutes (runs/eco2.rst). Only SIGNOFF PASS is signed off. SIGNOFF OPEN means that every failed check is listed in `signoff/pending`.
+It builds release 1.0's database through the flow stages (each redone only when the content of its inputs changes), makes ECO 1 on it, ECO 2 on ECO 1's and ECO 3 on ECO 2's, and runs `signoff run` and the project's own checks (`make own-checks`) on all four final databases, and it fails if any of them fails. Release 1.0's database is judged while the ECOs are made, then ECO 1's, ECO 2's and ECO 3's, one signoff run at a time (three side by side ran out of memory), each with its log in `build/signoff-logs`. In run 8, before ECO 2 and ECO 3 were added, it took 198.3 minutes from a fresh clone with eight threads, 118.7 of them to release 1.0's GDS and 27.9 for ECO 1. On the development build, `make eco2` took 22.7 minutes (runs/eco2.rst). Only SIGNOFF PASS is signed off. SIGNOFF OPEN means that every failed check is listed in `signoff/pending`.
 
-The own checks in `scripts/` measure what `signoff` does not, and each was seen to fail once on a bad copy of its input. `make signoff-eco1` and `make signoff-eco2` make and judge one ECO alone. `make views` writes the hand-off views from ECO 2's final database into `build/views` (`VIEW_DB` names another; release 1.3's were made from ECO 1's), with a setup model and a hold model for each corner (`read_liberty -max` and `-min`), and `make view-check` reads them back against the floorplan and final databases.
+The own checks in `scripts/` measure what `signoff` does not, and each was seen to fail once on a bad copy of its input. `make signoff-eco1`, `make signoff-eco2` and `make signoff-eco3` make and judge one ECO alone. `make views` writes the hand-off views from ECO 3's final database into `build/views` (`VIEW_DB` names another; release 1.3's were made from ECO 1's), with a setup model and a hold model for each corner (`read_liberty -max` and `-min`), and `make view-check` reads them back against the floorplan and final databases.
 
 ## Open items
 
-`signoff/pending` holds a row for each miss, with its figure and cause. The four `bench_*` rows are cases that the testbench cannot force from the ports. The mutant score is 25 of 30 on the frozen RTL and 24 of 30 on ECO 1's and on ECO 2's patched RTL, and no survivor changes a port in any configuration that the interface specification allows. The frozen RTL's row starts with `tool:`, because sign-off runs each mutant proof under a fixed 20 s CPU limit that `patience` does not scale, so `patience` is left at 1. Given more time, sign-off's own proof script shows one survivor equivalent, leaves three undecided, and finds a counterexample to the fifth only where gated clocks tick without their enables (Bench and mutants on the RTL, Proofs with more time). Those proofs were run outside sign-off, and no check of ours stands in for them. The Liberty models read setup at the 26 sample outputs at TT and FF 10.6 to 11.4 ps worse than the flat block, over the view check's 10 ps (`view_liberty_setup`). The SRAMs have a typical view only, so their timing, power and the drop are estimates.
+`signoff/pending` holds a row for each miss, with its figure and cause. The four `bench_*` rows are cases that the testbench cannot force from the ports. The mutant score is 25 of 30 on the frozen RTL and 24 of 30 on ECO 1's, ECO 2's and ECO 3's patched RTL, and no survivor changes a port in any configuration that the interface specification allows. The frozen RTL's row starts with `tool:`, because sign-off runs each mutant proof under a fixed 20 s CPU limit that `patience` does not scale, so `patience` is left at 1. Given more time, sign-off's own proof script shows one survivor equivalent, leaves three undecided, and finds a counterexample to the fifth only where gated clocks tick without their enables (Bench and mutants on the RTL, Proofs with more time). Those proofs were run outside sign-off, and no check of ours stands in for them. The Liberty models read setup at the 26 sample outputs at TT and FF 10.6 to 11.4 ps worse than the flat block, over the view check's 10 ps (`view_liberty_setup`). The SRAMs have a typical view only, so their timing, power and the drop are estimates.
 
 ## Layout of the repository
 
