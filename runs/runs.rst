@@ -249,5 +249,49 @@ Every figure is from the flow's own timing (``make timing``) over the SS and FF 
      - 9,123
      - 53.5%
 
+   * - run 9, empty build folder, release 1.0's database
+     - 9e27388 (flow d2905aa)
+     - sign-off, whole, OPEN
+     - 59,455
+     - +13.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 9,115.9
+     - 53.5%
+   * - run 9, ECO 1's database
+     - 9e27388 and eco/eco1/rtl.patch (flow d2905aa)
+     - sign-off, whole, OPEN
+     - 59,515
+     - +13.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,121.4
+     - 53.5%
+   * - run 9, ECO 2's database
+     - 9e27388 and eco/eco1, eco/eco2 patches (flow d2905aa)
+     - sign-off, whole, OPEN
+     - 59,521
+     - +5.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 9,123
+     - 53.5%
+   * - make eco3, first whole build, on run 9's ECO 2 database
+     - 9e27388 and eco/eco1, eco/eco2, eco/eco3 patches (working tree)
+     - ECO routing, 2 router markers left after ten checker passes; stopped in finishing
+     - 59,681 placed
+     - +15.6 at the parser's endpoints, placement estimate
+     -
+     -
+     - 0
+     - 2 router markers
+     -
+     - 53.5%
 
-The ECO 2 builds are recorded in ``eco2.rst``. The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``, that of ECO 1 in ``eco1.rst``, that of run 7 in ``release_1_2.rst``, and that of run 8 in ``release_1_3.rst``. ``releases.rst`` lists the releases with their commits, runs and verdicts. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.
+The ECO 2 builds are recorded in ``eco2.rst``, run 9 and the ECO 3 builds in ``eco3.rst``. The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``, that of ECO 1 in ``eco1.rst``, that of run 7 in ``release_1_2.rst``, and that of run 8 in ``release_1_3.rst``. ``releases.rst`` lists the releases with their commits, runs and verdicts. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.

@@ -4,7 +4,7 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 
 ![layout of ECO 1's final database, run 8](runs/layout.png)
 
-**Status: not signed off.** Release 1.3 is commit `d82a56d`, which run 8 built with `make signoff` from a fresh clone into an empty build folder. SIGNOFF PASS was not reached. Both configurations give SIGNOFF OPEN. Release 1.0's database passes 28 checks and ECO 1's passes 29, and in each the mutant score is the one open check (25 and 24 of 30 caught, bar 85%). ECO 1's database is the hand-off database, and the picture and the table are run 8's on it, at TAPS = 3 with ECO 1's patch. Releases (in runs/) lists every release with its commit, run and verdict. ECO 2 (SRAM clock gates and leakage recovery on ECO 1's database, `signoff/nlc_eco2.toml`) and ECO 3 (a request behind a deferred `SWAP_NOW` waits for its swap, on ECO 2's database, `signoff/nlc_eco3.toml`) are built by `make` and have been judged on development builds only (runs/eco2.rst, runs/eco3.rst). Neither is part of a release yet, and release 1.3's database still has the `SWAP_NOW` fault that ECO 3 mends.
+**Status: not signed off.** Release 1.3 is commit `d82a56d`, which run 8 built with `make signoff` from a fresh clone into an empty build folder. SIGNOFF PASS was not reached. Both configurations give SIGNOFF OPEN. Release 1.0's database passes 28 checks and ECO 1's passes 29, and in each the mutant score is the one open check (25 and 24 of 30 caught, bar 85%). ECO 1's database is the hand-off database, and the picture and the table are run 8's on it, at TAPS = 3 with ECO 1's patch. Releases (in runs/) lists every release with its commit, run and verdict. ECO 2 (SRAM clock gates and leakage recovery on ECO 1's database, `signoff/nlc_eco2.toml`) is built by `make` and has been judged on development builds only (runs/eco2.rst). ECO 3 (a request behind a deferred `SWAP_NOW` waits for its swap, on ECO 2's database, `signoff/nlc_eco3.toml`) passes the bench on its patched RTL, and its first build on ECO 2's database left two router markers after the checker's ten passes and was stopped before it finished, so no sign-off run has judged it yet (runs/eco3.rst). Neither ECO is part of a release, and release 1.3's database still has the `SWAP_NOW` fault that ECO 3 mends.
 
 | target | required | measured (ECO 1's database) | run |
 |---|---|---|---|
@@ -30,7 +30,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants`, the design and bench checks of ECO 3's patched RTL and bench (`signoff/nlc_eco3.toml`, which carries ECO 1's and ECO 2's patches too), the flow through global placement, and `signoff run --early` on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a miss of the floorplan and scan targets. A CI run on a clean clone took 26 minutes (commit `af38007`, beside a `make signoff`).
+It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants`, the design and bench checks of ECO 3's patched RTL and bench (`signoff/nlc_eco3.toml`, which carries ECO 1's and ECO 2's patches too), the flow through global placement, and `signoff run --early` on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a miss of the floorplan and scan targets. A CI run on a clean clone took 20 minutes (commit `ac754e0`, beside a build of ECO 3).
 
 The whole build and sign-off:
 
