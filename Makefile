@@ -617,7 +617,7 @@ $(eval $(call stage,eco3_synth,$(ECO3_SYNTH_HASH),$(STAMPS)/eco3_source-$(ECO3_S
 	$(ORFS) FLOW_VARIANT=eco3 NLC_RTL=$(ECO3_SOURCE)/rtl do-yosys-canonicalize do-yosys))
 
 ECO3_ROUTE_ITERATIONS = 8
-ECO3_CHECK_PASSES = 10
+ECO3_CHECK_PASSES = 14
 # setup margin in ps for the resizer on the copied gates, as in the flow
 ECO3_SETUP_MARGIN = 15
 ECO3_HASH := $(call hash,$(ECO3_SYNTH_HASH) $(ECO2_HASH) $(ECO3_ROUTE_ITERATIONS) $(ECO3_CHECK_PASSES) $(ECO3_SETUP_MARGIN),\

@@ -42,21 +42,97 @@ if {$pass > 1} {
     close $file
 }
 
-set markers [routed_markers $pass $routed $check]
-set routed_set [dict create]
+# The database escapes the brackets of a bus bit's name (data\[3\]), the
+# checker's report does not (data[3]). A name from a report is looked up in
+# both forms, and the routed nets are known by both.
+proc db_name {name} {
+    global block
+    if {[$block findNet $name] ne "NULL"} {
+        return $name
+    }
+    set escaped [string map {[ \\[ ] \\]} $name]
+    if {[$block findNet $escaped] ne "NULL"} {
+        return $escaped
+    }
+    fail "no net '$name' in the database"
+}
+set known $routed
 foreach name $routed {
+    lappend known [string map {\\[ [ \\] ]} $name]
+}
+set known [lsort -unique $known]
+
+set markers [routed_markers $pass $known $check]
+set routed_set [dict create]
+foreach name $known {
     dict set routed_set $name 1
 }
-# Only the ECO's own nets move. The router sees a held wire's corners only
-# as fixed shapes and keeps no corner spacing to them, so where a marker pairs
-# an ECO net with a held one, the ECO net is routed again with an obstruction
-# on the marker's layer over the marker's box, grown by the corner spacing of
-# 20 nm: the router keeps ordinary spacing to it. The obstructions are removed
-# once the round is routed, and kept in a list that every later pass places
-# again, so that a net cannot go back to a place that an earlier pass took it
-# from. Where every net of a marker is the ECO's, all of them are routed again
-# together, and so is every net of a short, which a held wire over a new
-# cell's pin gives, and of a marker against a cell.
+# A marker that an earlier pass of this ECO found too, with the same nets or
+# within 0.3 um of an earlier one, after its ECO net was routed again beside
+# the obstruction, has every one of its nets routed again, held ones too, and
+# so has every signal net with a pin on a cell under the marker: the held
+# nets' own shapes then move, and the pins of one cell get their access
+# together. A held clock net keeps its wires, and the marker's box is an
+# obstruction as on the first finding.
+set seen_file $::env(RESULTS_DIR)/${::eco_name}_markers_seen.txt
+set seen {}
+if {$pass > 1} {
+    if {![file exists $seen_file]} {
+        fail "no list of earlier markers $seen_file"
+    }
+    set file [open $seen_file]
+    foreach line [split [string trim [read $file]] \n] {
+        if {$line ne ""} {
+            if {[llength $line] != 7} {
+                fail "unreadable marker '$line' in $seen_file"
+            }
+            lappend seen $line
+        }
+    }
+    close $file
+}
+set seen_before $seen
+proc found_before {seen marker x0 y0 x1 y1} {
+    foreach earlier $seen {
+        lassign $earlier type layer nets ex0 ey0 ex1 ey1
+        if {[list $type $layer $nets] eq $marker} {
+            return 1
+        }
+        if {$x0 <= $ex1 + 0.3 && $ex0 <= $x1 + 0.3 && $y0 <= $ey1 + 0.3 && $ey0 <= $y1 + 0.3} {
+            return 1
+        }
+    }
+    return 0
+}
+# Signal nets with a pin on a cell that overlaps the box, in microns
+proc nets_under {x0 y0 x1 y1} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMin] <= $x1 * $dbu && $x0 * $dbu <= [$box xMax] && [$box yMin] <= $y1 * $dbu && $y0 * $dbu <= [$box yMax]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                    lappend found [$net getName]
+                }
+            }
+        }
+    }
+    return $found
+}
+# At first only the ECO's own nets move. The router sees a held wire's
+# corners only as fixed shapes and keeps no corner spacing to them, so where a
+# marker pairs an ECO net with a held one, the ECO net is routed again with an
+# obstruction on the marker's layer over the marker's box, grown by the corner
+# spacing of 20 nm: the router keeps ordinary spacing to it. The obstructions
+# are removed once the round is routed, and kept in a list that every later
+# pass places again, so that a net cannot go back to a place that an earlier
+# pass took it from. Where every net of a marker is the ECO's, all of them are
+# routed again together, and so is every net of a short, which a held wire
+# over a new cell's pin gives, of a marker against a cell and of a marker
+# found before.
 set names {}
 set obstruction_file $::env(RESULTS_DIR)/${::eco_name}_obstructions.txt
 set obstructions {}
@@ -85,13 +161,30 @@ dict for {marker box} $markers {
         }
     }
     lassign $box x0 y0 x1 y1 cell
-    puts "$::eco_name:   $marker at $x0 $y0 $x1 $y1[expr {$cell ? ", against a cell" : ""}]"
+    set again [found_before $seen_before $marker $x0 $y0 $x1 $y1]
+    set under {}
+    if {$again} {
+        set under [nets_under $x0 $y0 $x1 $y1]
+    }
+    puts "$::eco_name:   $marker at $x0 $y0 $x1 $y1[expr {$cell ? ", against a cell" : ""}][expr {$again ? ", found before, with [llength $under] pins of cells under it" : ""}]"
+    # A held clock net keeps its wires: the clock tree stays as it was.
+    set held_clock 0
     if {$cell || $type eq "Short"} {
-        lappend names {*}$nets
+        lappend names {*}$nets {*}$under
+    } elseif {$again} {
+        foreach name $nets {
+            if {![dict exists $routed_set $name] && [[$block findNet [db_name $name]] getSigType] eq "CLOCK"} {
+                set held_clock 1
+            } else {
+                lappend names $name
+            }
+        }
+        lappend names {*}$under
     } else {
         lappend names {*}$ours
     }
-    if {$held && !$cell && $type ne "Short"} {
+    lappend seen [list $type $layer $nets $x0 $y0 $x1 $y1]
+    if {$held && !$cell && $type ne "Short" && (!$again || $held_clock)} {
         lappend obstructions [list $layer \
             [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
             [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
@@ -111,7 +204,22 @@ if {![dict size $markers] || $pass == $passes} {
     exit
 }
 
-set count [unroute $names]
+set file [open $seen_file w]
+puts $file [join $seen \n]
+close $file
+# Special nets (the supplies) keep their shapes; every other net named here
+# has wires to lose.
+set signal_names {}
+foreach name $names {
+    set name [db_name $name]
+    if {![[$block findNet $name] isSpecial]} {
+        lappend signal_names $name
+    }
+}
+set count [unroute $signal_names]
+if {$count != [llength $signal_names]} {
+    fail "[llength $signal_names] signal nets to route again, but $count of them lose their wires"
+}
 puts "$::eco_name: check $pass, $count nets lose their wires"
 set file [open $obstruction_file w]
 puts $file [join $obstructions \n]
