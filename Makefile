@@ -187,31 +187,44 @@ ci:
 # ECO 3 on ECO 2's, then the whole signoff run and the project's own checks on
 # each final database: release 1.0's (signoff/nlc.toml), ECO 1's
 # (signoff/nlc_eco1.toml), ECO 2's (signoff/nlc_eco2.toml) and ECO 3's
-# (signoff/nlc_eco3.toml). Release 1.0's database is judged while the ECOs
-# are made, and each configuration's own checks run beside the next one's
-# signoff run. Two signoff runs side by side need more than the machine's
-# 47 GB, so they run one at a time. Each writes its own log, each runs
-# whatever the others give, and the target fails if any fails.
+# (signoff/nlc_eco3.toml). The ECOs are made one after another in the
+# background, and each database is judged as soon as it stands and the work
+# on the one before has ended. Two signoff runs side by side need more than
+# the machine's 47 GB, and one signoff run or one set of own checks beside an
+# ECO build fit, so while an ECO is being built a configuration's own checks
+# run after its signoff run, and once all are built, beside the next signoff
+# run. Each writes its own log in SIGNOFF_LOGS, each runs whatever the others
+# give, and the target fails if any fails.
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
 judge = { signoff run signoff/$(1).toml; echo "signoff-all: signoff $(1) exit $$?"; } > $(SIGNOFF_LOGS)/$(1).log 2>&1
 own = { $(MAKE) --no-print-directory own-checks $(2); echo "signoff-all: own-checks $(1) exit $$?"; } \
 	> $(SIGNOFF_LOGS)/$(1)_own.log 2>&1
+# The own checks of $(1), in the background once the ECO builds have stopped
+own_after = if kill -0 $$builds 2>/dev/null; then $(call own,$(1),$(2)); else $(call own,$(1),$(2)) & fi
+# Waits until ECO $(1) is built, or fails once the builds have stopped without it
+built = while ! test -f $(SIGNOFF_LOGS)/$(1).built && kill -0 $$builds 2>/dev/null; do sleep 20; done; \
+	test -f $(SIGNOFF_LOGS)/$(1).built
 signoff: final
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	{ $(call judge,nlc); $(call own,nlc,) & wait; } & base=$$!; \
-	if $(MAKE) --no-print-directory eco1 eco2 eco3 > $(SIGNOFF_LOGS)/ecos.log 2>&1; then \
-		echo "signoff-all: ecos exit 0" >> $(SIGNOFF_LOGS)/ecos.log; \
-		while ! grep -q '^signoff-all: signoff nlc ' $(SIGNOFF_LOGS)/nlc.log && kill -0 $$base 2>/dev/null; do \
-			sleep 20; \
+	{ status=0; \
+		for eco in eco1 eco2 eco3; do \
+			$(MAKE) --no-print-directory $$eco >> $(SIGNOFF_LOGS)/ecos.log 2>&1 || { status=1; break; }; \
+			touch $(SIGNOFF_LOGS)/$$eco.built; \
 		done; \
+		echo "signoff-all: ecos exit $$status" >> $(SIGNOFF_LOGS)/ecos.log; } & builds=$$!; \
+	$(call judge,nlc); \
+	$(call own_after,nlc,); \
+	if $(call built,eco1); then \
 		$(call judge,nlc_eco1); \
-		$(call own,nlc_eco1,$(ECO1_CHECKS)) & \
+		$(call own_after,nlc_eco1,$(ECO1_CHECKS)); \
+	fi; \
+	if $(call built,eco2); then \
 		$(call judge,nlc_eco2); \
-		$(call own,nlc_eco2,$(ECO2_CHECKS)) & \
+		$(call own_after,nlc_eco2,$(ECO2_CHECKS)); \
+	fi; \
+	if $(call built,eco3); then \
 		$(call judge,nlc_eco3); \
 		$(call own,nlc_eco3,$(ECO3_CHECKS)); \
-	else \
-		echo "signoff-all: ecos exit 1" >> $(SIGNOFF_LOGS)/ecos.log; \
 	fi; \
 	wait; \
 	grep -h -E '^SIGNOFF|^signoff-all:' $(SIGNOFF_LOGS)/*.log; \

@@ -67,13 +67,15 @@ set routed_set [dict create]
 foreach name $known {
     dict set routed_set $name 1
 }
-# A marker that an earlier pass of this ECO found too, with the same nets or
-# within 0.3 um of an earlier one, after its ECO net was routed again beside
-# the obstruction, has every one of its nets routed again, held ones too, and
-# so has every signal net with a pin on a cell under the marker: the held
-# nets' own shapes then move, and the pins of one cell get their access
+# A marker that two earlier passes of this ECO found too, each with the same
+# nets or within 0.3 um, has survived its ECO net's routing beside the
+# obstruction twice. Then every one of its nets is routed again, held ones
+# too, and so is every signal net with a pin on a cell under the marker: the
+# held nets' own shapes then move, and the pins of one cell get their access
 # together. A held clock net keeps its wires, and the marker's box is an
-# obstruction as on the first finding.
+# obstruction as on the first finding. (Escalating at the first repeat made
+# each pass route dozens of held nets in the parser's dense region again and
+# left 15 markers after eight passes, against 4 in a build without it.)
 set seen_file $::env(RESULTS_DIR)/${::eco_name}_markers_seen.txt
 set seen {}
 if {$pass > 1} {
@@ -83,7 +85,7 @@ if {$pass > 1} {
     set file [open $seen_file]
     foreach line [split [string trim [read $file]] \n] {
         if {$line ne ""} {
-            if {[llength $line] != 7} {
+            if {[llength $line] != 8} {
                 fail "unreadable marker '$line' in $seen_file"
             }
             lappend seen $line
@@ -92,17 +94,17 @@ if {$pass > 1} {
     close $file
 }
 set seen_before $seen
+# The number of earlier passes that found the marker
 proc found_before {seen marker x0 y0 x1 y1} {
+    set passes [dict create]
     foreach earlier $seen {
-        lassign $earlier type layer nets ex0 ey0 ex1 ey1
-        if {[list $type $layer $nets] eq $marker} {
-            return 1
-        }
-        if {$x0 <= $ex1 + 0.3 && $ex0 <= $x1 + 0.3 && $y0 <= $ey1 + 0.3 && $ey0 <= $y1 + 0.3} {
-            return 1
+        lassign $earlier earlier_pass type layer nets ex0 ey0 ex1 ey1
+        if {[list $type $layer $nets] eq $marker
+            || ($x0 <= $ex1 + 0.3 && $ex0 <= $x1 + 0.3 && $y0 <= $ey1 + 0.3 && $ey0 <= $y1 + 0.3)} {
+            dict set passes $earlier_pass 1
         }
     }
-    return 0
+    return [dict size $passes]
 }
 # Signal nets with a pin on a cell that overlaps the box, in microns
 proc nets_under {x0 y0 x1 y1} {
@@ -132,7 +134,7 @@ proc nets_under {x0 y0 x1 y1} {
 # pass took it from. Where every net of a marker is the ECO's, all of them are
 # routed again together, and so is every net of a short, which a held wire
 # over a new cell's pin gives, of a marker against a cell and of a marker
-# found before.
+# found in two earlier passes.
 set names {}
 set obstruction_file $::env(RESULTS_DIR)/${::eco_name}_obstructions.txt
 set obstructions {}
@@ -161,12 +163,13 @@ dict for {marker box} $markers {
         }
     }
     lassign $box x0 y0 x1 y1 cell
-    set again [found_before $seen_before $marker $x0 $y0 $x1 $y1]
+    set found [found_before $seen_before $marker $x0 $y0 $x1 $y1]
+    set again [expr {$found >= 2}]
     set under {}
     if {$again} {
         set under [nets_under $x0 $y0 $x1 $y1]
     }
-    puts "$::eco_name:   $marker at $x0 $y0 $x1 $y1[expr {$cell ? ", against a cell" : ""}][expr {$again ? ", found before, with [llength $under] pins of cells under it" : ""}]"
+    puts "$::eco_name:   $marker at $x0 $y0 $x1 $y1[expr {$cell ? ", against a cell" : ""}][expr {$found ? ", found in $found earlier passes" : ""}][expr {$again ? ", with [llength $under] pins of cells under it" : ""}]"
     # A held clock net keeps its wires: the clock tree stays as it was.
     set held_clock 0
     if {$cell || $type eq "Short"} {
@@ -183,7 +186,7 @@ dict for {marker box} $markers {
     } else {
         lappend names {*}$ours
     }
-    lappend seen [list $type $layer $nets $x0 $y0 $x1 $y1]
+    lappend seen [list $pass $type $layer $nets $x0 $y0 $x1 $y1]
     if {$held && !$cell && $type ne "Short" && (!$again || $held_clock)} {
         lappend obstructions [list $layer \
             [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
