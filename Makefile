@@ -631,11 +631,13 @@ $(eval $(call stage,eco3_synth,$(ECO3_SYNTH_HASH),$(STAMPS)/eco3_source-$(ECO3_S
 
 ECO3_ROUTE_ITERATIONS = 8
 ECO3_CHECK_PASSES = 14
-# setup margin in ps for the resizer on the copied gates, as in the flow
-ECO3_SETUP_MARGIN = 15
+# setup margin in ps for the resizer on the copied gates: the flow's 15 ps left
+# -13.7 ps after routing in run 10, where the placement estimate read +15.6
+ECO3_SETUP_MARGIN = 45
 ECO3_HASH := $(call hash,$(ECO3_SYNTH_HASH) $(ECO2_HASH) $(ECO3_ROUTE_ITERATIONS) $(ECO3_CHECK_PASSES) $(ECO3_SETUP_MARGIN),\
-	flow/lib/eco_cones.tcl flow/lib/eco_stage_check.tcl flow/lib/eco_stage_route.tcl flow/lib/eco_check_drc.tcl \
-	flow/lib/eco_netlist.tcl flow/lib/eco_patch.py flow/lib/eco_names.py flow/lib/eco_stage_frozen.py,finishing)
+	flow/lib/eco_cones.tcl flow/lib/eco_stage_check.tcl flow/lib/eco_stage_route.tcl flow/lib/eco_stage_markers.tcl \
+	flow/lib/eco_check_drc.tcl flow/lib/eco_netlist.tcl flow/lib/eco_patch.py flow/lib/eco_stage_patch.py \
+	flow/lib/eco_prove.py flow/lib/eco_names.py flow/lib/eco_stage_frozen.py,finishing)
 
 ECO3_FROZEN_REASON = eco3 changes the configuration parser's logic only; the rest of the placement, the clock tree, \
 	the ports and the outline stay as in ECO 2
@@ -651,8 +653,8 @@ $(eval $(call stage,eco3,$(ECO3_HASH),$(STAMPS)/eco3_synth-$(ECO3_SYNTH_HASH) $(
 		$(OPENROAD) flow/lib/eco_netlist.tcl && \
 	NLC_LEFS="$(LEFS)" NLC_NETLIST=$(ECO3_RESULTS)/1_2_yosys.v NLC_OUT=$(ECO3)/after.tsv \
 		$(OPENROAD) flow/lib/eco_netlist.tcl && \
-	python3 flow/lib/eco_patch.py --old $(ECO3)/before.tsv --new $(ECO3)/after.tsv --liberty $(SS_LIBS) \
-		--output $(ECO3)/patch_synth_names.tsv | tee $(ECO3)/patch.log && \
+	python3 flow/lib/eco_stage_patch.py --old $(ECO3)/before.tsv --new $(ECO3)/after.tsv --liberty $(SS_LIBS) \
+		--output $(ECO3)/patch_synth_names.tsv --work $(ECO3)/prove | tee $(ECO3)/patch.log && \
 	NLC_LEFS="$(LEFS)" NLC_NETLIST=$(RESULTS)/1_2_yosys.v NLC_OUT=$(ECO3)/release.tsv \
 		$(OPENROAD) flow/lib/eco_netlist.tcl && \
 	python3 flow/lib/eco_patch.py --old $(ECO3)/release.tsv --new $(ECO3)/before.tsv --liberty $(SS_LIBS) \

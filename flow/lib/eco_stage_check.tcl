@@ -19,6 +19,7 @@ proc fail {message} {
 }
 
 source $::env(NLC_ROOT)/flow/lib/eco_stage_route.tcl
+source $::env(NLC_ROOT)/flow/lib/eco_stage_markers.tcl
 
 set pass $::env(NLC_ECO_PASS)
 set passes $::env(NLC_ECO_CHECK_PASSES)
