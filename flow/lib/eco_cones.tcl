@@ -406,7 +406,15 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 puts "$eco: before repair, setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
-repair_timing -setup -setup_margin $::env(NLC_ECO_SETUP_MARGIN) -verbose
+# The resizer stops with RSZ-3006 when one of its moves would put a buffer
+# before a held cell's pin; the moves made until then stand, and the placement
+# that follows legalizes them.
+if {[catch {repair_timing -setup -setup_margin $::env(NLC_ECO_SETUP_MARGIN) -verbose} message]} {
+    if {![string match *RSZ-3006* $message]} {
+        fail "the resizer's setup repair stopped: $message"
+    }
+    puts "$eco: the resizer's setup repair stopped at a held pin: $message"
+}
 foreach inst [$block getInsts] {
     if {![dict exists $before_repair [$inst getName]]} {
         lappend new_insts $inst
