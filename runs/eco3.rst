@@ -53,12 +53,24 @@ How the ECO is made
 
 ``make eco3`` runs three stages, each redone only when its inputs change: ``eco3_source`` (the patched copy in ``build/eco3``), ``eco3_synth`` (the copy's own synthesis, which sign-off's equivalence check takes as ``files.synth``) and ``eco3``. The last one takes ECO 1's method, in scripts of its own that are named by the ECO (``flow/lib/eco_cones.tcl`` and ``flow/lib/eco_stage_check.tcl``, copies of ECO 1's ``flow/nlc/eco1.tcl`` and ECO 2's ``flow/nlc/eco2_check.tcl`` without the option that released nets near new cells), so that ECO 1's and ECO 2's scripts stay as they ran.
 
-``flow/lib/eco_patch.py`` compares the synthesized netlists of ECO 2's and ECO 3's copies by value, endpoint by endpoint, and lists the cones to copy. Flat synthesis maps the whole design afresh, and ECO 3's netlist has 57,749 cells against ECO 2's 57,317, but only 36 of the 16,483 endpoints compute something new, all of them in the parser and at the request FIFO's read-pointer gate:
+``flow/lib/eco_patch.py`` compares the synthesized netlists of ECO 2's and ECO 3's copies by value, endpoint by endpoint, and lists the cones to copy. Flat synthesis maps the whole design afresh, and ECO 3's netlist has 57,749 cells against ECO 2's 57,317. On 512 random words, 36 of the 16,483 endpoints computed something new, all of them in the parser and at the request FIFO's read-pointer gate:
 
 .. code-block:: text
 
    eco_patch: 57317 cells before, 57749 after; 16483 endpoints compared on 512 random words
    eco_patch: 36 endpoints changed, 2 registers added, 2 removed, 293 gates and 293 nets to copy
+
+The first three builds copied those cones. Run 10's sign-off showed that the words had missed endpoints (below), and from commit ``3420ceb`` the stage runs ``flow/lib/eco_stage_patch.py``, the same script with a proof by ABC of every endpoint that the words call unchanged (``flow/lib/eco_prove.py``). On the same netlists it takes 11 rounds and 56 seconds and finds 210 more changed endpoints, ``cfg_swap_now``, ``settle``, ``restart``, a clock gate's enable and 203 bits of ``response_word``; the other 2,785 endpoints that structure alone did not settle are proved equal:
+
+.. code-block:: text
+
+   eco_patch: proof: 16447 endpoints to prove, 13452 equal by structure, 182775 graph nodes
+   eco_patch: proof: round 1: a counterexample tells 171 endpoints apart: reg:u_config.response_word\[0\]\[0\]:D, ...
+   eco_patch: proof: round 2: a counterexample tells 5 endpoints apart: reg:u_config.cfg_swap_now:D, reg:u_config.settle\[0\]:D, ...
+   eco_patch: proof: round 11: the other 2785 endpoints are proved equal
+   eco_patch: 246 endpoints changed (36 by the random words, 210 more by the proof), 2 registers added, 2 removed, 1319 gates and 1319 nets to copy
+
+16,384 random words in place of 512 still found only the 36. An answer from ABC that is neither a proof nor a counterexample stops the stage; seen once with a stand-in for ``yosys-abc`` that prints only an error: ``eco_patch: FAIL, ABC neither proved nor refuted the miter in round 1``.
 
 The two registers are state flops of the parser that synthesis left without a name, so the script cannot match them by name, and their next state has changed, so it cannot match them by value either. They are removed and made again as scan flops beside a kept register of their cone (``swap_now_waiting``), which moves them to that register's chain.
 
@@ -147,6 +159,106 @@ The third build of ``make eco3`` on run 9's ECO 2 database placed the 302 new ce
 
 ECO 1's 206 nets needed six passes, from 30 markers down to none. ECO 3 routes more than twice as many nets in the parser's denser region, and the last pass still finds a corner-spacing marker on M2 (``_018973_`` against ``net7395``) and a spacing and end-of-line pair at a checker tile's edge (``eco3_net_148`` against ``_000606_``), so the database as built would fail sign-off's routing check. The stage's generated ``[frozen]`` table was the committed one (``signoff/nlc_eco3_frozen.toml``, 142 cells removed and 2 registers added). The build was stopped in the flow's finishing stage so that the work could land within the session, so no sign-off run has judged ECO 3's database. The goals of its configuration were set from the patch and this build's placement (``signoff/nlc_eco3.toml``).
 
+Why two markers stayed, and the second build
+--------------------------------------------
+
+Both markers that the first build left had been there since its first or second pass. The router's checker names a bus bit ``response_data[30]`` where the database holds ``response_data\[30\]``, so the script never found that held net of the short ``net7648`` against ``response_data[30]`` on M2 and left its wires in place while it routed ``net7648`` again, ten times. The corner spacing between ``_018973_`` (held) and ``net7395`` (the ECO's) lies at the pins of one ``AND3x1``, ``_100934_``, which has both nets and two more on its pins. Routing ``net7395`` again beside an obstruction only moved the marker along that cell's pins.
+
+Commit ``f89918a`` changes ``flow/lib/eco_stage_check.tcl`` only (ECO 1's and ECO 2's scripts stay as they ran): names from the report are looked up in both forms, the pass fails if a signal net that it names keeps its wires, and a marker that an earlier pass found is escalated: all of its signal nets, held ones too, and every signal net with a pin on a cell under the marker are routed again, except held clock nets, which keep their wires (the marker's box then becomes an obstruction as on a first finding). The rule was tried by hand on the first build's database after its tenth pass, in development passes numbered on from 11: with the names fixed the short went at once, and with the nets of the cell's pins routed together the corner spacing went two passes later. A last version of the rule, run from that tenth pass again, left 2, 2 and then 0 markers.
+
+The second build (``make eco3`` at ``f89918a``, with ``ECO3_CHECK_PASSES`` raised to 14; the stage stops at the first pass with no marker) placed, swept and routed as the first, and its checker passes found 130, 59, 52, 32, 40, 20, 19 and 15 markers. Escalating at the first repeat sent dozens of held nets in the parser's dense region back to the router on every pass (136, 74, 56, 77, 39, 53 and 58 nets), and those made new corner-spacing markers against other held wires, where the first build had 4 markers after eight passes. The build was stopped in its ninth pass. Commit ``a1d0cab`` escalates a marker only when two earlier passes found it, by its nets or within 0.3 um, which is the case that the first build could not clear.
+
+Run 10: make signoff with ECO 3
+-------------------------------
+
+``make signoff`` ran from a fresh clone of commit ``a1d0cab`` on eight threads, with ``build/`` linked to the build folder of run 9. Every stage is redone only when the content of its inputs changes, so release 1.0's, ECO 1's and ECO 2's databases were run 9's, and only ECO 3's was built, while the four databases were judged one after another. This is not a release: a release starts from an empty build folder. It took 103 minutes: ECO 3's build (70 minutes) ran beside the signoff runs and own checks of release 1.0's and ECO 1's databases.
+
+ECO 3's third build placed the 302 new cells, swept 140 gates, routed the 465 changed nets in one round and ran nine checker passes, which found 130, 59, 20, 11, 2, 2, 1, 1 and 0 markers; the stage then wrote its database and GDS (70 minutes). Its generated ``[frozen]`` table was the committed one.
+
+Verdicts (``build/signoff-logs``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN nlc (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN nlc_eco1 (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN nlc_eco2 (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL nlc_eco3 (not signed off): 22 passed; failed: gatesim, equiv, rtl, routing, drc, slack, record; open: mutants; not applicable: antenna, rebuilt, levels, faults
+
+The three earlier databases repeat run 9 (their record checks pass). ECO 3's database fails, and ``make signoff`` exited with 2. What its signoff run found:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.013659 ns (at least 0), u_config.word_count[1]$_SDFF_PP0_/QN to u_config.u_response_gate.u_icg/ENA; 1 of 16022 endpoints miss
+   FAIL  equiv        5 of 6 items passed
+           fail registers: 209 of 7720 registers' next states differ from the synthesised netlist: u_config.cfg_swap_now, u_config.response_word[0][0], ...
+   FAIL  drc          3 of 4 items passed
+           fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (23.93, 27.07) in nlc
+   FAIL  gatesim      23 of 24 items passed
+           fail final/test=swap_order: fails from seed1, seed2, seed3, ones: BENCH FAIL at 20395.808 ns, core cycle 22948: no response packet within 20000 ns (0 beats so far)
+   FAIL  routing      5 of 7 items passed
+           fail rules/Corner_Spacing/M2: 2 ...: _000394_ and _008424_ at 47.894 53.019 um, net5514 and net5515 at 50.465 119.709 um
+           fail rules/Corner_Spacing/M3: 3 ...: _017510_ and net5506 at 49.383 51.870 um, clknet_2_0_0_core_clk and eco3_net_214 at 50.211 43.901 um, clknet_leaf_0_core_clk and eco3_net_257 at 23.931 27.067 um
+   FAIL  rtl          4 of 6 items passed
+           fail registers: 3264 of 7668 registers' next states differ from the RTL: ...
+           fail macros: 64 of 450 macro inputs differ from the RTL: ...
+
+The record check fails because ``runs/signoff.csv`` has no rows for ``nlc_eco3`` yet. Frozen, goals, LVS, bench, coverage, power and drop pass. The causes, as far as they were read:
+
+* Function. ``flow/lib/eco_patch.py`` finds the changed endpoints by giving every register output, input and tie the same 512 random values in both netlists, and copies the cones of the endpoints whose words differ. The parser's new hold changes ``cfg_swap_now`` and 208 bits of ``response_word`` (sign-off's count) only when a header is present, the request is a ``SWAP_NOW`` or a read, the parser is in ``HEADER`` and the hold is set, and no random word met all of that: none of those endpoints is in the patch log's 36. So the database keeps their old logic, which takes a ``SWAP_NOW`` or a read while the parser's new state logic holds it, and the final netlist hangs in ``test=swap_order`` (the synthesized netlist passes). Sign-off's equivalence check finds 209 such registers; the RTL check's 3,264 registers and 64 SRAM inputs are read here as the same fault spreading through the coefficient bank to the lanes and the SRAMs, since those registers differ only behind ``cfg_swap_now`` (not proved). Random words are not a proof, and the stage now proves the endpoints that they call unchanged (How the ECO is made).
+* Routing. The five corner-spacing markers are five of the pair markers that every checker pass listed as "at a checker tile edge, left to sign-off". The rule that pair markers within 12 nm of a tile edge are false held for ECO 1 and for every one-net marker here (sign-off finds none of the end-of-line and spacing markers on ``_000606_``, ``eco3_net_148`` and ``_018096_``), but these five are real: sign-off's router check and the kit's deck both find them. Pair markers at a tile edge need to be acted on, or checked again with the tile grid shifted.
+* Timing. The routed setup slack of the word counter's compare chain into the response gate's enable is −13.7 ps at SS, where the placement estimate after the resizer's repair read +15.6 ps. The repair's 15 ps margin did not cover the routed wires of the copied gates. The mean ``core_clk`` arrival over all registers also rose from 343.0 to 348.3 ps at SS (+4.2 ps at TT, +3.1 at FF); why it moved, and what that did to this path, was not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 2's database (run 10, as run 9)
+     - ECO 3's database (run 10)
+   * - setup WNS, func, at SS, TT, FF (ps)
+     - +5.2, +246.7, +342.9
+     - −13.7, +236.3, +342.6
+   * - setup WNS, shift, at SS, TT, FF (ps)
+     - +446.9, +597.6, +677.9
+     - +447.3, +597.8, +678.0
+   * - hold WNS at SS, TT, FF (ps)
+     - +29.3, +22.1, +7.6
+     - +28.0, +14.7, +6.2
+   * - placed cells, cell area
+     - 59,521, 9,123.0 um²
+     - 59,681, 9,136.0 um²
+   * - wire, vias
+     - 343,299 um, 637,963
+     - 346,176 um, 642,517
+   * - router markers, deck violations in its windows
+     - 0, 0
+     - 5, 1
+   * - power at SS (with 5 mW a SRAM), leakage
+     - 52.321 mW, 1.1529 mW
+     - 52.334 mW, 1.1596 mW
+   * - static drop, worse rail
+     - 1.30% (8.2 mV)
+     - 1.30% (8.2 mV)
+   * - mean ``core_clk`` arrival at SS, TT, FF
+     - 343.0, 246.8, 195.7 ps
+     - 348.3, 251.0, 198.8 ps
+   * - ECO's frozen figures against its goals
+     - 6 added, 0 removed, 0 moved, 11,725 resized, 26 nets rerouted
+     - 302 added (at most 450), 142 removed (213), 0 moved (0), 0 resized (0), 651 nets rerouted (934)
+
+The own checks pass on ECO 3's database: SLVT 3.2% of cells, utilization 53.5% at the floorplan and 53.3% placed, idle and partial load 10.7% and 51.0% of full-load standard-cell power at SS (2.267 and 10.831 of 21.247 mW), the scan flush through 16 chains of 345 to 494 flops (the two parser flops made again move from chain 5, now 490 flops, to chain 4, now 494), the scan order of all 7,714 flops, ``cfg_in_tready`` up 27.4 ns after reset with no unknown control output, and the clock report: mean ``core_clk`` insertion 348.3 ps and skew 85.6 ps at SS, sample port registers −28.2, +23.1 and +21.1 ps from the mean at SS, TT and FF. They judge a database whose function is wrong, so they stand only as figures of this build.
+
+``make views`` and ``make view-check`` ran on ECO 3's database beside the signoff runs. The LEF and both netlists pass; the timing comparison fails at TT and FF on setup at the 26 sample outputs only, as in every release since 1.2, now by −12.5 to −13.9 ps at FF (−10.6 to −11.4 ps on ECO 1's views).
+
+A picture of the ECO's region, 10 to 70 um by 15 to 130 um, on run 10's ECO 3 database: ``runs/eco3_region.png``. The 302 cells that ECO 3 added are framed in blue and the 509 nets that it routed are drawn in red over a pale layout (``make eco3-marks``, then ``make picture STAGE=final`` with ``RESULTS`` at ECO 3's results, ``PICTURE_BOX="10 15 70 130"``, ``PICTURE_SIZE="720 1380"`` and ``PICTURE_MARK`` at the list). Most of the new cells sit at 30 to 60 um in y, beside the parser; a column of them runs up to 127 um, towards the cells that the parser's cones reach there.
+
+The fourth build: the proved patch
+----------------------------------
+
+Commits ``3420ceb`` and ``9cc215f`` answer the three causes: the proved patch (``flow/lib/eco_stage_patch.py``), a pair marker acted on wherever it lies (``flow/lib/eco_stage_markers.tcl``, which replaces the marker procedure for ECO 3 only, so that ECO 2 keeps the one it ran), a setup margin of 45 ps for the copied gates (``ECO3_SETUP_MARGIN``), and a repair that may stop at a held pin: with that margin the resizer tried to put a buffer before a held cell's pin after 83 iterations and stopped the stage with RSZ-3006, so the stage now keeps the moves made until then and fails on any other error. ``signoff/nlc_eco3.toml``'s goals follow the new patch (at most 2,000 cells added, 1,210 removed and 4,270 nets rerouted).
+
+The fourth build (``make eco3`` at ``9cc215f``, on run 9's ECO 2 database) copied 1,319 gates, made the 2 registers again, swept 806 old gates and touched 2,119 nets. The resizer added 16 buffers, and the 2,133 nets without wires were routed in one round. Its checker passes then found 359, 271, 253 and 353 markers and sent 329, 295, 344 and 491 nets back to the router, so the passes were not converging, and the stage was stopped in its fourth pass's routing. This build has no database and no sign-off verdict. Nearly five times as many nets as in the first three builds leave many more markers. In the third pass 181 of the 253 markers lay within 50 to 60 um in x and 30 to 50 um in y, in the parser's region, 60 of the 253 were shorts, and the escalation of markers found twice sent 344 nets back to the router. The copied cones no longer fit the parser's place as an ECO with every other wire held. Two ways remain: routing every net of that region again, held ones too, so that the router keeps its own spacing among them, or a new run of the whole flow on the RTL with the three patches, which the statement of work's ECO rule allows in place of an ECO.
+
 Function
 --------
 
@@ -155,9 +267,12 @@ Function
 What failed or went unchecked
 -----------------------------
 
-- ECO 3's database was not finished, and two router markers were left after the checker's ten passes, so no sign-off run, own check, power figure, picture or view comes from it yet. Release 1.3's database, the README's table and picture and the hand-off views still have the ``SWAP_NOW`` fault.
-- ``make signoff`` with ECO 3 in it has not run. At run 9's pace it would take about 6.3 hours from an empty build folder: 162 minutes to release 1.0's GDS, 38 for ECO 1, 32 for ECO 2, about an hour for ECO 3, then three sign-off runs of about 23 minutes one after another and the last own checks. Judging each database while the next ECO is built, as run 9 did, would save about 45 minutes.
-- The two parser flops that ECO 3 makes again move from their chains to ``swap_now_waiting``'s chain, so two chains change length by one or two flops. ``doc/scan_chains.rst`` still gives ECO 1's order, which is the released one.
+- ECO 3's database of run 10 fails sign-off (equivalence, RTL, gate-level simulation, routing, DRC, slack and record), so ``make signoff`` fails, and the README's table, picture and views stay release 1.3's, which still has the ``SWAP_NOW`` fault. The fourth build, with the proved patch, did not converge in routing and was stopped (The fourth build: the proved patch).
+- ``signoff/nlc_eco3_frozen.toml`` is still the table of the first three builds (142 cells removed); a finished build of the proved patch writes a new one into ``build/eco3/frozen.toml`` and says that it differs.
+- The random words of ``flow/lib/eco_patch.py`` are not a proof, and ECO 1 and ECO 2 were made with them alone. Sign-off's equivalence check passes on both of their databases, so no endpoint was missed there.
+- ``make signoff`` from an empty build folder with ECO 3 in it has not run; run 10 reused run 9's databases. From empty it would take about 5.7 hours at runs 9 and 10's pace.
+- The two parser flops that ECO 3 makes again move to ``swap_now_waiting``'s chain: in run 10 chain 4 grew from 492 to 494 flops and chain 5 fell to 490, so loading the longest chain takes 494 shift cycles. ``doc/scan_chains.rst`` still gives ECO 1's order, which is the released one.
+- The RTL check's 3,264 registers and 64 SRAM inputs are read as the equivalence fault spreading; that was not proved.
+- Why ECO 3's build moved the mean ``core_clk`` arrival by 5.3 ps at SS was not read.
 - The bench cannot see when the second and third swaps of case 2 happen, because all three swap in the same set and the bench may not look inside the design. It checks the count of 3 and the final state.
 - A first draft of the bench's enables variant turned order 3 back on, and one seed in 40 failed on the mended RTL with 10 output mismatches and no state error. When a swap turns order 3 on and the first pair after it gives the same output under both sets, the output checker places the swap one pair late and reports mismatches until the swap is settled. The variant now changes only order 2 and the last tap. That limit of the output checker stands in the locked bench too; ``test=config`` avoids it with large c3 values.
-- The scratch timing of the placed database is an estimate from placement and is used only to compare the parser's paths. The routed timing of the copied cones is not known yet.

@@ -293,5 +293,71 @@ Every figure is from the flow's own timing (``make timing``) over the SS and FF 
      - 2 router markers
      -
      - 53.5%
+   * - make eco3, second build, on run 9's ECO 2 database
+     - 9e27388 and eco/eco1, eco/eco2, eco/eco3 patches (flow f89918a)
+     - ECO routing, 15 markers after eight checker passes; stopped
+     - 59,681 placed
+     -
+     -
+     -
+     - 0
+     - 15 router markers
+     -
+     - 53.5%
+   * - run 10, release 1.0's database
+     - 9e27388 (flow a1d0cab, database of run 9)
+     - sign-off, whole, OPEN
+     - 59,455
+     - +13.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 9,115.9
+     - 53.5%
+   * - run 10, ECO 1's database
+     - 9e27388 and eco/eco1/rtl.patch (database of run 9)
+     - sign-off, whole, OPEN
+     - 59,515
+     - +13.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,121.4
+     - 53.5%
+   * - run 10, ECO 2's database
+     - 9e27388 and eco/eco1, eco/eco2 patches (database of run 9)
+     - sign-off, whole, OPEN
+     - 59,521
+     - +5.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 9,123
+     - 53.5%
+   * - run 10, ECO 3's database (third build)
+     - 9e27388 and eco/eco1, eco/eco2, eco/eco3 patches (flow a1d0cab)
+     - sign-off, whole, FAIL (equivalence, RTL, gate-level simulation, routing, DRC, slack, record)
+     - 59,681
+     - −13.7
+     - −13.7
+     - +6.2
+     - 0
+     - 5 router markers, 1 deck violation
+     - 9,136
+     - 53.5%
+   * - make eco3, fourth build (proved patch), on run 9's ECO 2 database
+     - 9e27388 and eco/eco1, eco/eco2, eco/eco3 patches (flow 9cc215f)
+     - ECO routing, 359, 271, 253 and 353 markers in four checker passes; stopped
+     - 1,337 cells added, 808 removed
+     - −49.2 placement estimate (held scan-enable paths)
+     -
+     -
+     - 0
+     - 353 router markers
+     -
+     - 53.5%
 
-The ECO 2 builds are recorded in ``eco2.rst``, run 9 and the ECO 3 builds in ``eco3.rst``. The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``, that of ECO 1 in ``eco1.rst``, that of run 7 in ``release_1_2.rst``, and that of run 8 in ``release_1_3.rst``. ``releases.rst`` lists the releases with their commits, runs and verdicts. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.
+The ECO 2 builds are recorded in ``eco2.rst``, runs 9 and 10 and the ECO 3 builds in ``eco3.rst``. The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``, that of ECO 1 in ``eco1.rst``, that of run 7 in ``release_1_2.rst``, and that of run 8 in ``release_1_3.rst``. ``releases.rst`` lists the releases with their commits, runs and verdicts. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.

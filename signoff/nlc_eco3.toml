@@ -67,20 +67,20 @@ from = ["u_request_fifo.g_entry[*].entry", "u_response_fifo.g_entry[*].entry"]
 reason = "FIFO words are written before the Gray write pointer that announces them crosses, and are read only while the synchronized pointers say the entry is full"
 
 # ECO size
-# The patch copies 293 gates and makes 2 registers again, the resizer adds 7
-# buffers on the copied cones, and 140 gates of the old cones are swept (make
-# eco3). The bounds on added and removed cells leave half as much again, as
-# ECO 1's did, for a rebuild whose resizer takes other steps. Nothing outside
-# the copied cones is resized or moved. The router reroutes the 467 nets whose
-# pins change and its checker passes some of their neighbours; the bound
-# leaves as many again.
+# The patch, proved with ABC, copies 1,319 gates and makes 2 registers again,
+# the resizer adds 16 buffers on the copied cones, and 806 gates of the old
+# cones are swept (make eco3). The bounds on added and removed cells leave half
+# as much again, as ECO 1's did, for a rebuild whose resizer takes other steps.
+# Nothing outside the copied cones is resized or moved. The router reroutes
+# the 2,135 nets whose pins change and its checker passes some of their
+# neighbours; the bound leaves as many again.
 [[goal]]
 figure = "cells_added"
-max = 450
+max = 2000
 
 [[goal]]
 figure = "cells_removed"
-max = 213
+max = 1210
 
 [[goal]]
 figure = "cells_moved"
@@ -92,10 +92,10 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 934
+max = 4270
 
-# ECO 3 keeps ECO 2's power goals, since it changes a few hundred gates of the
-# configuration parser only
+# ECO 3 keeps ECO 2's power goals, since it changes the configuration parser's
+# logic only
 [[goal]]
 figure = "power_mw"
 max = 55

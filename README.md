@@ -4,7 +4,7 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 
 ![layout of ECO 1's final database, run 8](runs/layout.png)
 
-**Status: not signed off.** Release 1.3 is commit `d82a56d`, which run 8 built with `make signoff` from a fresh clone into an empty build folder. SIGNOFF PASS was not reached. Both configurations give SIGNOFF OPEN. Release 1.0's database passes 28 checks and ECO 1's passes 29, and in each the mutant score is the one open check (25 and 24 of 30 caught, bar 85%). ECO 1's database is the hand-off database, and the picture and the table are run 8's on it, at TAPS = 3 with ECO 1's patch. Releases (in runs/) lists every release with its commit, run and verdict. ECO 2 (SRAM clock gates and leakage recovery on ECO 1's database, `signoff/nlc_eco2.toml`) is built by `make` and has been judged on development builds only (runs/eco2.rst). ECO 3 (a request behind a deferred `SWAP_NOW` waits for its swap, on ECO 2's database, `signoff/nlc_eco3.toml`) passes the bench on its patched RTL, and its first build on ECO 2's database left two router markers after the checker's ten passes and was stopped before it finished, so no sign-off run has judged it yet (runs/eco3.rst). Neither ECO is part of a release, and release 1.3's database still has the `SWAP_NOW` fault that ECO 3 mends.
+**Status: not signed off.** Release 1.3 is commit `d82a56d`, which run 8 built with `make signoff` from a fresh clone into an empty build folder. SIGNOFF PASS was not reached. Both configurations give SIGNOFF OPEN. Release 1.0's database passes 28 checks and ECO 1's passes 29, and in each the mutant score is the one open check (25 and 24 of 30 caught, bar 85%). ECO 1's database is the hand-off database, and the picture and the table are run 8's on it, at TAPS = 3 with ECO 1's patch. Releases (in runs/) lists every release with its commit, run and verdict. ECO 2 (SRAM clock gates and leakage recovery on ECO 1's database, `signoff/nlc_eco2.toml`) is built by `make` and has been judged on development builds only (runs/eco2.rst). ECO 3 (a request behind a deferred `SWAP_NOW` waits for its swap, on ECO 2's database, `signoff/nlc_eco3.toml`) passes the bench on its patched RTL. Run 10, `make signoff` from a fresh clone of commit `a1d0cab` on the build folder of run 9, built ECO 3's database and judged all four: release 1.0's, ECO 1's and ECO 2's give SIGNOFF OPEN (28, 29 and 29 passed, mutants open), and ECO 3's gives SIGNOFF FAIL. Its patch missed endpoints that the parser's new hold changes only on rare inputs, so its database fails the equivalence, RTL and gate-level checks, and it also has five router markers and misses setup by 13.7 ps at SS (runs/eco3.rst). The ECO stage now proves its patch with ABC, which copies 1,319 gates where the random words gave 293, and acts on every router marker between two nets; a build with those changes did not converge in routing, since 1,337 new cells among the held wires of the parser's region leave hundreds of markers, and was stopped, so ECO 3 has no database that passes, and `make signoff` fails until it has. Neither ECO is part of a release, and release 1.3's database still has the `SWAP_NOW` fault that ECO 3 mends.
 
 | target | required | measured (ECO 1's database) | run |
 |---|---|---|---|
@@ -30,13 +30,13 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants`, the design and bench checks of ECO 3's patched RTL and bench (`signoff/nlc_eco3.toml`, which carries ECO 1's and ECO 2's patches too), the flow through global placement, and `signoff run --early` on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a miss of the floorplan and scan targets. A CI run on a clean clone took 20 minutes (commit `ac754e0`, beside a build of ECO 3).
+It runs the model's own checks, `signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants`, the design and bench checks of ECO 3's patched RTL and bench (`signoff/nlc_eco3.toml`, which carries ECO 1's and ECO 2's patches too), the flow through global placement, and `signoff run --early` on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a miss of the floorplan and scan targets. A CI run on a clean clone took 15 minutes (commit `9cc215f`, beside a build of ECO 3).
 
 The whole build and sign-off:
 
     make signoff
 
-It builds release 1.0's database through the flow stages (each redone only when the content of its inputs changes), makes ECO 1 on it, ECO 2 on ECO 1's and ECO 3 on ECO 2's, and runs `signoff run` and the project's own checks (`make own-checks`) on all four final databases, and it fails if any of them fails. Release 1.0's database is judged while the ECOs are made, then ECO 1's, ECO 2's and ECO 3's, one signoff run at a time (three side by side ran out of memory), each with its log in `build/signoff-logs`. In run 8, before ECO 2 and ECO 3 were added, it took 198.3 minutes from a fresh clone with eight threads, 118.7 of them to release 1.0's GDS and 27.9 for ECO 1. On the development build, `make eco2` took 22.7 minutes (runs/eco2.rst). Only SIGNOFF PASS is signed off. SIGNOFF OPEN means that every failed check is listed in `signoff/pending`.
+It builds release 1.0's database through the flow stages (each redone only when the content of its inputs changes), makes ECO 1 on it, ECO 2 on ECO 1's and ECO 3 on ECO 2's, and runs `signoff run` and the project's own checks (`make own-checks`) on all four final databases, and it fails if any of them fails. The ECOs are made one after another in the background, and each database is judged as soon as it stands and the signoff run before it has ended, one signoff run at a time (three side by side ran out of memory), each with its log in `build/signoff-logs`. In run 8, before ECO 2 and ECO 3 were added, it took 198.3 minutes from a fresh clone with eight threads, 118.7 of them to release 1.0's GDS and 27.9 for ECO 1. Run 10 took 103 minutes on a build folder that held release 1.0's, ECO 1's and ECO 2's databases, 70 of them for ECO 3 beside the first signoff runs. From an empty build folder it would need about 162, 38 and 32 minutes more for those three databases (run 9's times), about 5.7 hours in all. Only SIGNOFF PASS is signed off. SIGNOFF OPEN means that every failed check is listed in `signoff/pending`.
 
 The own checks in `scripts/` measure what `signoff` does not, and each was seen to fail once on a bad copy of its input. `make signoff-eco1`, `make signoff-eco2` and `make signoff-eco3` make and judge one ECO alone. `make views` writes the hand-off views from ECO 3's final database into `build/views` (`VIEW_DB` names another; release 1.3's were made from ECO 1's), with a setup model and a hold model for each corner (`read_liberty -max` and `-min`), and `make view-check` reads them back against the floorplan and final databases.
 
