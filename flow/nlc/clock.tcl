@@ -40,7 +40,7 @@ proc leaf_nets {root} {
 set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set index 0
 foreach entry $::sram_clock_pins {
-    lassign $entry inst_name net_name
+    lassign $entry inst_name net_name gate_name
     set pin [[$block findInst $inst_name] findITerm clk]
     lassign [$pin getAvgXY] ok x y
     set best ""
@@ -60,7 +60,16 @@ foreach entry $::sram_clock_pins {
     set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$index]
     set sram_net [odb::dbNet_create $block clknet_sram_$index]
     $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    if {$gate_name eq ""} {
+        [$buffer findITerm A] connect $feed
+    } else {
+        set gate [$block findInst $gate_name]
+        set gated_net [$pin getNet]
+        $gated_net setSigType CLOCK
+        $pin disconnect
+        [$gate findITerm CLK] connect $feed
+        [$buffer findITerm A] connect $gated_net
+    }
     [$buffer findITerm Y] connect $sram_net
     $pin connect $sram_net
     # The pin lies on the macro's edge, so the buffer starts just outside it,
@@ -71,6 +80,10 @@ foreach entry $::sram_clock_pins {
     set bx [expr {$side < 0 ? [$macro xMin] - $step : [$macro xMax] + $step}]
     $buffer setLocation $bx $y
     $buffer setPlacementStatus PLACED
+    if {$gate_name ne ""} {
+        $gate setLocation $bx $y
+        $gate setPlacementStatus PLACED
+    }
     puts [format "clock: %s clk on its own buffer, fed by %s, leaf driver %.1f um away" $inst_name [$feed getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     incr index

@@ -2,15 +2,27 @@
 
 # The tree builder puts the SRAMs on a macro tree of their own, which clocks
 # them well ahead of their registers. Their clock pins are disconnected here
-# and hung on the register tree by clock.tcl.
+# and hung on the register tree by clock.tcl. An SRAM behind its own clock
+# gate keeps the gate, and the gate's clock pin comes off the tree instead, so
+# that the gate drives the SRAM through a buffer of its own.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set pin [$inst findITerm clk]
-    lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
-    $pin disconnect
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+        set gate_pin [$gate findITerm CLK]
+        lappend ::sram_clock_pins [list [$inst getName] [[$gate_pin getNet] getName] [$gate getName]]
+        $gate_pin disconnect
+    } elseif {$driver ne "NULL"} {
+        error "clock: [$inst getName] clk is driven by [[$driver getInst] getName], neither a port nor a clock gate"
+    } else {
+        lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName] ""]
+        $pin disconnect
+    }
 }
 puts "clock: [llength $::sram_clock_pins] SRAM clock pins held back from the tree"
 
