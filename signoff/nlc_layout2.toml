@@ -58,8 +58,8 @@ reason = "reset handshake: each request and acknowledge is one level held until 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_request_fifo.wr_gray", "u_request_fifo.rd_gray", "u_response_fifo.wr_gray", "u_response_fifo.rd_gray", "u_request_fifo.rd_binary[3]", "u_response_fifo.rd_binary[3]"]
-reason = "FIFO pointers cross in Gray code through two-flop synchronizers; the top bit of a Gray count equals that of its binary count, and synthesis keeps one flop for both"
+from = ["u_request_fifo.wr_gray", "u_request_fifo.rd_gray", "u_response_fifo.wr_gray", "u_response_fifo.rd_gray"]
+reason = "FIFO pointers cross in Gray code through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"

@@ -63,24 +63,17 @@ foreach entry $::sram_clock_pins {
     if {$gate_name eq ""} {
         [$buffer findITerm A] connect $feed
     } else {
-        # A gate ahead of the buffer adds about 35 ps at SS, so the gate takes
-        # its clock one buffer above the feed, where the SRAM's arrival stays
-        # within about 20 ps of an ungated one's (the taps that ECO 2 measured).
-        set tap $feed
-        set up [$feed getFirstOutput]
-        if {$up ne "NULL" && [regexp {^BUF} [[[$up getInst] getMaster] getName]]} {
-            set above [[[$up getInst] findITerm A] getNet]
-            if {$above ne "NULL" && [$above getFirstOutput] ne "NULL"} {
-                set tap $above
-            }
-        }
+        # The gate takes the buffer's place on the feed net, so the tree sees
+        # the same load as an ungated SRAM's, and the SRAM is clocked about
+        # 35 ps later at SS. Taps one buffer higher put the gates' long wires
+        # on nets of the gate tree, and the registers below them came up to
+        # 57 ps after the mean.
         set gate [$block findInst $gate_name]
         set gated_net [$pin getNet]
         $gated_net setSigType CLOCK
         $pin disconnect
-        [$gate findITerm CLK] connect $tap
+        [$gate findITerm CLK] connect $feed
         [$buffer findITerm A] connect $gated_net
-        puts "clock: $gate_name clocked from [$tap getName]"
     }
     [$buffer findITerm Y] connect $sram_net
     $pin connect $sram_net
