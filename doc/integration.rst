@@ -1,9 +1,9 @@
 Palencia-NLC integration
 ========================
 
-``nlc`` is a hard macro on an L-shaped outline, built flat in ASAP7 with about 59,500 placed cells and six ``fakeram_256x64`` SRAMs. The receiver places four instances, one per fiber port. Each notch is left to that port's channelizer input buffer, which takes the corrected samples from the notch edge. Figures on this page come from run 5, the ``make signoff`` run of release 1.0 (commit ``ddd5724``) recorded in Release 1.0, unless a figure names another run. Pin positions and the power grid were read from run 3's final database, whose floorplan and grid run 5 shares.
+``nlc`` is a hard macro on an L-shaped outline, built flat in ASAP7 with about 60,100 placed cells and six ``fakeram_256x64`` SRAMs. The receiver places four instances, one per fiber port. Each notch is left to that port's channelizer input buffer, which takes the corrected samples from the notch edge.
 
-From release 1.2 the hand-off is ECO 1's database (run 7, runs/eco1.rst; in release 1.3, run 8, whose ECO 1 database passes every sign-off check but the mutant score), made on release 1.0's routed database: ``cfg_in_tready`` and ``cfg_out_tvalid`` each come from one flop, with the cycle behaviour that the interface specification gives (Configuration stream, Resets), 144 cells are added and 84 removed, and no kept cell, pin or supply moves. The figures of release 1.0 below therefore hold for it unless this page says otherwise. Scan chain 15 holds three more flops (345), as its table says.
+The hand-off is layout 2: the whole flow run on the frozen RTL with the patches of ECO 1, ECO 2 and ECO 3, so ``cfg_in_tready`` and ``cfg_out_tvalid`` each come from one flop, each SRAM's clock passes a clock gate of its own, and a request behind a deferred ``SWAP_NOW`` waits for its swap, with the cycle behaviour that the interface specification gives (Configuration stream, Resets, SRAM clocks, Where requests meet). Figures on this page come from run 12's database of layout 2 (runs/layout2.rst) unless a figure names another run. Layout 2 keeps release 1.0's outline, pins and power grid, which were read from run 3's final database.
 
 Outline
 -------
@@ -250,7 +250,7 @@ Budgets are counted from the mean clock arrival over the registers of that clock
      - 4.0 ns in shift
      - 5.97 ns in shift
 
-The behaviour of each port is in the interface specification (Ports). All budgets were met in run 5's slack check at SS, TT and FF, with 5% OCV inside the block.
+The behaviour of each port is in the interface specification (Ports). All budgets were met in run 12's slack check at SS, TT and FF, with 5% OCV inside the block.
 
 Clocks and resets
 -----------------
@@ -260,15 +260,15 @@ Clocks and resets
 
    * - clock
      - period
-     - mean arrival at SS, TT, FF (run 5)
+     - mean arrival at SS, TT, FF (run 12)
    * - ``core_clk``
      - 888.8 ps (1.125 GHz)
-     - 342.3, 246.3, 195.3 ps
+     - 367.3, 264.1, 208.3 ps
    * - ``fabric_clk``
      - 4.0 ns (250 MHz)
-     - 171.3, 122.6, 95.8 ps
+     - 171.4, 123.0, 96.3 ps
 
-The two clocks are asynchronous. All crossings are inside the block, through Gray-pointer FIFOs and two-flop synchronizers, and the chip needs no phase or frequency relation between the clocks. In scan shift both run at 10 ns. Because the port budgets start at the mean arrival, the chip's clock tree should treat each clock pin as a sink with the insertion delay above. The boundary SDC among the views restates the budgets from the clock pins for each corner. At SS in run 5, for example, sample inputs may arrive up to 725.5 ps after the ``core_clk`` edge at the pin (355 ps after the reference register's late arrival of 370.5 ps).
+The two clocks are asynchronous. All crossings are inside the block, through Gray-pointer FIFOs and two-flop synchronizers, and the chip needs no phase or frequency relation between the clocks. In scan shift both run at 10 ns. Because the port budgets start at the mean arrival, the chip's clock tree should treat each clock pin as a sink with the insertion delay above. The boundary SDC among the views restates the budgets from the clock pins for each corner. At SS in run 12, for example, sample inputs may arrive up to 752.5 ps after the ``core_clk`` edge at the pin (355 ps after the reference register's late arrival of 397.5 ps).
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the pins. Each enters a three-flop synchronizer in its own domain. A reset then takes effect and ends on the block's clock edges, and both clocks must run while it is held. The rules, from the interface specification (Resets), are these:
 
@@ -304,28 +304,28 @@ The chip grid must reach all 17 straps. The simplest hookup is a chip M9 mesh of
 Static drop
 -----------
 
-Sign-off's static analysis of run 5 fed each net over all of its M9 pin shapes as ideal sources, at 71.5 mW and 0.63 V at SS. The result is an estimate. 48.9 mW of that power is the SRAMs' typical model plus the assumed 5 mW per SRAM, and in run 3 both worst points were at SRAMs in the column beside the notch.
+Sign-off's static analysis of run 12 fed each net over all of its M9 pin shapes as ideal sources, at 53.5 mW and 0.63 V at SS. The result is an estimate. 30.8 mW of that power is the SRAMs' typical model plus the assumed 5 mW per SRAM, and both worst points are at SRAMs in the column beside the notch.
 
 .. list-table::
    :header-rows: 1
 
    * - net
-     - drop (run 5)
-     - worst point (run 3)
+     - drop (run 12)
+     - worst point (run 12)
      - share of the 3% limit
      - left for the chip
    * - VDD
-     - 1.93% (12.1 mV)
+     - 1.23% (7.7 mV)
      - ``ref_b`` at (80.2, 157.3) um
-     - 64%
-     - 1.07% (6.7 mV)
+     - 41%
+     - 1.77% (11.2 mV)
    * - VSS
-     - 2.05% (12.9 mV)
+     - 1.30% (8.2 mV)
      - ``cap1_a`` at (80.2, 114.0) um
-     - 68%
-     - 0.95% (6.0 mV)
+     - 43%
+     - 1.70% (10.7 mV)
 
-The specification's limit is 3% of the supply per rail. The chip's grid from its bumps to the M9 pins must stay within what is left, at about 114 mA per instance at full load at SS. The block's figure holds only if each strap is fed along its length, as a coincident chip M9 strap does. Fewer or shorter contacts will raise it.
+The specification's limit is 3% of the supply per rail. The chip's grid from its bumps to the M9 pins must stay within what is left, at about 85 mA per instance at full load at SS. The block's figure holds only if each strap is fed along its length, as a coincident chip M9 strap does. Fewer or shorter contacts will raise it.
 
 Power
 -----
@@ -343,48 +343,48 @@ Full load is the bench's sustained workload, two samples a cycle with the estima
      - total, TT
      - total by SRAM access rate, TT
    * - idle
-     - 2.80 mW
-     - 51.7 mW
-     - 21.7 mW
-     - 2.40 mW
-     - 51.3 mW
-     - 21.3 mW
+     - 2.82 mW
+     - 33.6 mW
+     - 3.6 mW
+     - 2.30 mW
+     - 33.1 mW
+     - 3.1 mW
    * - partial load, order 3 off
-     - 11.55 mW
-     - 60.5 mW
-     - 30.5 mW
-     - 13.40 mW
-     - 62.3 mW
-     - 32.4 mW
+     - 11.56 mW
+     - 42.4 mW
+     - 12.4 mW
+     - 13.29 mW
+     - 44.1 mW
+     - 14.1 mW
    * - full load
-     - 22.28 mW
-     - 71.2 mW
-     - 41.3 mW
-     - 26.80 mW
-     - 75.7 mW
-     - 45.8 mW
+     - 22.38 mW
+     - 53.2 mW
+     - 23.3 mW
+     - 26.77 mW
+     - 57.6 mW
+     - 27.7 mW
 
-The figures come from the released database of run 5, read by the power check with its SRAM access count (``make power-ratio``), on the final netlist with extracted parasitics, at SS and, for information, at TT. Every total is an estimate. Sign-off judges power at SS only, and its simulation of the full load in run 5 reads 71.5 mW. That is the figure the drop analysis uses. Four instances at full load draw about 286 mW at SS.
+The figures come from run 12's database of layout 2, read by the power check with its SRAM access count (``make power-ratio``), on the final netlist with extracted parasitics, at SS and, for information, at TT. Every total is an estimate. Sign-off judges power at SS only, and its simulation of the full load in run 12 reads 53.5 mW. That is the figure the drop analysis uses. Four instances at full load draw about 214 mW at SS.
 
-In the plain totals the six SRAMs add 48.9 mW in all three modes and at both corners. 18.9 mW of it is the kit's typical Liberty model, which has no other corner and shows no change with activity, and 30 mW is the specification's assumption of 5 mW per SRAM at one access a cycle, which sign-off adds on top of the model. The totals by access rate scale each SRAM's 5 mW by its accesses per ``core_clk`` cycle in the bench's window (cycles with ``ce_in`` high at the clock edge). The bench enables each SRAM on at most 0.58% of cycles at full load, 0.12% at partial load and never in idle, so the SRAMs come to 19.0 mW at full and partial load and 18.9 mW in idle. Power by mode (section "SRAM accesses") gives the rate of each SRAM. Idle and partial load draw 12.6% and 51.9% of the full-load standard-cell power at SS, against the specification's 15% and 60%.
+In the plain totals the six SRAMs add 30.8 mW in all three modes and at both corners. 0.77 to 0.84 mW of it is the kit's typical Liberty model, since each SRAM's clock gate lets an edge through only when the SRAM is enabled, and 30 mW is the specification's assumption of 5 mW per SRAM at one access a cycle, which sign-off adds on top of the model. The totals by access rate scale each SRAM's 5 mW by its accesses per ``core_clk`` cycle in the bench's window (cycles with ``ce_in`` high at the clock edge). The bench enables each SRAM on at most 0.58% of cycles at full load, 0.12% at partial load and never in idle, so the SRAMs come to 0.94 mW at full load, 0.81 mW at partial load and 0.77 mW in idle. Power by mode (section "SRAM accesses") gives the rate of each SRAM. Idle and partial load draw 12.6% and 51.7% of the full-load standard-cell power at SS, against the specification's 15% and 60%.
 
 Scan
 ----
 
-Scan is mux-D with the kit's ``SDFH`` flops, 7,714 of them in 16 chains (7,711 in release 1.0; ECO 1 adds three to chain 15). ``scan_en`` is 0 in functional operation, and the chip must hold it there. In test the tester switches ``scan_en`` only while both clocks are stopped or between bursts, and holds it constant through each capture. The block times only the buffer tree of ``scan_en``, with no budget outside. While ``scan_en`` is 1 all clock gates pass the clock. Shift runs at 10 ns on both clocks, and loading the longest chain takes 492 shift cycles (4.92 us).
+Scan is mux-D with the kit's ``SDFH`` flops, 7,714 of them in 16 chains (7,711 in release 1.0; ECO 1's patch adds three to chain 15). ``scan_en`` is 0 in functional operation, and the chip must hold it there. In test the tester switches ``scan_en`` only while both clocks are stopped or between bursts, and holds it constant through each capture. The block times only the buffer tree of ``scan_en``, with no budget outside. While ``scan_en`` is 1 all clock gates pass the clock. Shift runs at 10 ns on both clocks, and loading the longest chain takes 492 shift cycles (4.92 us).
 
-Chains 0 to 14 are clocked by ``core_clk`` and chain 15 by ``fabric_clk``. An ``SDFH`` has only the inverted output ``QN``, so the bit shifted in at ``scan_in`` is stored true and inverted in turn along a chain. In run 7 only buffers sit between the flops, and a chain gives its ``scan_in`` bit at ``scan_out`` inverted exactly when it holds an odd number of flops. The table below is written by ``make scan-order`` from the final netlist of ECO 1 in run 7, release 1.2's hand-off database; run 8 (release 1.3) wrote the same table.
+Chains 0 to 14 are clocked by ``core_clk`` and chain 15 by ``fabric_clk``. An ``SDFH`` has only the inverted output ``QN``, so the bit shifted in at ``scan_in`` is stored true and inverted in turn along a chain. In run 12 only buffers sit between the flops, and a chain gives its ``scan_in`` bit at ``scan_out`` inverted exactly when it holds an odd number of flops. The table below is written by ``make scan-order`` from the final netlist of layout 2 in run 12.
 
 .. include:: scan_chains.rst
 
-The flow reorders the flops within each chain after the clock tree. Pattern generation takes the order and polarity of the chains from the per-flop table that ``make scan-order`` writes from the final netlist of the database that is taped out (``scan_chains.tsv`` in ``build/own/scan_order``, next to the table above). For release 1.0 that is run 5's table, kept in the repository as ``doc/scan_chains.tsv``. It has one line per flop in shift order, with position 1 next to ``scan_in``. Each line gives the flop's instance name, its clock as traced through the clock tree, and the polarity of the bit that the flop stores relative to the bit shifted in at ``scan_in``, counting each ``SDFH`` and inverter passed on the way. The flop's own ``QN`` shows the opposite value. For example, the first bit shifted into chain 0 sits at position 492 after 492 shift cycles and is stored inverted, since 491 flops lie before it. The target stops with ``scan_order: FAIL`` if a chain is broken, starts at another port, passes a flop twice, or passes a cell other than a buffer or an inverter, or if a flop is left out of every chain or sits on the other clock.
+The flow reorders the flops within each chain after the clock tree. Pattern generation takes the order and polarity of the chains from the per-flop table that ``make scan-order`` writes from the final netlist of the database that is taped out (``scan_chains.tsv`` in ``build/own/layout2/scan_order``, next to the table above). For layout 2 that is run 12's table, kept in the repository as ``doc/scan_chains.tsv``. It has one line per flop in shift order, with position 1 next to ``scan_in``. Each line gives the flop's instance name, its clock as traced through the clock tree, and the polarity of the bit that the flop stores relative to the bit shifted in at ``scan_in``, counting each ``SDFH`` and inverter passed on the way. The flop's own ``QN`` shows the opposite value. For example, the first bit shifted into chain 0 sits at position 492 after 492 shift cycles and is stored inverted, since 491 flops lie before it. The target stops with ``scan_order: FAIL`` if a chain is broken, starts at another port, passes a flop twice, or passes a cell other than a buffer or an inverter, or if a flop is left out of every chain or sits on the other clock.
 
-The scan ports keep their hold checks in functional mode. Each chain now starts at its earliest clock leaf, so that ``scan_in`` meets early flops, and the whole block's worst hold slack in run 5 is +16.2 ps at SS and +10.2 ps at FF. The chip must not launch ``scan_in`` earlier than the block's mean clock arrival.
+The scan ports keep their hold checks in functional mode. Each chain now starts at its earliest clock leaf, so that ``scan_in`` meets early flops, and the whole block's worst hold slack in run 12 is +26.4 ps at SS and +10.1 ps at FF. The chip must not launch ``scan_in`` earlier than the block's mean clock arrival.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into ``build/views``, and ``make view-check`` reads them back. Both targets are described in the README, and their method and results in Hand-off views. The views of releases 1.2 and 1.3 were made from ECO 1's final database of runs 7 and 8, with the same figures. They have no hold models. The hold figures below come from views made again from run 8's database with the hold models (Hand-off views, Hold models).
+``make views`` writes the hand-off views from the final database into ``build/views``, and ``make view-check`` reads them back. Both targets are described in the README, and their method and results in Hand-off views. The views and the figures below come from run 12's database of layout 2, with a setup and a hold model for each corner.
 
 .. list-table::
    :header-rows: 1
@@ -417,39 +417,37 @@ Each corner has two models of the cell ``nlc``, and the chip must read both. ``w
 
 A tool that takes one library per analysis should time hold on the hold model. Note that the hold model counts the chip's output load once, while the setup model counts 5 fF of it twice (see below).
 
-The view checks of runs 7 and 8 passed the LEF (159 signal pins against the floorplan) and both netlists (59,521 and 144,494 instances). The timing comparison now reads both models and compares each port with the flat block in functional mode. Setup must agree within 10 ps. The model may read hold at most 10 ps better than the flat block, because the chip closes hold on it, and at most 45 ps worse. On the views with hold models, hold stays inside that bound at every port and corner:
+The view check of run 12 passed the LEF (159 signal pins against the floorplan) and both netlists (60,071 and 145,158 instances). The timing comparison reads both models and compares each port with the flat block in functional mode. Setup must agree within 10 ps. The model may read hold at most 10 ps better than the flat block, because the chip closes hold on it, and at most 45 ps worse. Setup and hold stay inside those bounds at every port and corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - hold, model minus flat
+   * - model minus flat
      - SS
      - TT
      - FF
-   * - largest, model better
-     - +8.24 ps (``scan_in[15]``)
-     - +4.40 ps (``scan_in[15]``)
-     - +6.05 ps (``out_valid``)
-   * - smallest, model worse
-     - −7.32 ps (``cfg_in_tready``)
-     - −4.45 ps (``in_data[16]``)
-     - −6.50 ps (``scan_in[11]``)
-   * - range over the 77 outputs
-     - −7.32 to −1.54 ps
-     - −4.20 to +4.16 ps
-     - −2.28 to +6.05 ps
+   * - setup, largest difference
+     - −6.10 ps (``out_pilot``)
+     - −9.03 ps (``out_data[13]``)
+     - −8.94 ps (``out_data[20]``)
+   * - hold, largest, model better
+     - +8.61 ps (``in_valid``)
+     - +4.40 ps (``cfg_in_tdata[27]``)
+     - +3.48 ps (``out_data[6]``)
+   * - hold, smallest, model worse
+     - −7.82 ps (``out_valid``)
+     - −4.09 ps (``cfg_in_tready``)
+     - −3.82 ps (``in_data[21]``)
 
-SS passes whole, and TT and FF fail only on setup at the 26 sample outputs, which the models read 10.6 to 11.4 ps worse than the flat block (on the safe side, over the check's 10 ps).
+The models read setup at the sample outputs up to 9 ps worse than the flat block, on the safe side. Part is the SDC's 5 fF output load, which the models' arcs carry and the chip's SDC adds again; the rest is the clock port's 17 fF of wire to the tree's root buffer, which a model can give only as a lumped pin capacitance (runs/eco1.rst, Views: setup at the sample outputs).
 
 Not checked or estimated
 ------------------------
 
 * The SRAMs have only the kit's typical model. They are timed from it at all corners with a 10% derate in place of 5%, and their power is that model plus 5 mW each, or plus 5 mW times the access rate. The power and drop figures on this page are estimates for that reason.
 * Glitch power is not counted, because the activity comes from simulation without cell delays.
-* ASAP7 has no LVS deck. LVS in run 5 traced the GDS to the cells' pins and found no open or short, with the SRAMs as black boxes with their LEF pins.
-* DRC used the kit's deck on 65 of the die's 324 windows in run 5, with the SRAMs as black boxes. It found no violation there, and 60,942 markers in 15 rules that stock blocks also break were not judged.
-* The Liberty models of release 1.0 overstated hold slack at ``cfg_in_tready`` and ``cfg_out_tvalid`` by up to 201.4 ps at SS, because each output had a short and a long path from the clock and ``write_timing_model`` keeps one late clock-to-output table. ECO 1 drives both from one flop, and its models agreed with the flat block on hold at every port within the check's former 45 ps (model minus flat +18.7 and +17.9 ps at SS, +14.3 and +12.9 at TT, +11.4 and +10.1 at FF, runs 7 and 8). Those views have only the setup models, which read hold 10.1 to 39.0 ps better than the flat block at every output (most at ``scan_out[14]`` at SS), so a chip must not close hold on them. The hold models above replace them for hold.
-* The models read setup at the 26 sample outputs at TT and FF 10.6 to 11.4 ps worse than the flat block, over the check's 10 ps and on the safe side. Part is the SDC's 5 fF output load, which the models' arcs carry and the chip's SDC adds again; the rest is the clock port's 17 fF of wire to the tree's root buffer, which a model can give only as a lumped pin capacitance, so the chip's driver into the model's clock pin sees a shorter delay and a faster edge than into the block's own resistive wire (runs/eco1.rst, Views: setup at the sample outputs).
+* ASAP7 has no LVS deck. LVS in run 12 traced the GDS to the cells' pins and found no open or short, with the SRAMs as black boxes with their LEF pins.
+* DRC used the kit's deck on 65 of the die's 324 windows in run 12, with the SRAMs as black boxes. It found no violation there, and 60,144 markers in 16 rules that stock blocks also break were not judged.
 * The hold models keep the transition tables of the setup models, which come from the late analysis. The view check cannot compare them, because nothing follows the port in its wrapper.
 * A global derate applied at the top scales the model's clock-to-output arcs but not its setup and hold checks. Inputs then read 10 to 20 ps better in a derated wrapper than in the derated flat block at SS.
 * No flat timing of the chip with four instances was run, and the models were not loaded into a full-chip tool. Shift mode was not compared through the models, and the GDS copy among the views was not read back.

@@ -377,7 +377,7 @@ Port timing around a reset
 
 The core's request and acknowledge reach the fabric side through a two-flop synchronizer followed by one more flop. The handshake and the FIFO halt work from the third flop, and the ready flop works from the second, so it sees every change of the handshake one cycle before the halt does, and ``cfg_in_tready`` falls and rises in the same cycles as the halt. The fabric reset is anticipated in the same way from the second stage of its three-flop synchronizer, which both the ready flop and the response valid flop use. The first stage of a synchronizer feeds nothing but the next stage.
 
-This is the port of ECO 1. Releases 1.0 and 1.1 are built without it and decode both outputs after their flops. Compared with release 1.0, each fabric leg of the handshake takes one more fabric cycle. The port closes one fabric cycle later after a core reset is asserted, the core logic enters reset one fabric cycle later, and ``cfg_in_tready`` rises one fabric cycle later after either reset ends. The minimum reset length of 64 ns is unchanged.
+This is the port of ECO 1, which layout 2 also carries. Releases 1.0 and 1.1 are built without it and decode both outputs after their flops. Compared with release 1.0, each fabric leg of the handshake takes one more fabric cycle. The port closes one fabric cycle later after a core reset is asserted, the core logic enters reset one fabric cycle later, and ``cfg_in_tready`` rises one fabric cycle later after either reset ends. The minimum reset length of 64 ns is unchanged.
 
 The tables below give what the port does in each fabric cycle. Around a core reset, cycle *n* is the first in which the core's request is high at the output of the two-flop synchronizer, and cycle *m* is the first in which its fall is seen there.
 
@@ -449,7 +449,7 @@ Reset values
 SRAM clocks (ECO 2)
 -------------------
 
-From ECO 2 on, each SRAM's clock passes a clock gate of its own inside ``nlc_sram``, enabled by the SRAM's chip enable ``ce`` and opened for shift by ``scan_en``. Releases up to 1.3 clock every SRAM on every core edge. The gate is an ICG: its latch is transparent while the clock is low, so the chip enable that the logic settles during cycle *k* decides whether the SRAM gets the rising edge that ends cycle *k*, which is the edge at which it samples ``ce``, ``we``, the address and the write data. The gate changes nothing that a port can see, in any cycle or mode.
+In ECO 2 and layout 2, each SRAM's clock passes a clock gate of its own inside ``nlc_sram``, enabled by the SRAM's chip enable ``ce`` and opened for shift by ``scan_en``. Releases up to 1.3 clock every SRAM on every core edge. The gate is an ICG: its latch is transparent while the clock is low, so the chip enable that the logic settles during cycle *k* decides whether the SRAM gets the rising edge that ends cycle *k*, which is the edge at which it samples ``ce``, ``we``, the address and the write data. The gate changes nothing that a port can see, in any cycle or mode.
 
 Each ``ce`` is decoded from one request flop of its owner, with a synchronous reset: ``write_valid`` for capture writes, ``fetch_valid`` for estimator reads of a bank and of the reference, and ``ref_write_valid`` for reference writes.
 

@@ -298,12 +298,12 @@ The input register at the west edge has 888.8 − 355 − 27 = 506 ps for the pi
 Clock tree
 ----------
 
-``core_clk`` reaches 7,369 registers and the six SRAMs, and ``fabric_clk`` 342 registers. Most registers sit behind one of the 170 clock gates of the RTL (``nlc_clock_gate``, 159 on ``core_clk``). ECO 2 adds one gate ahead of each SRAM, 176 in all (165 on ``core_clk``). A gate drives between 1 and 203 registers of one pipeline stage, product group or register group, so the placer puts it beside its loads: on the run 3 database a gate stood 3.2 um from the centre of its registers on average and 23 um at most. We therefore do not clone gates. Only 216 ``core_clk`` registers are ungated: the valid flops of the pipeline, the synchronizers, the reset control and the estimator's sequencer.
+``core_clk`` reaches 7,369 registers and the six SRAMs, and ``fabric_clk`` 342 registers. Most registers sit behind one of the 170 clock gates of the RTL (``nlc_clock_gate``, 159 on ``core_clk``). ECO 2 and layout 2 add one gate ahead of each SRAM, 176 in all (165 on ``core_clk``). A gate drives between 1 and 203 registers of one pipeline stage, product group or register group, so the placer puts it beside its loads: on the run 3 database a gate stood 3.2 um from the centre of its registers on average and 23 um at most. We therefore do not clone gates. Only 216 ``core_clk`` registers are ungated: the valid flops of the pipeline, the synchronizers, the reset control and the estimator's sequencer.
 
 The tree builder makes one tree over the gates' clock pins and one over the ungated registers, each below the ``core_clk`` root, and a local tree below each gate. It balances the two with delay buffers: a string of them at the root of the ungated tree, sized against the gates' branches, and a few in the gate tree for the gates with the largest local trees. After the tree, ``flow/nlc/clock.tcl`` does three things before timing repair:
 
 * Each SRAM gets a ``BUFx12f`` of its own beside its clock pin, fed from the net that drives the nearest leaf buffer, so the SRAM is clocked one buffer below the same branch as its neighbours and its pin loads no register's leaf net.
-* From ECO 2 on, a clock gate (``ICGx1``, enable ``ce``, test enable ``scan_en``) drives each SRAM's ``BUFx12f``, which still drives the 25 fF pin, because an ``ICGx1`` on the pin itself gives an edge slower than the SRAM's limit. The gate takes its clock from the buffer chain above the ``BUFx12f`` at the net where its own delay, about 35 ps at SS into a ``BUFx12f``, best replaces the buffers that it skips, so the SRAM's clock arrives close to where it did before (ECO 2 run record).
+* In ECO 2 and layout 2, a clock gate (``ICGx1``, enable ``ce``, test enable ``scan_en``) drives each SRAM's ``BUFx12f``, which still drives the 25 fF pin, because an ``ICGx1`` on the pin itself gives an edge slower than the SRAM's limit. ECO 2 had to keep the routed tree, so it tried the nets one to three buffers above the buffer in place and took, for each SRAM, the one that kept its arrival closest to the ungated one (ECO 2 run record). Layout 2 builds the tree anew, and ``clock.tcl`` holds each gate back from the tree builder and puts it on the net that feeds the leaf buffer nearest the SRAM, where the ungated SRAM's buffer was. The tree then carries the same loads as without gates, and each SRAM is clocked about 35 ps later at SS, the gate's delay, which costs nothing against its read paths' setup and its input hold that the flow repairs after the tree. Gates one buffer higher put their wires on nets of the gate tree and made the registers below them up to 57 ps late (Layout 2, Run 11).
 * Delay buffers come off the ungated string while that brings the sample port registers closer to the mean arrival. The design review asks for these registers within 30 ps of the mean (DR9), since the port budgets count from the mean. The stock string put ``u_input.s1_valid`` 38.7 ps after the mean at SS in run 3. Before each buffer comes off, the step checks that the sample port register furthest from the mean would come closer. The placement estimate reads the ungated branch about 8 ps early against extraction (run 3), which this leaves uncorrected.
 * The scan chains are reordered leaf by leaf, latest leaf first (see Scan).
 

@@ -259,6 +259,11 @@ Commits ``3420ceb`` and ``9cc215f`` answer the three causes: the proved patch (`
 
 The fourth build (``make eco3`` at ``9cc215f``, on run 9's ECO 2 database) copied 1,319 gates, made the 2 registers again, swept 806 old gates and touched 2,119 nets. The resizer added 16 buffers, and the 2,133 nets without wires were routed in one round. Its checker passes then found 359, 271, 253 and 353 markers and sent 329, 295, 344 and 491 nets back to the router, so the passes were not converging, and the stage was stopped in its fourth pass's routing. This build has no database and no sign-off verdict. Nearly five times as many nets as in the first three builds leave many more markers. In the third pass 181 of the 253 markers lay within 50 to 60 um in x and 30 to 50 um in y, in the parser's region, 60 of the 253 were shorts, and the escalation of markers found twice sent 344 nets back to the router. The copied cones no longer fit the parser's place as an ECO with every other wire held. ``runs/eco3_placed_fourth.png`` shows the fourth build's placed database, 30 to 75 um by 20 to 65 um, with the 1,337 new cells framed in blue (``make picture`` with ``STAGE_DB`` at ``5_5_eco3_placed.odb``, ``PICTURE_BOX="30 20 75 65"``, ``PICTURE_SIZE="900 900"``, ``PICTURE_ROUTING=0`` and ``PICTURE_MARK`` at the added cells of ``build/eco3/changes.tsv``): most of them sit in one cluster about 15 um across around (55, 42) um, at the centre of their neighbours. Two ways remain: routing every net of that region again, held ones too, so that the router keeps its own spacing among them, or a new run of the whole flow on the RTL with the three patches, which the statement of work's ECO rule allows in place of an ECO.
 
+Layout 2 in place of the ECO
+----------------------------
+
+The mend is laid out by a new run of the whole flow instead, on a copy of the frozen RTL and bench with ECO 1's, ECO 2's and ECO 3's patches (Layout 2: the whole flow on the patched RTL). ``make`` no longer builds ECO 3, and its scripts, ``signoff/nlc_eco3.toml`` and ``signoff/nlc_eco3_frozen.toml`` run at commit ``c21e135``. The frozen table there is still that of the first three builds.
+
 Function
 --------
 

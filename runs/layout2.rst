@@ -1,0 +1,206 @@
+Layout 2: the whole flow on the patched RTL
+===========================================
+
+ECO 3's proved patch copies 1,319 gates into ECO 2's database, and its fourth build did not converge in routing among the held wires of the parser's region (ECO 3: SWAP_NOW order, The fourth build). The statement of work's ECO rule allows a new run in place of an ECO, so layout 2 lays out the mended design again from synthesis. The frozen RTL and bench stay as they are, as the lock requires, and ``make`` builds a copy of them with the patches of ECO 1, ECO 2 and ECO 3 applied: the registered configuration handshake, the SRAM clock gates, and the parser's hold behind a deferred ``SWAP_NOW``. That copy is exactly the RTL and bench that ``signoff/nlc_eco3.toml`` judged, and ``signoff/nlc_layout2.toml`` judges the new database with the locked limits.
+
+What changed in the build
+-------------------------
+
+``VARIANT`` names the design that ``make`` builds. The default, ``layout2``, adds a ``source`` stage ahead of synthesis, which copies ``rtl/``, ``tb/`` and ``design.json`` into ``build/layout2/source``, applies the five patches in ``eco/`` and writes ``build/layout2/design.json`` with the copy's paths. Each stage's hash counts the frozen files and the patches, so a fresh checkout reruns nothing whose inputs are unchanged. ``VARIANT=base`` still builds the frozen RTL, release 1.0's database. The ECO stages have left the Makefile. Their scripts and configurations stay in the tree and run at commit ``c21e135``.
+
+The floorplan, power grid, placement, routing and finishing scripts are release 1.0's. Only the clock scripts changed, because the six SRAM clock gates are now in the netlist before the tree is built. ``flow/nlc/clock_prepare.tcl`` finds each SRAM's clock pin behind its gate and takes the gate's clock pin off the tree builder instead of the SRAM's, so the gate and its SRAM are not put on a macro tree of their own. After the tree, ``flow/nlc/clock.tcl`` gives each SRAM its ``BUFx12f`` as before, drives that buffer from the gate, and hangs the gate one buffer above the net that feeds the buffer, because the gate adds about 35 ps at SS (ECO 2 measured the SRAMs' arrivals at −12 to +16 ps from the ungated ones there). The script fails if an SRAM's clock pin has any driver other than a port or a clock gate. An SRAM without a gate, as in release 1.0, is handled as before.
+
+Run 11
+------
+
+Run 11 was ``make signoff`` from a fresh clone of commit ``483c15a`` on eight threads, into the build folder of runs 9 and 10, which held no stage of layout 2 but the ``source`` copy made from the same files. Synthesis of the patched copy gives 57,743 cells, 12,268 um² with the SRAMs, and the floorplan step 53.6% starting utilization of the L. The flow reached the GDS in 83 minutes, 64 of them in detailed routing, whose checker went from 18,398 markers after the first iteration to none after the eighth. Global routing had no overflow. The clock step placed each gate one buffer above the feed of its SRAM's buffer (commit ``483c15a``):
+
+.. code-block:: text
+
+   clock: u_capture.cap1_a.u_clock_gate.u_icg clocked from clknet_2_1__leaf_core_clk
+   clock: u_capture.cap1_a.u_ram clk on its own buffer, fed by clknet_leaf_17_core_clk, leaf driver 17.8 um away
+   clock: u_estimator.ref_b.u_clock_gate.u_icg clocked from delaynet_50_core_clk
+   clock: u_estimator.ref_b.u_ram clk on its own buffer, fed by clknet_2_1__leaf_core_clk, leaf driver 51.9 um away
+   clock: core_clk ungated registers -10.6 ps from the mean, sample port registers -1.5 to +23.2 ps
+
+Once the GDS stood, the sign-off that ``make signoff`` had started was stopped and ``signoff run signoff/nlc_layout2.toml --record`` was run on the same database, with the own checks and ``make views`` beside it. Sign-off gave SIGNOFF FAIL with 26 checks passed:
+
+.. code-block:: text
+
+   FAIL  crossings    6 of 7 items passed, 55 s
+           fail synchroniser/u_request_fifo.wr_gray: u_request_fifo.rd_binary[3], u_response_fifo.rd_binary[3]: matches no crossing that an earlier entry has not taken
+   FAIL  mutants      1 of 2 items passed, 857 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+   SIGNOFF FAIL nlc_layout2 (not signed off): 26 passed; failed: mutants, crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check of the layout passed: routing with no marker, the kit's deck, LVS by tracing, equivalence with the patched synthesis, the RTL check, the bench on the RTL and both netlists, timing in both modes at SS, TT and FF (setup +16.8 ps and hold +10.0 ps at worst), clocks, electrical, power and drop. The mutant score was not yet listed in ``signoff/pending`` at ``483c15a``. The crossing entry, copied from release 1.0's configuration, lists the top bits of the FIFOs' binary read counters, because release 1.0's synthesis keeps one flop for the top bits of the Gray and the binary count. Synthesis of the patched copy keeps ``rd_gray[3]`` apart, so those names matched nothing. Layout 2's entry now names the Gray pointers alone.
+
+The own checks passed but one. ``make clock-report`` failed:
+
+.. code-block:: text
+
+   clock       registers    min_ps   mean_ps    max_ps   skew_ps     port_ps
+   core_clk        7369     306.6     366.4     423.3     116.7        15.7
+   clock_report: FAIL, mean core_clk insertion delay 366.4 ps, over 355 ps
+
+1,237 registers came 34 ps or more after the mean, 992 of them the estimator's ``p_regs`` and ``term_regs``. Their clock passes ``delaynet_50_core_clk``, ``clknet_2_1__leaf_core_clk`` and ``delaynet_31_core_clk``, the nets on which the gates of ``ref_b``, ``cap1_a`` and ``cap0_b`` hung, each with a wire of up to 52 um to the gate beside its SRAM. The gates' taps one buffer up put those wires on the gate tree above many clock gates. Commit ``78c85ab`` therefore puts each gate where its SRAM's buffer used to take its clock, on the feed net, so the tree carries the same loads as release 1.0's. The SRAM is then clocked about 35 ps later at SS. In run 11 its read paths had at least 426.9 ps of setup at SS (``ref_a``) and its inputs at least 10.6 ps of hold at FF (``make sram-clocks``), and the flow repairs hold after the tree, so that costs nothing that sign-off judges. With wires estimated from placement, the clock report reads run 12's tree at a mean of 428.2 ps and a skew of 96.1 ps, against 432.4 and 107.1 ps on run 11's final database and 426.7 and 101.6 ps on release 1.0's, whose extracted figures are 342.3 and 86.4 ps.
+
+``make views`` and ``make view-check`` passed on run 11's database at SS, TT and FF. The models read setup at every port within 10 ps of the flat block (at most −8.78 ps, ``out_data[13]`` at TT) and hold within −7.72 to +8.47 ps, so the setup misses at the sample outputs of releases 1.2 and 1.3 did not recur here.
+
+Run 12
+------
+
+Run 12 was ``make final`` from a fresh clone of commit ``78c85ab`` on eight threads, on run 11's build folder, so only the clock tree and the stages after it ran again (74 minutes, 64 of them in detailed routing, from 18,282 markers after the first iteration to none after the eighth). ``signoff run signoff/nlc_layout2.toml --record`` then judged the database and wrote its figures to ``runs/signoff.csv``, with the own checks, ``make views`` and ``make view-check`` beside it:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 784 s
+   SIGNOFF OPEN nlc_layout2 (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check but the mutant score passes, and that stands in ``signoff/pending`` (``nlc_layout2:mutants:all``). The record check is not applicable in a recording run.
+
+The clock report still fails, with the SRAM gates on the feed nets:
+
+.. code-block:: text
+
+   clock       registers    min_ps   mean_ps    max_ps   skew_ps     port_ps
+   core_clk        7369     309.8     367.3     412.9     103.2        21.0
+   clock_report: FAIL, mean core_clk insertion delay 367.3 ps, over 355 ps
+
+The latest registers came 10 ps earlier than in run 11 and the skew fell by 13.5 ps, but the mean did not move. Against release 1.0's tree, register by register, layout 2's arrive 25.0 ps later on average, and the difference spreads from −50 to +70 ps: ``g_lane[0]`` +44.2 ps, ``u_input`` +50.9, ``u_estimator`` +25.7, ``g_lane[1]`` +17.6, ``u_config`` +5.9. The tree builder built another tree on the new placement. Its region of clock-gate sinks is 100.8 by 91.9 in its log against 90.4 by 90.4 for release 1.0, and its first segment 26 against 22. With wires estimated from placement, run 12's tree read like release 1.0's (mean 428.2 against 426.7 ps), so the 25 ps appear only with extracted wires, and they were not traced further. The miss stands in ``signoff/pending`` as ``clock_tree_insertion``. The sample port registers stay within 21.0 ps of the mean at SS (+14.5 at TT, +14.8 at FF, DR9), and sign-off's own clock checks pass: port skew 21.0 ps against its 44.4 ps at SS and clock slew 38.9 ps against 60 ps at TT.
+
+The SRAMs on their gates (``make sram-clocks``, on sign-off's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - clock arrival at SS
+     - setup at its inputs, SS
+     - hold at its inputs, FF
+     - gate enable setup, SS
+   * - ``cap0_a``
+     - 370.2 ps
+     - 263.7 ps
+     - 27.4 ps
+     - 210.3 ps
+   * - ``cap0_b``
+     - 421.0 ps
+     - 353.6 ps
+     - 12.6 ps
+     - 266.5 ps
+   * - ``cap1_a``
+     - 331.8 ps
+     - 259.1 ps
+     - 60.7 ps
+     - 177.6 ps
+   * - ``cap1_b``
+     - 381.5 ps
+     - 342.2 ps
+     - 14.8 ps
+     - 237.9 ps
+   * - ``ref_a``
+     - 372.3 ps
+     - 278.9 ps
+     - 10.5 ps
+     - 213.0 ps
+   * - ``ref_b``
+     - 308.5 ps
+     - 303.7 ps
+     - 14.1 ps
+     - 244.9 ps
+
+Figures
+-------
+
+Layout 2 against ECO 2's database, the last ECO database that passed sign-off's layout checks (run 10), and run 11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 2's database, run 10
+     - layout 2, run 11
+     - layout 2, run 12
+   * - setup WNS, func, at SS, TT, FF (ps)
+     - +5.2, +246.7, +342.9
+     - +16.8, +270.3, +366.1
+     - +5.2, +261.7, +366.2
+   * - setup WNS, shift, at SS, TT, FF (ps)
+     - +446.9, +597.6, +677.9
+     - +506.8, +634.7, +702.7
+     - +509.6, +633.9, +702.1
+   * - hold WNS at SS, TT, FF (ps)
+     - +29.3, +22.1, +7.6
+     - +28.1, +21.4, +10.0
+     - +26.4, +18.8, +10.1
+   * - cells at synthesis, placed cells, cell area
+     - 57,311, 59,521, 9,123.0 um²
+     - 57,743, 60,065, 9,145.9 um²
+     - 57,743, 60,110, 9,148.9 um²
+   * - wire, vias
+     - 343,299 um, 637,963
+     - 341,021 um, 634,413
+     - 341,936 um, 634,764
+   * - router markers, deck violations in its windows
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - power at SS (with 5 mW a SRAM), leakage
+     - 52.32 mW, 1.153 mW
+     - 53.47 mW, 1.554 mW
+     - 53.47 mW, 1.550 mW
+   * - static drop, worse rail
+     - 1.30%
+     - 1.30%
+     - 1.30%
+   * - mean ``core_clk`` arrival at SS, TT, FF (ps)
+     - 343.0, 246.8, 195.7
+     - 366.4, 263.9, 208.5
+     - 367.3, 264.1, 208.3
+   * - coverage, lines and branches
+     - 99.2%, 97.7%
+     - 99.2%, 97.7%
+     - 99.2%, 97.7%
+   * - mutants caught, all and control
+     - 24 of 30, 17 of 20
+     - 24 of 30, 17 of 20
+     - 24 of 30, 17 of 20
+
+Setup at SS is back where ECO 2 left it, and leakage is higher by 0.40 mW because layout 2 has no leakage recovery: ECO 2 swapped 11,725 cells one threshold flavour slower on the routed database, and that swap is an ECO script, which layout 2 does not run. SLVT cells are 9.5% of the cells (3.1% after ECO 2's swap), well inside the 28% limit.
+
+The own checks pass on run 12's database except the clock report: SLVT 9.5% (5,736 of 60,110 cells), utilization 53.6% at the floorplan and 53.4% placed, idle and partial load 12.6% and 51.7% of the full-load standard-cell power at SS (2.824 and 11.563 of 22.378 mW), the scan flush through 16 chains of 345 to 492 flops (7,714 flops), the scan order of all of them (``doc/scan_chains.tsv``), and ``cfg_in_tready`` up 27.4 ns after a 64 ns reset with no unknown control output. ``make clock-report`` stops at SS, so its TT and FF figures above come from the same script run by hand on sign-off's parasitics.
+
+Views
+-----
+
+``make views`` and ``make view-check`` on run 12's database pass at every corner:
+
+.. code-block:: text
+
+   view_check_lef: PASS
+   view_check_netlist: PASS
+   view_compare: SS setup, largest model minus flat slack -6.10 ps at out_pilot
+   view_compare: SS hold, largest model minus flat slack +8.61 ps at in_valid
+   view_compare: SS hold, smallest model minus flat slack -7.82 ps at out_valid
+   view_compare: SS PASS, 276 port checks, model minus flat within 10 ps for setup and -45 to +10 ps for hold; not compared: core_rst_n fabric_rst_n
+   view_compare: TT setup, largest model minus flat slack -9.03 ps at out_data[13]
+   view_compare: TT PASS, 276 port checks, model minus flat within 10 ps for setup and -45 to +10 ps for hold; not compared: core_rst_n fabric_rst_n
+   view_compare: FF setup, largest model minus flat slack -8.94 ps at out_data[20]
+   view_compare: FF PASS, 276 port checks, model minus flat within 10 ps for setup and -45 to +10 ps for hold; not compared: core_rst_n fabric_rst_n
+
+The models of releases 1.2 and 1.3 read setup at the 26 sample outputs 10.6 to 11.4 ps worse than the flat block at TT and FF. Layout 2's read them at most 9.03 ps worse, inside the check's 10 ps, so ``view_liberty_setup`` has left ``signoff/pending``. Why they moved by about 2 ps was not read. The netlists have 60,071 instances, and 145,158 with the physical-only cells.
+
+Function
+--------
+
+The patched copy is the RTL and bench of ``signoff/nlc_eco3.toml``, so the directed tests of ECO 3 stand (ECO 3: SWAP_NOW order, The bench patch): ``test=swap_order`` fails for each of 200 seeds on the RTL without ECO 3's mend and passes for each with it. On layout 2, sign-off's bench passes on the RTL (16 of 16 items) and gate-level simulation passes on both netlists (24 of 24 items), so the swap order holds in the laid-out netlist too, which ECO 3's run-10 database failed. Equivalence with the patched synthesis and the RTL check pass. The mutant draw is ECO 1's: 24 of 30 caught over all modules, 17 of 20 in control logic, with mutants 7 and 27 proved equivalent and the six survivors of ECO 1's record.
+
+What failed or went unchecked
+-----------------------------
+
+- ``make clock-report`` fails on the ``core_clk`` tree at SS (mean insertion 367.3 ps, skew 103.2 ps, against 355 and 90 ps), so ``make signoff`` fails. Two runs missed it. No setting of the tree builder was tried, and the cause of the 25 ps later tree was not found.
+- Layout 2 is not a release: runs 11 and 12 used the build folder of runs 9 and 10, and run 12 began at the clock tree.
+- Layout 2 has no leakage recovery, since ECO 2's threshold swap was a script on the routed database.
+- The two ``[frozen]`` tables and the ECO configurations were not run against layout 2; they belong to the ECOs at commit ``c21e135``.
+- The SRAMs have a typical view only, so their timing, power and the drop are estimates.
