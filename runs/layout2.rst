@@ -8,7 +8,7 @@ What changed in the build
 
 ``VARIANT`` names the design that ``make`` builds. The default, ``layout2``, adds a ``source`` stage ahead of synthesis, which copies ``rtl/``, ``tb/`` and ``design.json`` into ``build/layout2/source``, applies the five patches in ``eco/`` and writes ``build/layout2/design.json`` with the copy's paths. Each stage's hash counts the frozen files and the patches, so a fresh checkout reruns nothing whose inputs are unchanged. ``VARIANT=base`` still builds the frozen RTL, release 1.0's database. The ECO stages have left the Makefile. Their scripts and configurations stay in the tree and run at commit ``c21e135``.
 
-The floorplan, power grid, placement, routing and finishing scripts are release 1.0's. Only the clock scripts changed, because the six SRAM clock gates are now in the netlist before the tree is built. ``flow/nlc/clock_prepare.tcl`` finds each SRAM's clock pin behind its gate and takes the gate's clock pin off the tree builder instead of the SRAM's, so the gate and its SRAM are not put on a macro tree of their own. After the tree, ``flow/nlc/clock.tcl`` gives each SRAM its ``BUFx12f`` as before, drives that buffer from the gate, and hangs the gate one buffer above the net that feeds the buffer, because the gate adds about 35 ps at SS (ECO 2 measured the SRAMs' arrivals at −12 to +16 ps from the ungated ones there). The script fails if an SRAM's clock pin has any driver other than a port or a clock gate. An SRAM without a gate, as in release 1.0, is handled as before.
+The floorplan, power grid, placement, routing and finishing scripts are release 1.0's. Only the clock scripts changed, because the six SRAM clock gates are now in the netlist before the tree is built. ``flow/nlc/clock_prepare.tcl`` finds each SRAM's clock pin behind its gate and takes the gate's clock pin off the tree builder instead of the SRAM's, so the gate and its SRAM are not put on a macro tree of their own. After the tree, ``flow/nlc/clock.tcl`` gives each SRAM its ``BUFx12f`` as before, drives that buffer from the gate, and puts the gate on the net that fed the buffer, the feed of the leaf buffer nearest the SRAM. Run 11 hung the gates one buffer higher instead, to make up for the gate's own 35 ps at SS as ECO 2 had done, and that made the tree late (Run 11). The script fails if an SRAM's clock pin has any driver other than a port or a clock gate. An SRAM without a gate, as in release 1.0, is handled as before.
 
 Run 11
 ------
@@ -67,7 +67,7 @@ The clock report still fails, with the SRAM gates on the feed nets:
    core_clk        7369     309.8     367.3     412.9     103.2        21.0
    clock_report: FAIL, mean core_clk insertion delay 367.3 ps, over 355 ps
 
-The latest registers came 10 ps earlier than in run 11 and the skew fell by 13.5 ps, but the mean did not move. Against release 1.0's tree, register by register, layout 2's arrive 25.0 ps later on average, and the difference spreads from −50 to +70 ps: ``g_lane[0]`` +44.2 ps, ``u_input`` +50.9, ``u_estimator`` +25.7, ``g_lane[1]`` +17.6, ``u_config`` +5.9. The tree builder built another tree on the new placement. Its region of clock-gate sinks is 100.8 by 91.9 in its log against 90.4 by 90.4 for release 1.0, and its first segment 26 against 22. With wires estimated from placement, run 12's tree read like release 1.0's (mean 428.2 against 426.7 ps), so the 25 ps appear only with extracted wires, and they were not traced further. The miss stands in ``signoff/pending`` as ``clock_tree_insertion``. The sample port registers stay within 21.0 ps of the mean at SS (+14.5 at TT, +14.8 at FF, DR9), and sign-off's own clock checks pass: port skew 21.0 ps against its 44.4 ps at SS and clock slew 38.9 ps against 60 ps at TT.
+The latest registers came 10 ps earlier than in run 11 and the skew fell by 13.5 ps, but the mean did not move. Against release 1.0's tree, register by register, layout 2's arrive 25.0 ps later on average, and the difference spreads from −50 to +70 ps: ``g_lane[0]`` +44.2 ps, ``u_input`` +50.9, ``u_estimator`` +25.7, ``g_lane[1]`` +17.6, ``u_config`` +5.9. The tree builder built another tree on the new placement. Its region of clock-gate sinks is 100.8 by 91.9 in its log against 90.4 by 90.4 for release 1.0, and its first segment 26 against 22. The placer put the input stage's clock gate (``u_input.u_input_gate``) and the request FIFO's pointer gates 6.9 to 13.1 um from the west edge, where release 1.0 had them at 15.8 to 19.0 um, which widens the gate tree's region. The ungated registers, which the builder balances against the gate tree with a string of delay buffers, sit 14 buffers deep in layout 2 against 12 in release 1.0 (67 delay buffers against 64), about the 25 ps by which the mean moved. With wires estimated from placement, run 12's tree read like release 1.0's (mean 428.2 against 426.7 ps), so the clock report's estimate did not show the difference before routing. A bound on those gates' placement, or another setting of the tree builder, was not tried. The miss stands in ``signoff/pending`` as ``clock_tree_insertion``. The sample port registers stay within 21.0 ps of the mean at SS (+14.5 at TT, +14.8 at FF, DR9), and sign-off's own clock checks pass: port skew 21.0 ps against its 44.4 ps at SS and clock slew 38.9 ps against 60 ps at TT.
 
 The SRAMs on their gates (``make sram-clocks``, on sign-off's parasitics):
 
@@ -109,6 +109,21 @@ The SRAMs on their gates (``make sram-clocks``, on sign-off's parasitics):
      - 303.7 ps
      - 14.1 ps
      - 244.9 ps
+
+Run 13
+------
+
+Run 13 was ``make signoff`` from a fresh clone of commit ``971b1f9`` on run 12's build folder. Every stage's hash matched, so it rebuilt nothing and ran sign-off (17 minutes) and the own checks (8.5 minutes), 25.6 minutes in all:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 852 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN nlc_layout2 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   clock_report: FAIL, mean core_clk insertion delay 367.3 ps, over 355 ps
+   make: *** [Makefile:217: signoff] Error 1
+
+The record check compared run 13's figures with those that run 12 recorded and passed. The own checks repeat run 12's figures, and the scan order that they wrote equals ``doc/scan_chains.tsv``. ``make signoff`` failed on the clock report alone.
 
 Figures
 -------
@@ -199,8 +214,8 @@ The patched copy is the RTL and bench of ``signoff/nlc_eco3.toml``, so the direc
 What failed or went unchecked
 -----------------------------
 
-- ``make clock-report`` fails on the ``core_clk`` tree at SS (mean insertion 367.3 ps, skew 103.2 ps, against 355 and 90 ps), so ``make signoff`` fails. Two runs missed it. No setting of the tree builder was tried, and the cause of the 25 ps later tree was not found.
-- Layout 2 is not a release: runs 11 and 12 used the build folder of runs 9 and 10, and run 12 began at the clock tree.
+- ``make clock-report`` fails on the ``core_clk`` tree at SS (mean insertion 367.3 ps, skew 103.2 ps, against 355 and 90 ps), so ``make signoff`` failed in run 13. Two runs missed it. No bound on the western clock gates' placement and no setting of the tree builder was tried.
+- Layout 2 is not a release: runs 11 and 12 used the build folder of runs 9 and 10, run 12 began at the clock tree, and run 13 rebuilt nothing. ``make signoff`` of layout 2 has not run into an empty build folder.
 - Layout 2 has no leakage recovery, since ECO 2's threshold swap was a script on the routed database.
 - The two ``[frozen]`` tables and the ECO configurations were not run against layout 2; they belong to the ECOs at commit ``c21e135``.
 - The SRAMs have a typical view only, so their timing, power and the drop are estimates.

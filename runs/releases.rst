@@ -39,7 +39,7 @@ A release is one commit that a ``make signoff`` run built from a fresh clone int
 
 Each record gives the run's verdict lines, its figures at SS, TT and FF, the view check and what stayed open. The runs that led to release 1.0 are recorded in First whole sign-off (run 3, commit ``f778034``) and in Closure after the first sign-off (runs 4 and 5).
 
-Layout 2, the whole flow run again on the frozen RTL with the patches of ECO 1, ECO 2 and ECO 3, is the hand-off database from commit ``78c85ab`` on, but it is not a release: runs 11 and 12 built it on the build folder of runs 9 and 10, and run 12 began at the clock tree (Layout 2: the whole flow on the patched RTL).
+Layout 2, the whole flow run again on the frozen RTL with the patches of ECO 1, ECO 2 and ECO 3, is the hand-off database from commit ``78c85ab`` on, but it is not a release: runs 11 and 12 built it on the build folder of runs 9 and 10, run 12 began at the clock tree, and run 13 judged it with ``make signoff`` from a fresh clone of ``971b1f9`` without rebuilding (Layout 2: the whole flow on the patched RTL).
 
 What each release adds
 ----------------------

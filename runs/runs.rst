@@ -381,5 +381,16 @@ Every figure is from the flow's own timing (``make timing``) over the SS and FF 
      - 0
      - 9,148.9
      - 53.6%
+   * - run 13, make signoff on run 12's database
+     - 9e27388 and eco/eco1, eco/eco2, eco/eco3 patches (flow 971b1f9)
+     - sign-off, whole, OPEN (mutants), record passes; clock report FAIL
+     - 60,110
+     - +5.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 9,148.9
+     - 53.6%
 
-The ECO 2 builds are recorded in ``eco2.rst``, runs 9 and 10 and the ECO 3 builds in ``eco3.rst``, and runs 11 and 12 of layout 2 in ``layout2.rst``. The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``, that of ECO 1 in ``eco1.rst``, that of run 7 in ``release_1_2.rst``, and that of run 8 in ``release_1_3.rst``. ``releases.rst`` lists the releases with their commits, runs and verdicts. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.
+The ECO 2 builds are recorded in ``eco2.rst``, runs 9 and 10 and the ECO 3 builds in ``eco3.rst``, and runs 11 to 13 of layout 2 in ``layout2.rst``. The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``, that of ECO 1 in ``eco1.rst``, that of run 7 in ``release_1_2.rst``, and that of run 8 in ``release_1_3.rst``. ``releases.rst`` lists the releases with their commits, runs and verdicts. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.

@@ -4,7 +4,7 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 
 ![layout of layout 2's final database, run 12](runs/layout.png)
 
-**Status: not signed off.** The hand-off database is layout 2's: the whole flow run on a copy of the frozen RTL and bench with the patches of ECO 1 (registered configuration handshake), ECO 2 (SRAM clock gates) and ECO 3 (a request behind a deferred `SWAP_NOW` waits for its swap), judged by `signoff/nlc_layout2.toml` (runs/layout2.rst). Run 12 built it with `make final` from a fresh clone of commit `78c85ab`, and `signoff run signoff/nlc_layout2.toml --record` on it gave SIGNOFF OPEN with 27 checks passed, the mutant score (24 of 30, bar 26) being the one open check. The project's own clock report misses the plan's bounds on the `core_clk` tree at SS (mean insertion 367.3 ps, skew 103.2 ps), so `make signoff` fails. The picture and the table are run 12's database, at TAPS = 3. Release 1.3, ECO 1's database of run 8, is the last release and still has the `SWAP_NOW` fault that layout 2 mends. Releases (in runs/) lists every release with its commit, run and verdict.
+**Status: not signed off.** The hand-off database is layout 2's: the whole flow run on a copy of the frozen RTL and bench with the patches of ECO 1 (registered configuration handshake), ECO 2 (SRAM clock gates) and ECO 3 (a request behind a deferred `SWAP_NOW` waits for its swap), judged by `signoff/nlc_layout2.toml` (runs/layout2.rst). Run 12 built it with `make final` from a fresh clone of commit `78c85ab`, and `signoff run signoff/nlc_layout2.toml --record` recorded its figures. Run 13, `make signoff` from a fresh clone of commit `971b1f9` on run 12's build folder, reused every stage and judged it in 25.6 minutes: SIGNOFF OPEN with 28 checks passed, the record check among them, and the mutant score (24 of 30, bar 26) the one open check. The project's own checks pass but the clock report, which misses the plan's bounds on the `core_clk` tree at SS (mean insertion 367.3 ps, skew 103.2 ps), so `make signoff` failed. The picture and the table are run 12's database, at TAPS = 3. Release 1.3, ECO 1's database of run 8, is the last release and still has the `SWAP_NOW` fault that layout 2 mends. Releases (in runs/) lists every release with its commit, run and verdict.
 
 | target | required | measured (layout 2) | run |
 |---|---|---|---|
@@ -20,7 +20,7 @@ Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronth
 | idle and partial-load power | 15% and 60% of full load | 12.6% and 51.7% at SS (of 22.38 mW of standard cells at full load); with the SRAMs by access rate, an estimated 23.3, 12.4 and 3.6 mW at full, partial and idle load | run 12, `make power-ratio` with the SRAM access count |
 | static IR drop at SS | 3% per rail | 1.30% (8.2 mV) on the worse rail, at 53.5 mW | run 12 |
 | DRC and LVS | clean | 0 router markers; the kit's deck finds no violation in the 65 windows it drew; LVS by tracing finds no open or short | run 12 |
-| sign-off | SIGNOFF PASS | **not met**: SIGNOFF OPEN, 27 passed, the mutant score (24 of 30, bar 26) open | run 12 |
+| sign-off | SIGNOFF PASS | **not met**: SIGNOFF OPEN, 28 passed, the mutant score (24 of 30, bar 26) open | run 13 |
 
 ## Building and testing
 
@@ -30,13 +30,13 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's own checks, makes the patched copy of the RTL and bench, and runs `signoff run signoff/nlc_layout2.toml --only lock,design,bench,coverage,mutants` on it, then the flow through global placement and `signoff run --early` on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a miss of the floorplan and scan targets. A CI run on a clean clone took 14 minutes (commit `72a7c1a`, beside a run of the flow).
+It runs the model's own checks, makes the patched copy of the RTL and bench, and runs `signoff run signoff/nlc_layout2.toml --only lock,design,bench,coverage,mutants` on it, then the flow through global placement and `signoff run --early` on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a miss of the floorplan and scan targets. A CI run on a clean clone took 16 minutes (commit `971b1f9`, beside run 13's sign-off).
 
 The whole build and sign-off:
 
     make signoff
 
-It copies the frozen RTL and bench into `build/layout2/source` and applies the five patches in `eco/`, builds layout 2's database through the flow stages (each redone only when the content of its inputs changes), and runs `signoff run signoff/nlc_layout2.toml` and then the project's own checks (`make own-checks`) on the final database, each with its log in `build/signoff-logs`. It fails if either fails. With eight threads the flow took 83 minutes from the RTL to the GDS in run 11, 64 of them in detailed routing, and run 12 redid it from the clock tree on in 74. Sign-off takes about 14 minutes and the own checks about 9. `VARIANT=base` builds and judges the frozen RTL instead, release 1.0's database, with `signoff/nlc.toml`. Only SIGNOFF PASS is signed off. SIGNOFF OPEN means that every failed check is listed in `signoff/pending`.
+It copies the frozen RTL and bench into `build/layout2/source` and applies the five patches in `eco/`, builds layout 2's database through the flow stages (each redone only when the content of its inputs changes), and runs `signoff run signoff/nlc_layout2.toml` and then the project's own checks (`make own-checks`) on the final database, each with its log in `build/signoff-logs`. It fails if either fails. With eight threads the flow took 83 minutes from the RTL to the GDS in run 11, 64 of them in detailed routing, and run 12 redid it from the clock tree on in 74. Sign-off takes about 17 minutes and the own checks about 9 (run 13). `VARIANT=base` builds and judges the frozen RTL instead, release 1.0's database, with `signoff/nlc.toml`. Only SIGNOFF PASS is signed off. SIGNOFF OPEN means that every failed check is listed in `signoff/pending`.
 
 The own checks in `scripts/` measure what `signoff` does not, and each was seen to fail once on a bad copy of its input. `make views` writes the hand-off views from the final database into `build/views` (`VIEW_DB` names another), with a setup model and a hold model for each corner (`read_liberty -max` and `-min`), and `make view-check` reads them back against the floorplan and final databases.
 
@@ -44,7 +44,7 @@ ECO 1, ECO 2 and ECO 3 were scripts on routed databases. Layout 2 carries their 
 
 ## Open items
 
-`signoff/pending` holds a row for each miss, with its figure and cause. The four `bench_*` rows are cases that the testbench cannot force from the ports. The mutant score is 24 of 30 on layout 2's patched RTL and 25 of 30 on the frozen RTL, and no survivor changes a port in any configuration that the interface specification allows. The frozen RTL's row starts with `tool:`, because sign-off runs each mutant proof under a fixed 20 s CPU limit that `patience` does not scale (still so in signoff 1.6d with `patience = 5`). Given more time, sign-off's own proof script shows one survivor equivalent, leaves three undecided, and finds a counterexample to the fifth only where gated clocks tick without their enables (Bench and mutants on the RTL, Proofs with more time). Those proofs were run outside sign-off, and no check of ours stands in for them. The `core_clk` tree of layout 2 is later and wider than the plan allows at SS (`clock_tree_insertion`), and its cause was not traced to a setting. The SRAMs have a typical view only, so their timing, power and the drop are estimates.
+`signoff/pending` holds a row for each miss, with its figure and cause. The four `bench_*` rows are cases that the testbench cannot force from the ports. The mutant score is 24 of 30 on layout 2's patched RTL and 25 of 30 on the frozen RTL, and no survivor changes a port in any configuration that the interface specification allows. The frozen RTL's row starts with `tool:`, because sign-off runs each mutant proof under a fixed 20 s CPU limit that `patience` does not scale (still so in signoff 1.6d with `patience = 5`). Given more time, sign-off's own proof script shows one survivor equivalent, leaves three undecided, and finds a counterexample to the fifth only where gated clocks tick without their enables (Bench and mutants on the RTL, Proofs with more time). Those proofs were run outside sign-off, and no check of ours stands in for them. The `core_clk` tree of layout 2 is later and wider than the plan allows at SS (`clock_tree_insertion`): the placer put the input stage's and the request FIFO's clock gates near the west edge, and the tree builder then made the ungated registers' string two buffers longer. No fix has been tried. The SRAMs have a typical view only, so their timing, power and the drop are estimates.
 
 ## Layout of the repository
 
