@@ -67,7 +67,22 @@ The clock report still fails, with the SRAM gates on the feed nets:
    core_clk        7369     309.8     367.3     412.9     103.2        21.0
    clock_report: FAIL, mean core_clk insertion delay 367.3 ps, over 355 ps
 
-The latest registers came 10 ps earlier than in run 11 and the skew fell by 13.5 ps, but the mean did not move. Against release 1.0's tree, register by register, layout 2's arrive 25.0 ps later on average, and the difference spreads from −50 to +70 ps: ``g_lane[0]`` +44.2 ps, ``u_input`` +50.9, ``u_estimator`` +25.7, ``g_lane[1]`` +17.6, ``u_config`` +5.9. The tree builder built another tree on the new placement. Its region of clock-gate sinks is 100.8 by 91.9 in its log against 90.4 by 90.4 for release 1.0, and its first segment 26 against 22. The placer put the input stage's clock gate (``u_input.u_input_gate``) and the request FIFO's pointer gates 6.9 to 13.1 um from the west edge, where release 1.0 had them at 15.8 to 19.0 um, which widens the gate tree's region. The ungated registers, which the builder balances against the gate tree with a string of delay buffers, sit 14 buffers deep in layout 2 against 12 in release 1.0 (67 delay buffers against 64). Yet with wires estimated from placement, run 12's tree reads like release 1.0's (mean 428.2 against 426.7 ps), so the 25 ps come with the routed clock wires, and how much of them each of these differences causes was not traced. A bound on those gates' placement, or another setting of the tree builder, was not tried. The miss stands in ``signoff/pending`` as ``clock_tree_insertion``. The sample port registers stay within 21.0 ps of the mean at SS (+14.5 at TT, +14.8 at FF, DR9), and sign-off's own clock checks pass: port skew 21.0 ps against its 44.4 ps at SS and clock slew 38.9 ps against 60 ps at TT.
+The latest registers came 10 ps earlier than in run 11 and the skew fell by 13.5 ps, but the mean did not move. Against release 1.0's tree, register by register, layout 2's arrive 25.0 ps later on average, and the difference spreads from −50 to +70 ps: ``g_lane[0]`` +44.2 ps, ``u_input`` +50.9, ``u_estimator`` +25.7, ``g_lane[1]`` +17.6, ``u_config`` +5.9. The tree builder built another tree on the new placement. Its region of clock-gate sinks is 100.8 by 91.9 in its log against 90.4 by 90.4 for release 1.0, and its first segment 26 against 22. The placer put the input stage's clock gate (``u_input.u_input_gate``) and the request FIFO's pointer gates 6.9 to 13.1 um from the west edge, where release 1.0 had them at 15.8 to 19.0 um, which widens the gate tree's region. The ungated registers, which the builder balances against the gate tree with a string of delay buffers, sit 14 buffers deep in layout 2 against 12 in release 1.0 (67 delay buffers against 64). The clock path of the reference register that the input budget counts from, timed on sign-off's parasitics at SS, shows where the gate tree grew:
+
+.. code-block:: text
+
+   release 1.0                                          layout 2
+   core_clk (in)                      93.3             core_clk (in)                      80.4
+   clkbuf_0_core_clk/Y               136.6             clkbuf_0_core_clk/Y               121.2
+   clkbuf_2_2_0_core_clk/Y           183.8             delaybuf_51_core_clk/Y            143.4
+   delaybuf_22_core_clk/Y            221.0             clkbuf_1_1_0_core_clk/Y           172.8
+   clkbuf_leaf_18_core_clk/Y         252.4             delaybuf_25_core_clk/Y            196.8
+   u_mac0.input_gate.u_icg/GCLK      294.8             clkbuf_2_3__f_core_clk/Y          218.5
+                                                       delaybuf_13_core_clk/Y            253.5
+                                                       clkbuf_leaf_21_core_clk/Y         289.4
+                                                       u_stage7_gate.u_icg/GCLK          327.9
+
+Below the root buffer the clock passes seven buffers to the gate against four: one more level of the builder's tree and three of its delay buffers against one. With wires estimated from placement, the clock report reads run 12's tree like release 1.0's (mean 428.2 against 426.7 ps), so the estimate before routing did not show the difference. Why the builder made the gate tree deeper was not traced further. A bound on the western gates' placement, or another setting of the tree builder, was not tried. The miss stands in ``signoff/pending`` as ``clock_tree_insertion``. The sample port registers stay within 21.0 ps of the mean at SS (+14.5 at TT, +14.8 at FF, DR9), and sign-off's own clock checks pass: port skew 21.0 ps against its 44.4 ps at SS and clock slew 38.9 ps against 60 ps at TT.
 
 The SRAMs on their gates (``make sram-clocks``, on sign-off's parasitics):
 

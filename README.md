@@ -44,7 +44,7 @@ ECO 1, ECO 2 and ECO 3 were scripts on routed databases. Layout 2 carries their 
 
 ## Open items
 
-`signoff/pending` holds a row for each miss, with its figure and cause. The four `bench_*` rows are cases that the testbench cannot force from the ports. The mutant score is 24 of 30 on layout 2's patched RTL and 25 of 30 on the frozen RTL, and no survivor changes a port in any configuration that the interface specification allows. The frozen RTL's row starts with `tool:`, because sign-off runs each mutant proof under a fixed 20 s CPU limit that `patience` does not scale (still so in signoff 1.6d with `patience = 5`). Given more time, sign-off's own proof script shows one survivor equivalent, leaves three undecided, and finds a counterexample to the fifth only where gated clocks tick without their enables (Bench and mutants on the RTL, Proofs with more time). Those proofs were run outside sign-off, and no check of ours stands in for them. The `core_clk` tree of layout 2 is later and wider than the plan allows at SS (`clock_tree_insertion`): the placer put the input stage's and the request FIFO's clock gates nearer the west edge than in release 1.0, and the tree builder made the ungated registers' string two buffers longer, but which of these makes the routed tree 25 ps later was not traced, and no fix has been tried. The SRAMs have a typical view only, so their timing, power and the drop are estimates.
+`signoff/pending` holds a row for each miss, with its figure and cause. The four `bench_*` rows are cases that the testbench cannot force from the ports. The mutant score is 24 of 30 on layout 2's patched RTL and 25 of 30 on the frozen RTL, and no survivor changes a port in any configuration that the interface specification allows. The frozen RTL's row starts with `tool:`, because sign-off runs each mutant proof under a fixed 20 s CPU limit that `patience` does not scale (still so in signoff 1.6d with `patience = 5`). Given more time, sign-off's own proof script shows one survivor equivalent, leaves three undecided, and finds a counterexample to the fifth only where gated clocks tick without their enables (Bench and mutants on the RTL, Proofs with more time). Those proofs were run outside sign-off, and no check of ours stands in for them. The `core_clk` tree of layout 2 is later and wider than the plan allows at SS (`clock_tree_insertion`): the tree builder made the gate tree deeper than release 1.0's, with the input stage's and the request FIFO's clock gates nearer the west edge, and balanced the ungated registers with two more buffers. Why it did so was not traced, and no fix has been tried. The SRAMs have a typical view only, so their timing, power and the drop are estimates.
 
 ## Layout of the repository
 
