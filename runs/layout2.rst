@@ -67,7 +67,7 @@ The clock report still fails, with the SRAM gates on the feed nets:
    core_clk        7369     309.8     367.3     412.9     103.2        21.0
    clock_report: FAIL, mean core_clk insertion delay 367.3 ps, over 355 ps
 
-The latest registers came 10 ps earlier than in run 11 and the skew fell by 13.5 ps, but the mean did not move. Against release 1.0's tree, register by register, layout 2's arrive 25.0 ps later on average, and the difference spreads from −50 to +70 ps: ``g_lane[0]`` +44.2 ps, ``u_input`` +50.9, ``u_estimator`` +25.7, ``g_lane[1]`` +17.6, ``u_config`` +5.9. The tree builder built another tree on the new placement. Its region of clock-gate sinks is 100.8 by 91.9 in its log against 90.4 by 90.4 for release 1.0, and its first segment 26 against 22. The placer put the input stage's clock gate (``u_input.u_input_gate``) and the request FIFO's pointer gates 6.9 to 13.1 um from the west edge, where release 1.0 had them at 15.8 to 19.0 um, which widens the gate tree's region. The ungated registers, which the builder balances against the gate tree with a string of delay buffers, sit 14 buffers deep in layout 2 against 12 in release 1.0 (67 delay buffers against 64). The clock path of the reference register that the input budget counts from, timed on sign-off's parasitics at SS, shows where the gate tree grew:
+The latest registers came 10 ps earlier than in run 11 and the skew fell by 13.5 ps, but the mean did not move. Against release 1.0's tree, register by register, layout 2's arrive 25.0 ps later on average, and the difference spreads from −50 to +70 ps: ``g_lane[0]`` +44.2 ps, ``u_input`` +50.9, ``u_estimator`` +25.7, ``g_lane[1]`` +17.6, ``u_config`` +5.9. The tree builder built another tree on the new placement. Its region of clock-gate sinks is 100.8 by 91.9 in its log against 90.4 by 90.4 for release 1.0, and its first segment 26 against 22. The placer put the input stage's clock gate (``u_input.u_input_gate``) and the request FIFO's pointer gates 6.9 to 13.1 um from the west edge, where release 1.0 had them at 15.8 to 19.0 um, which widens the gate tree's region. The ungated registers, which the builder balances against the gate tree with a string of delay buffers, sit 14 buffers deep in layout 2 against 12 in release 1.0 (67 delay buffers against 64). The clock path of the reference register that the input budget counts from (``u_estimator.u_mac0.negative_0[2]`` in release 1.0, ``g_lane[0].u_lane_sum.s7_sum[40]`` in layout 2), timed on sign-off's parasitics at SS, shows where the gate tree grew:
 
 .. code-block:: text
 
