@@ -29,3 +29,16 @@ puts "clock: [llength $::sram_clock_pins] SRAM clock pins held back from the tre
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
 # and above, so M5 is the closer estimate.
 set_wire_rc -clock -layer M5
+
+# Buffers in the tree's trunk every 100 um of wire
+# With its default settings the tree builder picks each level's wire from
+# its characterization, and whether that wire carries a buffer turns on the
+# level's length. On layout 2's placement the clock gates' region came out
+# 100.8 um wide and 91.9 um tall, so the first level ran east-west with a
+# segment of 26 wire units, which got a buffer, and the last level then got
+# a forced buffer at each branch point: one buffer more on every gate's path
+# than on release 1.0's region (90.4 by 90.4 um, first level north-south,
+# 22 units, no buffer). With a fixed distance longer than any trunk path
+# from the root to a leaf buffer, the trunk is the root buffer and one
+# buffer at each last branch point, whichever way the first level runs.
+set_cts_config -distance_between_buffers 100
