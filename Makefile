@@ -7,7 +7,8 @@ NUM_CORES = 8
 # Design
 # The default, layout2, lays out a copy of the frozen RTL and bench with the
 # patches in eco/ applied, from synthesis on. VARIANT=base builds the frozen
-# RTL itself, release 1.0's database.
+# RTL itself with the same flow, which is release 1.0's database up to the
+# clock tree.
 VARIANT ?= layout2
 ifeq ($(VARIANT),base)
 PATCHES =

@@ -1,9 +1,9 @@
 Palencia-NLC integration
 ========================
 
-``nlc`` is a hard macro on an L-shaped outline, built flat in ASAP7 with about 60,100 placed cells and six ``fakeram_256x64`` SRAMs. The receiver places four instances, one per fiber port. Each notch is left to that port's channelizer input buffer, which takes the corrected samples from the notch edge.
+``nlc`` is a hard macro on an L-shaped outline, built flat in ASAP7 with about 59,900 placed cells and six ``fakeram_256x64`` SRAMs. The receiver places four instances, one per fiber port. Each notch is left to that port's channelizer input buffer, which takes the corrected samples from the notch edge.
 
-The hand-off is layout 2: the whole flow run on the frozen RTL with the patches of ECO 1, ECO 2 and ECO 3, so ``cfg_in_tready`` and ``cfg_out_tvalid`` each come from one flop, each SRAM's clock passes a clock gate of its own, and a request behind a deferred ``SWAP_NOW`` waits for its swap, with the cycle behaviour that the interface specification gives (Configuration stream, Resets, SRAM clocks, Where requests meet). Figures on this page come from run 12's database of layout 2 (runs/layout2.rst) unless a figure names another run. Layout 2 keeps release 1.0's outline, pins and power grid, which were read from run 3's final database.
+The hand-off is layout 2: the whole flow run on the frozen RTL with the patches of ECO 1, ECO 2 and ECO 3, so ``cfg_in_tready`` and ``cfg_out_tvalid`` each come from one flop, each SRAM's clock passes a clock gate of its own, and a request behind a deferred ``SWAP_NOW`` waits for its swap, with the cycle behaviour that the interface specification gives (Configuration stream, Resets, SRAM clocks, Where requests meet). Figures on this page come from run 14's database of layout 2, release 1.4 (runs/layout2.rst) unless a figure names another run. Layout 2 keeps release 1.0's outline, pins and power grid, which were read from run 3's final database.
 
 Outline
 -------
@@ -250,7 +250,7 @@ Budgets are counted from the mean clock arrival over the registers of that clock
      - 4.0 ns in shift
      - 5.97 ns in shift
 
-The behaviour of each port is in the interface specification (Ports). All budgets were met in run 12's slack check at SS, TT and FF, with 5% OCV inside the block.
+The behaviour of each port is in the interface specification (Ports). All budgets were met in run 14's slack check at SS, TT and FF, with 5% OCV inside the block.
 
 Clocks and resets
 -----------------
@@ -260,15 +260,15 @@ Clocks and resets
 
    * - clock
      - period
-     - mean arrival at SS, TT, FF (run 12)
+     - mean arrival at SS, TT, FF (run 14)
    * - ``core_clk``
      - 888.8 ps (1.125 GHz)
-     - 367.3, 264.1, 208.3 ps
+     - 322.6, 231.5, 183.3 ps
    * - ``fabric_clk``
      - 4.0 ns (250 MHz)
-     - 171.4, 123.0, 96.3 ps
+     - 171.7, 123.2, 96.5 ps
 
-The two clocks are asynchronous. All crossings are inside the block, through Gray-pointer FIFOs and two-flop synchronizers, and the chip needs no phase or frequency relation between the clocks. In scan shift both run at 10 ns. Because the port budgets start at the mean arrival, the chip's clock tree should treat each clock pin as a sink with the insertion delay above. The boundary SDC among the views restates the budgets from the clock pins for each corner. At SS in run 12, for example, sample inputs may arrive up to 752.5 ps after the ``core_clk`` edge at the pin (355 ps after the reference register's late arrival of 397.5 ps).
+The two clocks are asynchronous. All crossings are inside the block, through Gray-pointer FIFOs and two-flop synchronizers, and the chip needs no phase or frequency relation between the clocks. In scan shift both run at 10 ns. Because the port budgets start at the mean arrival, the chip's clock tree should treat each clock pin as a sink with the insertion delay above. The boundary SDC among the views restates the budgets from the clock pins for each corner. At SS in run 14, for example, sample inputs may arrive up to 706.8 ps after the ``core_clk`` edge at the pin (355 ps after the reference register's late arrival of 351.8 ps).
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the pins. Each enters a three-flop synchronizer in its own domain. A reset then takes effect and ends on the block's clock edges, and both clocks must run while it is held. The rules, from the interface specification (Resets), are these:
 
@@ -304,14 +304,14 @@ The chip grid must reach all 17 straps. The simplest hookup is a chip M9 mesh of
 Static drop
 -----------
 
-Sign-off's static analysis of run 12 fed each net over all of its M9 pin shapes as ideal sources, at 53.5 mW and 0.63 V at SS. The result is an estimate. 30.8 mW of that power is the SRAMs' typical model plus the assumed 5 mW per SRAM, and both worst points are at SRAMs in the column beside the notch.
+Sign-off's static analysis of run 14 fed each net over all of its M9 pin shapes as ideal sources, at 53.6 mW and 0.63 V at SS. The result is an estimate. 30.8 mW of that power is the SRAMs' typical model plus the assumed 5 mW per SRAM, and both worst points are at SRAMs in the column beside the notch.
 
 .. list-table::
    :header-rows: 1
 
    * - net
-     - drop (run 12)
-     - worst point (run 12)
+     - drop (run 14)
+     - worst point (run 14)
      - share of the 3% limit
      - left for the chip
    * - VDD
@@ -343,48 +343,48 @@ Full load is the bench's sustained workload, two samples a cycle with the estima
      - total, TT
      - total by SRAM access rate, TT
    * - idle
-     - 2.82 mW
+     - 2.81 mW
      - 33.6 mW
      - 3.6 mW
-     - 2.30 mW
+     - 2.28 mW
      - 33.1 mW
      - 3.1 mW
    * - partial load, order 3 off
-     - 11.56 mW
-     - 42.4 mW
+     - 11.54 mW
+     - 42.3 mW
      - 12.4 mW
-     - 13.29 mW
-     - 44.1 mW
+     - 13.26 mW
+     - 44.0 mW
      - 14.1 mW
    * - full load
-     - 22.38 mW
-     - 53.2 mW
-     - 23.3 mW
-     - 26.77 mW
-     - 57.6 mW
-     - 27.7 mW
+     - 22.49 mW
+     - 53.3 mW
+     - 23.4 mW
+     - 26.91 mW
+     - 57.7 mW
+     - 27.9 mW
 
-The figures come from run 12's database of layout 2, read by the power check with its SRAM access count (``make power-ratio``), on the final netlist with extracted parasitics, at SS and, for information, at TT. Every total is an estimate. Sign-off judges power at SS only, and its simulation of the full load in run 12 reads 53.5 mW. That is the figure the drop analysis uses. Four instances at full load draw about 214 mW at SS.
+The figures come from run 14's database of layout 2, read by the power check with its SRAM access count (``make power-ratio``), on the final netlist with extracted parasitics, at SS and, for information, at TT. Every total is an estimate. Sign-off judges power at SS only, and its simulation of the full load in run 14 reads 53.6 mW. That is the figure the drop analysis uses. Four instances at full load draw about 214 mW at SS.
 
-In the plain totals the six SRAMs add 30.8 mW in all three modes and at both corners. 0.77 to 0.84 mW of it is the kit's typical Liberty model, since each SRAM's clock gate lets an edge through only when the SRAM is enabled, and 30 mW is the specification's assumption of 5 mW per SRAM at one access a cycle, which sign-off adds on top of the model. The totals by access rate scale each SRAM's 5 mW by its accesses per ``core_clk`` cycle in the bench's window (cycles with ``ce_in`` high at the clock edge). The bench enables each SRAM on at most 0.58% of cycles at full load, 0.12% at partial load and never in idle, so the SRAMs come to 0.94 mW at full load, 0.81 mW at partial load and 0.77 mW in idle. Power by mode (section "SRAM accesses") gives the rate of each SRAM. Idle and partial load draw 12.6% and 51.7% of the full-load standard-cell power at SS, against the specification's 15% and 60%.
+In the plain totals the six SRAMs add 30.8 mW in all three modes and at both corners. 0.77 to 0.84 mW of it is the kit's typical Liberty model, since each SRAM's clock gate lets an edge through only when the SRAM is enabled, and 30 mW is the specification's assumption of 5 mW per SRAM at one access a cycle, which sign-off adds on top of the model. The totals by access rate scale each SRAM's 5 mW by its accesses per ``core_clk`` cycle in the bench's window (cycles with ``ce_in`` high at the clock edge). The bench enables each SRAM on at most 0.58% of cycles at full load, 0.12% at partial load and never in idle, so the SRAMs come to 0.94 mW at full load, 0.81 mW at partial load and 0.77 mW in idle. Power by mode (section "SRAM accesses") gives the rate of each SRAM. Idle and partial load draw 12.5% and 51.3% of the full-load standard-cell power at SS, against the specification's 15% and 60%.
 
 Scan
 ----
 
 Scan is mux-D with the kit's ``SDFH`` flops, 7,714 of them in 16 chains (7,711 in release 1.0; ECO 1's patch adds three to chain 15). ``scan_en`` is 0 in functional operation, and the chip must hold it there. In test the tester switches ``scan_en`` only while both clocks are stopped or between bursts, and holds it constant through each capture. The block times only the buffer tree of ``scan_en``, with no budget outside. While ``scan_en`` is 1 all clock gates pass the clock. Shift runs at 10 ns on both clocks, and loading the longest chain takes 492 shift cycles (4.92 us).
 
-Chains 0 to 14 are clocked by ``core_clk`` and chain 15 by ``fabric_clk``. An ``SDFH`` has only the inverted output ``QN``, so the bit shifted in at ``scan_in`` is stored true and inverted in turn along a chain. In run 12 only buffers sit between the flops, and a chain gives its ``scan_in`` bit at ``scan_out`` inverted exactly when it holds an odd number of flops. The table below is written by ``make scan-order`` from the final netlist of layout 2 in run 12.
+Chains 0 to 14 are clocked by ``core_clk`` and chain 15 by ``fabric_clk``. An ``SDFH`` has only the inverted output ``QN``, so the bit shifted in at ``scan_in`` is stored true and inverted in turn along a chain. In run 14 only buffers sit between the flops, and a chain gives its ``scan_in`` bit at ``scan_out`` inverted exactly when it holds an odd number of flops. The table below is written by ``make scan-order`` from the final netlist of layout 2 in run 14.
 
 .. include:: scan_chains.rst
 
-The flow reorders the flops within each chain after the clock tree. Pattern generation takes the order and polarity of the chains from the per-flop table that ``make scan-order`` writes from the final netlist of the database that is taped out (``scan_chains.tsv`` in ``build/own/layout2/scan_order``, next to the table above). For layout 2 that is run 12's table, kept in the repository as ``doc/scan_chains.tsv``. It has one line per flop in shift order, with position 1 next to ``scan_in``. Each line gives the flop's instance name, its clock as traced through the clock tree, and the polarity of the bit that the flop stores relative to the bit shifted in at ``scan_in``, counting each ``SDFH`` and inverter passed on the way. The flop's own ``QN`` shows the opposite value. For example, the first bit shifted into chain 0 sits at position 492 after 492 shift cycles and is stored inverted, since 491 flops lie before it. The target stops with ``scan_order: FAIL`` if a chain is broken, starts at another port, passes a flop twice, or passes a cell other than a buffer or an inverter, or if a flop is left out of every chain or sits on the other clock.
+The flow reorders the flops within each chain after the clock tree. Pattern generation takes the order and polarity of the chains from the per-flop table that ``make scan-order`` writes from the final netlist of the database that is taped out (``scan_chains.tsv`` in ``build/own/layout2/scan_order``, next to the table above). For layout 2 that is run 14's table, kept in the repository as ``doc/scan_chains.tsv``. It has one line per flop in shift order, with position 1 next to ``scan_in``. Each line gives the flop's instance name, its clock as traced through the clock tree, and the polarity of the bit that the flop stores relative to the bit shifted in at ``scan_in``, counting each ``SDFH`` and inverter passed on the way. The flop's own ``QN`` shows the opposite value. For example, the first bit shifted into chain 0 sits at position 492 after 492 shift cycles and is stored inverted, since 491 flops lie before it. The target stops with ``scan_order: FAIL`` if a chain is broken, starts at another port, passes a flop twice, or passes a cell other than a buffer or an inverter, or if a flop is left out of every chain or sits on the other clock.
 
-The scan ports keep their hold checks in functional mode. Each chain now starts at its earliest clock leaf, so that ``scan_in`` meets early flops, and the whole block's worst hold slack in run 12 is +26.4 ps at SS and +10.1 ps at FF. The chip must not launch ``scan_in`` earlier than the block's mean clock arrival.
+The scan ports keep their hold checks in functional mode. Each chain now starts at its earliest clock leaf, so that ``scan_in`` meets early flops, and the whole block's worst hold slack in run 14 is +30.3 ps at SS and +10.3 ps at FF. The chip must not launch ``scan_in`` earlier than the block's mean clock arrival.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into ``build/views``, and ``make view-check`` reads them back. Both targets are described in the README, and their method and results in Hand-off views. The views and the figures below come from run 12's database of layout 2, with a setup and a hold model for each corner.
+``make views`` writes the hand-off views from the final database into ``build/views``, and ``make view-check`` reads them back. Both targets are described in the README, and their method and results in Hand-off views. The views and the figures below come from run 14's database of layout 2, with a setup and a hold model for each corner.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +417,7 @@ Each corner has two models of the cell ``nlc``, and the chip must read both. ``w
 
 A tool that takes one library per analysis should time hold on the hold model. Note that the hold model counts the chip's output load once, while the setup model counts 5 fF of it twice (see below).
 
-The view check of run 12 passed the LEF (159 signal pins against the floorplan) and both netlists (60,071 and 145,158 instances). The timing comparison reads both models and compares each port with the flat block in functional mode. Setup must agree within 10 ps. The model may read hold at most 10 ps better than the flat block, because the chip closes hold on it, and at most 45 ps worse. Setup and hold stay inside those bounds at every port and corner:
+The view check of run 14 passed the LEF (159 signal pins against the floorplan) and both netlists (59,953 and 145,010 instances). The timing comparison reads both models and compares each port with the flat block in functional mode. Setup must agree within 10 ps. The model may read hold at most 10 ps better than the flat block, because the chip closes hold on it, and at most 45 ps worse. Setup and hold stay inside those bounds at every port and corner:
 
 .. list-table::
    :header-rows: 1
@@ -427,17 +427,17 @@ The view check of run 12 passed the LEF (159 signal pins against the floorplan) 
      - TT
      - FF
    * - setup, largest difference
-     - −6.10 ps (``out_pilot``)
-     - −9.03 ps (``out_data[13]``)
-     - −8.94 ps (``out_data[20]``)
+     - −5.97 ps (``out_pilot``)
+     - −9.10 ps (``out_pilot``)
+     - −8.93 ps (``out_data[12]``)
    * - hold, largest, model better
-     - +8.61 ps (``in_valid``)
+     - +8.14 ps (``cfg_in_tdata[27]``)
      - +4.40 ps (``cfg_in_tdata[27]``)
-     - +3.48 ps (``out_data[6]``)
+     - +3.51 ps (``out_valid``)
    * - hold, smallest, model worse
-     - −7.82 ps (``out_valid``)
+     - −7.26 ps (``out_valid``)
      - −4.09 ps (``cfg_in_tready``)
-     - −3.82 ps (``in_data[21]``)
+     - −3.91 ps (``scan_in[10]``)
 
 The models read setup at the sample outputs up to 9 ps worse than the flat block, on the safe side. Part is the SDC's 5 fF output load, which the models' arcs carry and the chip's SDC adds again; the rest is the clock port's 17 fF of wire to the tree's root buffer, which a model can give only as a lumped pin capacitance (runs/eco1.rst, Views: setup at the sample outputs).
 
@@ -446,8 +446,8 @@ Not checked or estimated
 
 * The SRAMs have only the kit's typical model. They are timed from it at all corners with a 10% derate in place of 5%, and their power is that model plus 5 mW each, or plus 5 mW times the access rate. The power and drop figures on this page are estimates for that reason.
 * Glitch power is not counted, because the activity comes from simulation without cell delays.
-* ASAP7 has no LVS deck. LVS in run 12 traced the GDS to the cells' pins and found no open or short, with the SRAMs as black boxes with their LEF pins.
-* DRC used the kit's deck on 65 of the die's 324 windows in run 12, with the SRAMs as black boxes. It found no violation there, and 60,144 markers in 16 rules that stock blocks also break were not judged.
+* ASAP7 has no LVS deck. LVS in run 14 traced the GDS to the cells' pins and found no open or short, with the SRAMs as black boxes with their LEF pins.
+* DRC used the kit's deck on 65 of the die's 324 windows in run 14, with the SRAMs as black boxes. It found no violation there, and 60,083 markers in 16 rules that stock blocks also break were not judged.
 * The hold models keep the transition tables of the setup models, which come from the late analysis. The view check cannot compare them, because nothing follows the port in its wrapper.
 * A global derate applied at the top scales the model's clock-to-output arcs but not its setup and hold checks. Inputs then read 10 to 20 ps better in a derated wrapper than in the derated flat block at SS.
 * No flat timing of the chip with four instances was run, and the models were not loaded into a full-chip tool. Shift mode was not compared through the models, and the GDS copy among the views was not read back.

@@ -300,7 +300,7 @@ Clock tree
 
 ``core_clk`` reaches 7,369 registers and the six SRAMs, and ``fabric_clk`` 342 registers. Most registers sit behind one of the 170 clock gates of the RTL (``nlc_clock_gate``, 159 on ``core_clk``). ECO 2 and layout 2 add one gate ahead of each SRAM, 176 in all (165 on ``core_clk``). A gate drives between 1 and 203 registers of one pipeline stage, product group or register group, so the placer puts it beside its loads: on the run 3 database a gate stood 3.2 um from the centre of its registers on average and 23 um at most. We therefore do not clone gates. Only 216 ``core_clk`` registers are ungated: the valid flops of the pipeline, the synchronizers, the reset control and the estimator's sequencer.
 
-The tree builder makes one tree over the gates' clock pins and one over the ungated registers, each below the ``core_clk`` root, and a local tree below each gate. It balances the two with delay buffers: a string of them at the root of the ungated tree, sized against the gates' branches, and a few in the gate tree for the gates with the largest local trees. After the tree, ``flow/nlc/clock.tcl`` does three things before timing repair:
+The tree builder makes one tree over the gates' clock pins and one over the ungated registers, each below the ``core_clk`` root, and a local tree below each gate. It balances the two with delay buffers: a string of them at the root of the ungated tree, sized against the gates' branches, and a few in the gate tree for the gates with the largest local trees. ``flow/nlc/clock_prepare.tcl`` gives the builder a buffer distance of 100 um, longer than the path through a tree's trunk from its root to a branch point of its last level (65 um for the gate tree), so a trunk holds the root buffer and one buffer at each of those branch points. With the builder's own choice of each level's wire, whether a level carried a buffer turned on its length, so the depth of the gate tree turned on which way its first level ran, which a few gates near the die's edge decide: on layout 2's placement the gates' region is 136 um wide and 124 um tall, and without the setting every gate got one buffer more than on release 1.0's placement, whose region is 122 um each way (Layout 2, Run 14). After the tree, ``flow/nlc/clock.tcl`` does three things before timing repair:
 
 * Each SRAM gets a ``BUFx12f`` of its own beside its clock pin, fed from the net that drives the nearest leaf buffer, so the SRAM is clocked one buffer below the same branch as its neighbours and its pin loads no register's leaf net.
 * In ECO 2 and layout 2, a clock gate (``ICGx1``, enable ``ce``, test enable ``scan_en``) drives each SRAM's ``BUFx12f``, which still drives the 25 fF pin, because an ``ICGx1`` on the pin itself gives an edge slower than the SRAM's limit. ECO 2 had to keep the routed tree, so it tried the nets one to three buffers above the buffer in place and took, for each SRAM, the one that kept its arrival closest to the ungated one (ECO 2 run record). Layout 2 builds the tree anew, and ``clock.tcl`` holds each gate back from the tree builder and puts it on the net that feeds the leaf buffer nearest the SRAM, where the ungated SRAM's buffer was. The tree then carries the same loads as without gates, and each SRAM is clocked about 35 ps later at SS, the gate's delay, which costs nothing against its read paths' setup and its input hold that the flow repairs after the tree. Gates one buffer higher put their wires on nets of the gate tree and made the registers below them up to 57 ps late (Layout 2, Run 11).
@@ -325,7 +325,7 @@ Buffers are ``BUFx12f``, ``BUFx8`` and ``BUFx4`` in LVT, and clock nets are rout
 
 The insertion delay is set by what the chip pays for it. The port budgets count from the mean arrival, so the chip balances its own registers next to the block against the block's mean insertion delay L. At chip level the block's tree is then a clock path that the chip's registers do not share, and with 5% derates late and early a boundary path loses about 0.1 L of setup and of hold there, on top of what the block's own sign-off sees. We let that loss take at most a tenth of the 355 ps outside budget of the sample ports, so 0.1 L ≤ 35.5 ps and L ≤ 355 ps at SS. Hold at FF gives a looser bound: FF insertion is about 0.57 of SS (run 5), and 0.1 L at FF must stay within the 15 ps hold margin that the flow repairs to plus the 8 ps hold uncertainty, so L ≤ 400 ps at SS.
 
-The other two figures do not depend on L. DR9 is a matter of balance between the gated and ungated trees, which the flow step above adjusts, and the SRAMs hang one ``BUFx12f`` below a register leaf's driver, so the clock path that an SRAM's hold check does not share with its launching register is one buffer and a leaf net, whatever the depth above it. An earlier version of this plan asked for 330 ps, the insertion that a stock tree of this size reached with the wire setting above, with no derivation. Run 4 reached 317.0 ps and run 5 342.3 ps at SS.
+The other two figures do not depend on L. DR9 is a matter of balance between the gated and ungated trees, which the flow step above adjusts, and the SRAMs hang one ``BUFx12f`` below a register leaf's driver, so the clock path that an SRAM's hold check does not share with its launching register is one buffer and a leaf net, whatever the depth above it. An earlier version of this plan asked for 330 ps, the insertion that a stock tree of this size reached with the wire setting above, with no derivation. Run 4 reached 317.0 ps and run 5 342.3 ps at SS, and layout 2 322.6 ps with a skew of 80.4 ps in run 14.
 
 Scan
 ~~~~

@@ -392,5 +392,16 @@ Every figure is from the flow's own timing (``make timing``) over the SS and FF 
      - 0
      - 9,148.9
      - 53.6%
+   * - run 14, release 1.4, layout 2 (buffer distance for the tree builder)
+     - 9e27388 and eco/eco1, eco/eco2, eco/eco3 patches (flow 74548aa)
+     - sign-off, whole, OPEN (mutants), record passes; own checks pass (clock report: insertion 322.6 ps, skew 80.4 ps)
+     - 59,947
+     - +8.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,147.6
+     - 53.6%
 
-The ECO 2 builds are recorded in ``eco2.rst``, runs 9 and 10 and the ECO 3 builds in ``eco3.rst``, and runs 11 to 13 of layout 2 in ``layout2.rst``. The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``, that of ECO 1 in ``eco1.rst``, that of run 7 in ``release_1_2.rst``, and that of run 8 in ``release_1_3.rst``. ``releases.rst`` lists the releases with their commits, runs and verdicts. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.
+The ECO 2 builds are recorded in ``eco2.rst``, runs 9 and 10 and the ECO 3 builds in ``eco3.rst``, and runs 11 to 14 of layout 2 in ``layout2.rst``. The routed runs are timed by sign-off itself, with extracted parasitics at SS, TT and FF. The record of the placement runs is in ``first_placement.rst``, that of the first sign-off runs in ``first_signoff.rst`` and that of runs 4 and 5 in ``closure.rst``, and that of run 6 in ``release_1_1.rst``, that of ECO 1 in ``eco1.rst``, that of run 7 in ``release_1_2.rst``, and that of run 8 in ``release_1_3.rst``. ``releases.rst`` lists the releases with their commits, runs and verdicts. Power by mode gives each test's power at SS and TT on run 3's database, and the release records that of runs 5 and 6.

@@ -31,14 +31,11 @@ puts "clock: [llength $::sram_clock_pins] SRAM clock pins held back from the tre
 set_wire_rc -clock -layer M5
 
 # Buffers in the tree's trunk every 100 um of wire
-# With its default settings the tree builder picks each level's wire from
-# its characterization, and whether that wire carries a buffer turns on the
-# level's length. On layout 2's placement the clock gates' region came out
-# 100.8 um wide and 91.9 um tall, so the first level ran east-west with a
-# segment of 26 wire units, which got a buffer, and the last level then got
-# a forced buffer at each branch point: one buffer more on every gate's path
-# than on release 1.0's region (90.4 by 90.4 um, first level north-south,
-# 22 units, no buffer). With a fixed distance longer than any trunk path
-# from the root to a leaf buffer, the trunk is the root buffer and one
-# buffer at each last branch point, whichever way the first level runs.
+# With its default settings the tree builder takes each level's wire from
+# its characterization, and whether that wire holds a buffer turns on the
+# level's length, so the depth of the gate tree turns on which way its first
+# level runs, which a few gates near the die's edge decide. 100 um is longer
+# than the trunk's path from the root to a branch point of the last level
+# (about 65 um), so the trunk is the root buffer and one buffer at each of
+# those branch points, whichever way the first level runs (Layout 2, Run 14).
 set_cts_config -distance_between_buffers 100

@@ -2,25 +2,25 @@
 
 Palencia-NLC is the fiber-link nonlinearity post-compensator of an analog-fronthaul baseband receiver, one instance per fiber port. It takes two 12-bit samples per cycle of the uplink IF band at 1.125 GHz, subtracts a memory polynomial of orders 2 and 3 over TAPS = 3 samples, and hands the corrected stream to the channelizer eight cycles later. The coefficients are learned on the chip: pilot windows are captured to SRAM, an RLS estimator compares them with the known pilot composite, and each new set swaps in at a window boundary. Configuration arrives as AXI4-Stream packets on a 250 MHz fabric clock. The block is one hard macro, `nlc`, hardened flat in ASAP7 on an L-shaped outline with six `fakeram_256x64` SRAMs.
 
-![layout of layout 2's final database, run 12](runs/layout.png)
+![layout of layout 2's final database, run 14 (release 1.4)](runs/layout.png)
 
-**Status: not signed off.** The hand-off database is layout 2's: the whole flow run on a copy of the frozen RTL and bench with the patches of ECO 1 (registered configuration handshake), ECO 2 (SRAM clock gates) and ECO 3 (a request behind a deferred `SWAP_NOW` waits for its swap), judged by `signoff/nlc_layout2.toml` (runs/layout2.rst). Run 12 built it with `make final` from a fresh clone of commit `78c85ab`, and `signoff run signoff/nlc_layout2.toml --record` recorded its figures. Run 13, `make signoff` from a fresh clone of commit `971b1f9` on run 12's build folder, reused every stage and judged it in 25.6 minutes: SIGNOFF OPEN with 28 checks passed, the record check among them, and the mutant score (24 of 30, bar 26) the one open check. The project's own checks pass but the clock report, which misses the plan's bounds on the `core_clk` tree at SS (mean insertion 367.3 ps, skew 103.2 ps), so `make signoff` failed. The picture and the table are run 12's database, at TAPS = 3. Release 1.3, ECO 1's database of run 8, is the last release and still has the `SWAP_NOW` fault that layout 2 mends. Releases (in runs/) lists every release with its commit, run and verdict.
+**Status: not signed off.** The hand-off database is layout 2's: the whole flow run on a copy of the frozen RTL and bench with the patches of ECO 1 (registered configuration handshake), ECO 2 (SRAM clock gates) and ECO 3 (a request behind a deferred `SWAP_NOW` waits for its swap), judged by `signoff/nlc_layout2.toml` (runs/layout2.rst). It is release 1.4, commit `74548aa`: run 14 built it with `make signoff` from a fresh clone into an empty build folder, on eight threads, in 102.3 minutes. Sign-off gave SIGNOFF OPEN with 28 checks passed, the record check among them, and the mutant score (24 of 30, bar 26) the one open check. The project's own checks all pass, the clock report among them, so `make signoff` exited with 0. The picture and the table are run 14's database, at TAPS = 3. Releases (in runs/) lists every release with its commit, run and verdict.
 
 | target | required | measured (layout 2) | run |
 |---|---|---|---|
-| throughput | 2 samples per cycle | 2.0 | bench `test=workload` on the patched RTL, run 12 |
-| input-to-output latency | at most 12 cycles | 8 | bench `test=workload` on the patched RTL, run 12 |
-| core clock, 1.125 GHz | setup and hold met at SS, TT and FF, 5% OCV | setup WNS +5.2 ps at SS (+261.7 at TT, +366.2 at FF), hold WNS +10.1 ps at FF (+26.4 at SS, +18.8 at TT), TNS 0 in both modes at SS, TT and FF | run 12 |
-| port budgets | 355 ps samples, 2.0 ns configuration | met in the slack check at SS, TT and FF | run 12 |
-| sample port registers (DR9) | within 30 ps of the mean `core_clk` arrival | +21.0 ps at SS (`g_lane[1].u_lane_sum.out_data[2]`), +14.5 at TT, +14.8 at FF | run 12, `make clock-report` |
-| `core_clk` tree at SS (plan, Clock tree) | mean insertion at most 355 ps, skew at most 90 ps | **not met**: 367.3 ps and 103.2 ps (`clock_tree_insertion` in `signoff/pending`) | run 12, `make clock-report` |
-| placed cells | about 50,000 in the statement of work, about 64,000 planned at TAPS = 3 (plan, Size), ceiling 100,000 | 60,110 (57,743 at synthesis of the patched RTL) | run 12 |
-| starting utilization of the L | 54% | 53.6% at the floorplan, 53.4% placed (box 179.28 × 179.28 um) | run 12, `make utilization` |
-| SLVT share | at most 28% of cells | 9.5% (5,736 of 60,110) | run 12, `make slvt-share` |
-| idle and partial-load power | 15% and 60% of full load | 12.6% and 51.7% at SS (of 22.38 mW of standard cells at full load); with the SRAMs by access rate, an estimated 23.3, 12.4 and 3.6 mW at full, partial and idle load | run 12, `make power-ratio` with the SRAM access count |
-| static IR drop at SS | 3% per rail | 1.30% (8.2 mV) on the worse rail, at 53.5 mW | run 12 |
-| DRC and LVS | clean | 0 router markers; the kit's deck finds no violation in the 65 windows it drew; LVS by tracing finds no open or short | run 12 |
-| sign-off | SIGNOFF PASS | **not met**: SIGNOFF OPEN, 28 passed, the mutant score (24 of 30, bar 26) open | run 13 |
+| throughput | 2 samples per cycle | 2.0 | bench `test=workload` on the patched RTL, run 14 |
+| input-to-output latency | at most 12 cycles | 8 | bench `test=workload` on the patched RTL, run 14 |
+| core clock, 1.125 GHz | setup and hold met at SS, TT and FF, 5% OCV | setup WNS +8.0 ps at SS (+272.9 at TT, +362.3 at FF), hold WNS +10.3 ps at FF (+30.3 at SS, +20.0 at TT), TNS 0 in both modes at SS, TT and FF | run 14 |
+| port budgets | 355 ps samples, 2.0 ns configuration | met in the slack check at SS, TT and FF | run 14 |
+| sample port registers (DR9) | within 30 ps of the mean `core_clk` arrival | +10.9 ps at SS (`u_input.s1_data[22]`), +10.7 at TT, +10.5 at FF | run 14, `make clock-report` |
+| `core_clk` tree at SS (plan, Clock tree) | mean insertion at most 355 ps, skew at most 90 ps | 322.6 ps and 80.4 ps | run 14, `make clock-report` |
+| placed cells | about 50,000 in the statement of work, about 64,000 planned at TAPS = 3 (plan, Size), ceiling 100,000 | 59,947 (57,743 at synthesis of the patched RTL) | run 14 |
+| starting utilization of the L | 54% | 53.6% at the floorplan, 53.4% placed (box 179.28 × 179.28 um) | run 14, `make utilization` |
+| SLVT share | at most 28% of cells | 9.6% (5,757 of 59,947) | run 14, `make slvt-share` |
+| idle and partial-load power | 15% and 60% of full load | 12.5% and 51.3% at SS (of 22.49 mW of standard cells at full load); with the SRAMs by access rate, an estimated 23.4, 12.4 and 3.6 mW at full, partial and idle load | run 14, `make power-ratio` with the SRAM access count |
+| static IR drop at SS | 3% per rail | 1.30% (8.2 mV) on the worse rail, at 53.6 mW | run 14 |
+| DRC and LVS | clean | 0 router markers; the kit's deck finds no violation in the 65 windows it drew; LVS by tracing finds no open or short | run 14 |
+| sign-off | SIGNOFF PASS | **not met**: SIGNOFF OPEN, 28 passed, the mutant score (24 of 30, bar 26) open | run 14 |
 
 ## Building and testing
 
@@ -36,7 +36,7 @@ The whole build and sign-off:
 
     make signoff
 
-It copies the frozen RTL and bench into `build/layout2/source` and applies the five patches in `eco/`, builds layout 2's database through the flow stages (each redone only when the content of its inputs changes), and runs `signoff run signoff/nlc_layout2.toml` and then the project's own checks (`make own-checks`) on the final database, each with its log in `build/signoff-logs`. It fails if either fails. With eight threads the flow took 83 minutes from the RTL to the GDS in run 11, 64 of them in detailed routing, and run 12 redid it from the clock tree on in 74. Sign-off takes about 17 minutes and the own checks about 9 (run 13). `VARIANT=base` builds and judges the frozen RTL instead, release 1.0's database, with `signoff/nlc.toml`. Only SIGNOFF PASS is signed off. SIGNOFF OPEN means that every failed check is listed in `signoff/pending`.
+It copies the frozen RTL and bench into `build/layout2/source` and applies the five patches in `eco/`, builds layout 2's database through the flow stages (each redone only when the content of its inputs changes), and runs `signoff run signoff/nlc_layout2.toml` and then the project's own checks (`make own-checks`) on the final database, each with its log in `build/signoff-logs`. It fails if either fails. With eight threads the flow took 76 minutes from the RTL to the GDS in run 14, 58 of them in detailed routing, sign-off 16 minutes and the own checks 10. `VARIANT=base` builds and judges the frozen RTL instead, with `signoff/nlc.toml`. Up to the clock tree that is release 1.0's database. Its tree has the builder's buffer distance, which release 1.0's had not, and no whole run of it has been made with that setting (commit `d82a56d`, release 1.3, builds release 1.0's database). Only SIGNOFF PASS is signed off. SIGNOFF OPEN means that every failed check is listed in `signoff/pending`.
 
 The own checks in `scripts/` measure what `signoff` does not, and each was seen to fail once on a bad copy of its input. `make views` writes the hand-off views from the final database into `build/views` (`VIEW_DB` names another), with a setup model and a hold model for each corner (`read_liberty -max` and `-min`), and `make view-check` reads them back against the floorplan and final databases.
 
@@ -44,7 +44,7 @@ ECO 1, ECO 2 and ECO 3 were scripts on routed databases. Layout 2 carries their 
 
 ## Open items
 
-`signoff/pending` holds a row for each miss, with its figure and cause. The four `bench_*` rows are cases that the testbench cannot force from the ports. The mutant score is 24 of 30 on layout 2's patched RTL and 25 of 30 on the frozen RTL, and no survivor changes a port in any configuration that the interface specification allows. The frozen RTL's row starts with `tool:`, because sign-off runs each mutant proof under a fixed 20 s CPU limit that `patience` does not scale (still so in signoff 1.6d with `patience = 5`). Given more time, sign-off's own proof script shows one survivor equivalent, leaves three undecided, and finds a counterexample to the fifth only where gated clocks tick without their enables (Bench and mutants on the RTL, Proofs with more time). Those proofs were run outside sign-off, and no check of ours stands in for them. The `core_clk` tree of layout 2 is later and wider than the plan allows at SS (`clock_tree_insertion`): the tree builder made the gate tree deeper than release 1.0's, with the input stage's and the request FIFO's clock gates nearer the west edge, and balanced the ungated registers with two more buffers. Why it did so was not traced, and no fix has been tried. The SRAMs have a typical view only, so their timing, power and the drop are estimates.
+`signoff/pending` holds a row for each miss, with its figure and cause. The four `bench_*` rows are cases that the testbench cannot force from the ports. The mutant score is 24 of 30 on layout 2's patched RTL and 25 of 30 on the frozen RTL, and no survivor changes a port in any configuration that the interface specification allows. The frozen RTL's row starts with `tool:`, because sign-off runs each mutant proof under a fixed 20 s CPU limit that `patience` does not scale (still so in signoff 1.6d with `patience = 5`). Given more time, sign-off's own proof script shows one survivor equivalent, leaves three undecided, and finds a counterexample to the fifth only where gated clocks tick without their enables (Bench and mutants on the RTL, Proofs with more time). Those proofs were run outside sign-off, and no check of ours stands in for them. The SRAMs have a typical view only, so their timing, power and the drop are estimates.
 
 ## Layout of the repository
 
