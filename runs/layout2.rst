@@ -230,7 +230,7 @@ Result
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF OPEN nlc_layout2 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every check but the mutant score passes, the record check among them: run 14's figures lie within 2% of those that run 12 recorded. The own checks all pass, and ``make clock-report`` reads:
+Every check but the mutant score passes, the record check among them: run 14's figures lie within 2% of those that run 12 recorded. ``signoff run signoff/nlc_layout2.toml --record`` on the same build then wrote run 14's figures to ``runs/signoff.csv`` (SIGNOFF OPEN, 27 passed, the record check not applicable in a recording run). The own checks all pass, and ``make clock-report`` reads:
 
 .. code-block:: text
 

@@ -63,4 +63,4 @@ Release 1.4 is layout 2. It adds ECO 2's SRAM clock gates and ECO 3's mend for a
 Recorded figures
 ----------------
 
-``runs/signoff.csv`` holds the figures that sign-off's record check compares later runs with. Release 1.0's configuration keeps those of run 5's ``signoff run --record``. ECO 1's configuration has those of its first ``signoff run --record``, on the development build of the script of commit ``9623c96`` (ECO 1: registered configuration handshake, Sign-off of the routed database). Run 8's ECO 1 database has the same final DEF as that build apart from the header, and its record check passed against them.
+``runs/signoff.csv`` holds the figures that sign-off's record check compares later runs with. Release 1.0's configuration keeps those of run 5's ``signoff run --record``. ECO 1's configuration has those of its first ``signoff run --record``, on the development build of the script of commit ``9623c96`` (ECO 1: registered configuration handshake, Sign-off of the routed database). Run 8's ECO 1 database has the same final DEF as that build apart from the header, and its record check passed against them. Layout 2's configuration has those of ``signoff run signoff/nlc_layout2.toml --record`` on run 14's build, after ``make signoff`` had passed the record check against the figures that run 12 recorded; that recording run gave SIGNOFF OPEN with 27 checks passed and the mutant score open, the same figures, in 17.5 minutes.

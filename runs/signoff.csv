@@ -54,16 +54,16 @@ nlc_layout2,bench_latency_cycles,8
 nlc_layout2,bench_samples_per_cycle,2
 nlc_layout2,bench_steady_end_ns,24027.9
 nlc_layout2,bench_steady_start_ns,4623.9
-nlc_layout2,cell_area_um2,9148.94
+nlc_layout2,cell_area_um2,9147.55
 nlc_layout2,core_area_um2,31371.5
 nlc_layout2,die_area_um2,32141.3
 nlc_layout2,excepted_endpoints,790
 nlc_layout2,exceptions,22
-nlc_layout2,hold_slack_ns,0.010064
+nlc_layout2,hold_slack_ns,0.010309
 nlc_layout2,max_delays_ns,0.888
 nlc_layout2,period_ns,0.8888
-nlc_layout2,power_mw,53.472
-nlc_layout2,setup_slack_ns,0.005172
+nlc_layout2,power_mw,53.5826
+nlc_layout2,setup_slack_ns,0.00798
 nlc_layout2,synth_cells,57743
 nlc_layout2,timed_endpoints,31848
-nlc_layout2,wire_length_um,341936
+nlc_layout2,wire_length_um,342141

@@ -30,7 +30,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's own checks, makes the patched copy of the RTL and bench, and runs `signoff run signoff/nlc_layout2.toml --only lock,design,bench,coverage,mutants` on it, then the flow through global placement and `signoff run --early` on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a miss of the floorplan and scan targets. A CI run on a clean clone took 16 minutes (commit `971b1f9`, beside run 13's sign-off).
+It runs the model's own checks, makes the patched copy of the RTL and bench, and runs `signoff run signoff/nlc_layout2.toml --only lock,design,bench,coverage,mutants` on it, then the flow through global placement and `signoff run --early` on the placed database. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a miss of the floorplan and scan targets. A CI run on a clean clone took 16 minutes (commit `7f34c4e`, beside a sign-off run of run 14's database).
 
 The whole build and sign-off:
 
@@ -44,7 +44,7 @@ ECO 1, ECO 2 and ECO 3 were scripts on routed databases. Layout 2 carries their 
 
 ## Open items
 
-`signoff/pending` holds a row for each miss, with its figure and cause. The four `bench_*` rows are cases that the testbench cannot force from the ports. The mutant score is 24 of 30 on layout 2's patched RTL and 25 of 30 on the frozen RTL, and no survivor changes a port in any configuration that the interface specification allows. The frozen RTL's row starts with `tool:`, because sign-off runs each mutant proof under a fixed 20 s CPU limit that `patience` does not scale (still so in signoff 1.6d with `patience = 5`). Given more time, sign-off's own proof script shows one survivor equivalent, leaves three undecided, and finds a counterexample to the fifth only where gated clocks tick without their enables (Bench and mutants on the RTL, Proofs with more time). Those proofs were run outside sign-off, and no check of ours stands in for them. The SRAMs have a typical view only, so their timing, power and the drop are estimates.
+`signoff/pending` holds a row for each miss, with its figure and cause. The four `bench_*` rows are cases that the testbench cannot force from the ports. The mutant score is 24 of 30 on layout 2's patched RTL and 25 of 30 on the frozen RTL, and no survivor changes a port in any configuration that the interface specification allows. The frozen RTL's row starts with `tool:`, because sign-off runs each mutant proof under a fixed 20 s CPU limit that `patience` does not scale (still so in signoff 1.6d with `patience = 5`). Given more time, sign-off's own proof script shows one survivor equivalent, leaves three undecided, and finds a counterexample to the fifth only where gated clocks tick without their enables (Bench and mutants on the RTL, Proofs with more time). Those proofs were run outside sign-off, and no check of ours stands in for them. The tree builder's buffer distance of 100 um keeps the gate tree's trunk to the root buffer and one buffer per last branch point only while the trunk's path from the root to those branch points stays under 100 um (about 65 um on layout 2's placement); it was tried on layout 2's and release 1.0's placements only (Layout 2, Run 14). The SRAMs have a typical view only, so their timing, power and the drop are estimates.
 
 ## Layout of the repository
 
