@@ -182,7 +182,7 @@ The mend
 
 Commit ``74548aa`` gives the builder a buffer distance of 100 um in ``flow/nlc/clock_prepare.tcl`` (``set_cts_config -distance_between_buffers 100``). The trunk's path from the root to a branch point of the gate tree's last level is 35 + 30 um on run 12's region and 30 + 30 um on release 1.0's, so the builder puts no buffer inside a segment, only the forced one at each last branch point, and the trunk is the root buffer and that one whichever way the first level runs. No other setting of the tree and no other stage changed.
 
-The clock tree alone was built with the setting on both placements before the run, and the clock report's script was run by hand on each clock-tree database at SS with wires from global routing (``global_route``, then ``estimate_parasitics -global_routing``, in place of the placement estimate):
+The clock tree alone was built with the setting on both placements, on layout 2's before the run and on release 1.0's beside its first 12 minutes, and the clock report's script was run by hand on each clock-tree database at SS with wires from global routing (``global_route``, then ``estimate_parasitics -global_routing``, in place of the placement estimate):
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,7 @@ The clock tree alone was built with the setting on both placements before the ru
      - 84.2 ps
      - +15.7 ps
 
-On both placements the gate tree then has the root buffer, one ``BUFx12f`` at each last branch point (``clkbuf_2_*__f``) and the leaf buffers, with the first level north-south on release 1.0's placement and east-west on layout 2's. The estimate reads run 12's tree 15.9 ps later than release 1.0's, where extraction reads 25.0 ps, so it ranks trees but does not give sign-off's figure; the placement estimate read them 1.5 ps apart (Run 12). The register clock slew at TT read at most 35.0 ps on layout 2's tree with the setting, against 35.0 ps on run 12's and 33.0 ps on release 1.0's. Run 14's clock-tree database is the one of this trial: its log and its database's hash equal those of the trial on layout 2's placement. The clock script then took one delay buffer off the ungated string, as in run 12:
+On both placements the gate tree then has the root buffer, one ``BUFx12f`` at each last branch point (``clkbuf_2_*__f``) and the leaf buffers, with the first level north-south on release 1.0's placement and east-west on layout 2's. The estimate reads run 12's tree 15.9 ps later than release 1.0's, where extraction reads 25.0 ps, so it ranks trees but does not give sign-off's figure; the placement estimate read them 1.5 ps apart (Run 12). The register clock slew at TT read at most 35.0 ps on layout 2's tree with the setting, against 35.0 ps on run 12's and 33.0 ps on release 1.0's. Run 14's clock-tree database is the one of this trial: its log and its database's hash equal those of the trial on layout 2's placement. The clock script then took one delay buffer off the ungated string, where run 12's and release 1.0's took none:
 
 .. code-block:: text
 
@@ -230,7 +230,7 @@ Result
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF OPEN nlc_layout2 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every check but the mutant score passes, the record check among them: run 14's figures lie within 2% of those that run 12 recorded. ``signoff run signoff/nlc_layout2.toml --record`` on the same build then wrote run 14's figures to ``runs/signoff.csv`` (SIGNOFF OPEN, 27 passed, the record check not applicable in a recording run). The own checks all pass, and ``make clock-report`` reads:
+Every check but the mutant score passes, the record check among them: run 14's figures lie within 2% of those that run 12 recorded. ``signoff run signoff/nlc_layout2.toml --record`` on the same build then wrote run 14's figures to ``runs/signoff.csv`` (SIGNOFF OPEN, 27 passed, the record check not applicable in a recording run). The own checks all pass, and ``make clock-report`` reads (its ``core_clk`` line at each corner, with the corner put in front, and its verdict at SS):
 
 .. code-block:: text
 
